@@ -1,0 +1,236 @@
+=====================
+Pepino-RFC interface
+=====================
+
+Pepino-RFC is an AXI4 slave to the codec engines and an AXI4 master to the
+NoC. To the codec it looks like memory, except that data in a marked buffer
+is stored compressed. This document gives what is seen at the ports and
+registers: every rule and outcome that a testbench needs.
+
+Ports
+=====
+
+========================  =====  =====  ====================================
+Port                      Dir    Width  Notes
+========================  =====  =====  ====================================
+``clk``                   in     1      core clock, 1.4 GHz
+``rst_n``                 in     1      core reset, active low
+``ring_clk``              in     1      ring clock, 100 MHz, asynchronous
+``ring_rst_n``            in     1      ring reset, active low
+``s_axi_aw*``             in     \      ``awid[5:0] awaddr[39:0] awlen[7:0]
+                                        awsize[2:0] awburst[1:0] awlock
+                                        awcache[3:0] awprot[2:0] awqos[3:0]
+                                        awvalid``, ``awready`` out
+``s_axi_w*``              in     \      ``wdata[255:0] wstrb[31:0] wlast
+                                        wvalid``, ``wready`` out
+``s_axi_b*``              out    \      ``bid[5:0] bresp[1:0] bvalid``,
+                                        ``bready`` in
+``s_axi_ar*``             in     \      as AW
+``s_axi_r*``              out    \      ``rid[5:0] rdata[255:0] rresp[1:0]
+                                        rlast rvalid``, ``rready`` in
+``m_axi_*``               \      \      the same five channels, directions
+                                        reversed, with 8-bit IDs
+``link_in_data``          in     288    NoC link from the west router
+``link_out_data``         out    288    ``link_in_data`` two cycles later
+``ring_in_valid``         in     1      ring word from the previous node
+``ring_in_data``          in     16
+``ring_out_valid``        out    1      ring word to the next node
+``ring_out_data``         out    16
+``scan_en``               in     1      scan shift enable
+``test_mode``             in     1      test mode, resets controllable
+``scan_in``               in     16     chain inputs
+``scan_out``              out    16     chain outputs
+========================  =====  =====  ====================================
+
+``awcache``, ``awprot`` and ``awqos`` (and their AR twins) are passed to the
+NoC on bypass accesses. Compressed traffic goes out with cache 4'b0011, prot
+3'b000 and qos 0.
+
+Link
+====
+
+``link_out_data`` equals ``link_in_data`` of exactly two ``clk`` cycles
+earlier. The stages have no reset, so the first two cycles after power-up
+are undefined.
+
+Register ring
+=============
+
+The ring is a chain of nodes on ``ring_clk``. Firmware's controller sends
+frames of two words on consecutive cycles, with ``ring_in_valid`` high on
+both.
+
+=====  ========  ==========================================================
+Word   Bits      Field
+=====  ========  ==========================================================
+0      15        done: set by the node that served the frame
+0      14:11     hop count
+0      10        write (1) or read (0)
+0      9:0       register address
+1      15:0      write data, or read data on the way back
+=====  ========  ==========================================================
+
+A node that receives a frame with done clear and hop count zero serves it:
+it writes the register, or replaces word 1 with the register's value, and
+sends the frame on with done set. A node that receives a frame with done
+clear and a nonzero hop count sends it on with the hop count decreased by
+one. A frame with done set passes unchanged. Every frame leaves a node two
+cycles after it entered. The two instances of the chip are identical and are
+told apart by their place on the ring.
+
+Registers
+---------
+
+Descriptor ``n`` (0 to 15) takes addresses ``16n`` to ``16n+9``. Addresses
+are in 16-bit registers; reserved bits read as zero.
+
+=========  ============  ===================================================
+Address    Bits          Field
+=========  ============  ===================================================
+16n+0      0             enable
+16n+0      1             depth: 1 for 10-bit samples, 0 for 8-bit
+16n+0      3:2           budget: 0 for 256 bits, 1 for 320, 2 for 384 (3
+                         reads back as written and is treated as 384)
+16n+1      15:0          base address bits 22:7
+16n+2      15:0          base address bits 38:23
+16n+3      0             base address bit 39
+16n+4      15:0          limit address bits 22:7
+16n+5      15:0          limit address bits 38:23
+16n+6      0             limit address bit 39
+16n+7      15:0          header base bits 20:5
+16n+8      15:0          header base bits 36:21
+16n+9      2:0           header base bits 39:37
+256        15:0          busy flags, one per descriptor (read only)
+257        15:0          enable flags as seen by the core (read only)
+=========  ============  ===================================================
+
+A descriptor covers addresses from its base up to, not including, its limit.
+Bits 6:0 of base and limit and bits 4:0 of the header base are zero. A write
+to any field of a descriptor other than its enable bit is ignored while the
+descriptor is enabled or busy. Busy means that the core still has
+compressed transactions of the descriptor in flight. The busy and enable
+flags are snapshots taken through a handshake, so they are a few
+``ring_clk`` cycles old.
+
+The header of block ``n`` of a buffer (``n = (address - base) / 128``) is at
+``header_base + 2n``.
+
+Codec writes
+============
+
+A write whose start address matches no enabled descriptor is a bypass write:
+the NoC sees the same burst with ID ``{2'b00, awid}`` and the codec gets the
+NoC's B response. When several enabled descriptors match, the lowest
+numbered one is used.
+
+A write to a marked buffer must be an INCR burst of 32-byte beats
+(``awsize`` 5), start on a 128-byte boundary, hold a whole number of blocks
+(``awlen + 1`` a multiple of 4), end within the descriptor's limit, not be
+exclusive (``awlock`` 0) and have every strobe set. The block is compressed
+and its payload written at the block's own address, ``used_bytes`` long, and
+its header is written after the payload's B.
+
+Anything else gets SLVERR. A burst that breaks a rule of its AW touches no
+memory; its data beats are taken and dropped. A block whose strobes are not
+all set is not written, and the other blocks of its burst are; the burst
+gets SLVERR. A burst with a payload or header write that failed gets the
+worst NoC response (DECERR over SLVERR over OKAY).
+
+Codec B responses return in AW order, whatever the IDs. A B response is sent
+only after every NoC write behind the burst has had its B, headers included.
+So after a codec B, a read of the burst's blocks returns the new data.
+
+Codec reads
+===========
+
+A read that matches no enabled descriptor is a bypass read. A read of a
+marked buffer must follow the same rules as a write, apart from strobes, or
+it gets SLVERR on every beat with zero data and touches no memory.
+
+A compressed read returns the expanded blocks. A block whose header is zero
+reads as zeros with OKAY. ``rresp`` of each beat is the worst response
+behind its block: the payload read, the header fill, or SLVERR for a
+malformed header.
+
+Responses of one ID return in request order. Bursts of different IDs may
+interleave beat by beat on ``s_axi_r``, as AXI4 allows: the codec master
+must accept interleaved read data. A compressed burst does not interleave
+with another compressed burst. A read whose ID has an outstanding read of
+the other kind waits until that one has completed.
+
+Decode latency, without contention and with the header in the cache, is at
+most 18 cycles from the first compressed beat at ``m_axi_r`` to the first
+expanded beat at ``s_axi_r``.
+
+Requests that meet
+==================
+
+===========================================  ===============================
+Case                                         Outcome
+===========================================  ===============================
+Read and write of one block in flight        The later of the two in the
+together                                     block's conflict-table order
+                                             waits until the earlier is
+                                             done. A read returns either
+                                             the whole old or the whole new
+                                             block, never a mix. Which one
+                                             is free unless the codec waited
+                                             for the write's B.
+Two writes of one block, same or different   Memory ends with the one whose
+ID                                           AW was accepted last.
+Read of a block while a neighbor in the      The read returns the block's
+same header line is written                  own header; the neighbor's
+                                             update is never lost and never
+                                             read stale after its B.
+One ID used for bypass and compressed        Reads of one kind wait for the
+reads                                        other kind's reads of that ID.
+                                             Writes need no rule, because B
+                                             returns in AW order.
+Descriptor disabled in flight                Accesses classified before the
+                                             core saw the change complete as
+                                             compressed. Later ones pass
+                                             through. Busy stays set until
+                                             the last of them has answered.
+Descriptor enabled                           The header cache is cleared, so
+                                             later reads fetch the table
+                                             again.
+Overlapping enabled descriptors              The lowest numbered one wins.
+Malformed or partial access                  SLVERR as above; no memory is
+                                             written by a refused burst.
+NoC error on a payload write                 The header is not written; the
+                                             codec B carries the error.
+NoC error on a header write or bypass        The codec B carries it.
+access
+NoC error on a payload read                  Every beat of that block
+                                             carries it.
+NoC error on a header fill                   The fill is not installed; the
+                                             blocks waiting on it read as
+                                             zeros with that error.
+Buffer shared by the chip's two instances    Header caches are not coherent.
+                                             Firmware disables and enables
+                                             the descriptor in one instance
+                                             before it reads a frame that
+                                             the other wrote.
+===========================================  ===============================
+
+Resets
+======
+
+Core reset (``rst_n`` alone): from its assertion every ``s_axi`` VALID and
+READY output is low, and no codec transfer is accepted until one cycle after
+the release has passed the synchronizer. The configuration is kept, and the
+header cache is cleared. On the NoC side, a VALID that was high stays high
+with its payload until it is accepted, an open write burst is completed
+with its remaining beats at WSTRB 0, and the B and R responses still due are
+taken and dropped. No new NoC request leaves until then. The codec engines
+are reset with the core, so no codec transfer spans a core reset.
+
+Ring reset (``ring_rst_n`` alone): every descriptor is disabled and every
+register cleared. Traffic already in the core completes, and later accesses
+pass through, so firmware must stop the codec engines first.
+
+Both resets: everything is reset, the NoC side included, and every VALID
+output is low.
+
+In the first cycle after a reset has ended the block can accept a transfer:
+a transfer offered then either completes normally or waits on READY.

@@ -1,0 +1,575 @@
+=========================
+Pepino-RFC specification
+=========================
+
+Pepino-RFC compresses reference-frame writes from four codec engines on their
+way to the NoC and expands the matching motion-compensation reads on the way
+back. Firmware marks up to 16 buffers in a range table. A write or read that
+falls in a marked buffer is compressed or expanded one 128-byte block at a
+time; every other access passes through unchanged. A compressed block keeps
+its own address and is shorter than the original, so the saving is in
+bandwidth and not in footprint, as in the scheme of *Transparent Embedded
+Compression in Systems-on-Chip* (Riemens et al., sections IV and V). The chip
+has two instances, and the 288-bit NoC link between two routers crosses our
+slot through two register stages that we own.
+
+The block is implemented flat as one level, ``pepino_rfc``. This document is
+the specification: the bit-exact block format, the pipelines, the transaction
+rules, the floorplan, the clocking and the test plan. What is seen at the
+ports and registers is in the interface document (``doc/interface.rst``).
+
+Block format
+============
+
+A block is 64 horizontally adjacent samples ``x[0]`` to ``x[63]`` in 16-bit
+containers, little-endian, 128 bytes aligned, which is four 256-bit beats.
+Beat ``b`` holds samples ``16b`` to ``16b+15``, sample ``j`` of the beat in
+bits ``16j+15:16j``. The descriptor gives the sample depth ``d`` (8 or 10).
+Container bits above ``d`` are dropped on write and read back as zero.
+
+Splits
+------
+
+A split ``s`` (0 to ``d``) keeps ``w = d - s`` MSB planes and ``s`` LSB
+planes::
+
+    m[i] = x[i] >> s
+    l[i] = x[i] & (2**s - 1)
+
+MSB code
+--------
+
+For ``w > 0`` the first MSB sample is sent raw. Every later one is predicted
+from its left neighbour, and the residual is taken modulo ``2**w`` as a
+``w``-bit two's-complement value ``e`` and mapped to an unsigned value::
+
+    r    = (m[i] - m[i-1]) mod 2**w            i = 1 .. 63
+    e    = r            if r <  2**(w-1)
+           r - 2**w     otherwise
+    u[i] = 2e           if e >= 0
+           -2e - 1      otherwise              0 <= u[i] < 2**w
+
+Each ``u[i]`` is coded in a Rice code with one parameter ``k`` for the whole
+block. With ``q = u >> k``:
+
+- ``q < 12``: a prefix of ``q`` ones and a zero, then a remainder of the low
+  ``k`` bits of ``u``. Length ``q + 1 + k``.
+- ``q >= 12`` (escape): a prefix of twelve ones and a zero, then a remainder of
+  ``u`` in ``w`` bits. Length ``13 + w``, at most 23.
+
+The parameter is chosen per split from the sum ``S`` of the 63 mapped
+residuals::
+
+    kmax  = max(w - 1, 0)
+    k_sel = the smallest k in 0 .. kmax with 63 * 2**k >= S, else kmax
+    L(k)  = sum over i = 1 .. 63 of the code length of u[i] with k
+    k     = 0 if L(0) <= L(k_sel), else k_sel
+
+The MSB section holds ``w + L(k)`` bits (none for ``w = 0``) and is padded
+with zero bits to a whole number of bytes, ``msb_bytes``.
+
+Bit order
+---------
+
+The compressed stream is a sequence of bits numbered from 0. Stream bit ``n``
+is bit ``n mod 8`` of payload byte ``n / 8``, and payload byte ``j`` lies at
+the block's address plus ``j``. In 256-bit beats, beat 0 carries stream bits
+0 to 255 and beat 1 carries bits 256 to 383. Every field is written least
+significant bit first: a field of value ``v`` and length ``n`` at position
+``p`` sets stream bit ``p + j`` to bit ``j`` of ``v``. A prefix of ``q`` ones
+and a zero is therefore the field ``2**q - 1`` of length ``q + 1``.
+
+Stream layout
+-------------
+
+1. The raw first sample ``m[0]``, ``w`` bits, at position 0.
+2. Sixteen groups. Group ``g`` (0 to 15) holds the codes of samples
+   ``4g+1`` to ``min(4g+4, 63)``, so groups 0 to 14 hold four codes and group
+   15 holds three. A group holds all its prefixes in sample order, then all
+   its remainders in sample order. A parser can therefore find the end of the
+   prefix field at the fourth zero (the third in group 15) and then knows
+   every remainder length.
+3. Zero padding to the byte boundary, at position ``8 * msb_bytes``.
+4. The LSB planes, the most significant LSB plane first. Plane ``p``
+   (``s-1`` down to 0) takes 64 bits, one per sample in sample order: bit
+   ``p`` of ``x[i]`` is at position ``8*msb_bytes + 64*(s-1-p) + i``.
+
+The budget ``B`` is 256, 320 or 384 bits, set per descriptor. The stream is
+cut at ``B`` bits, which drops the tail of the plane in which the budget
+ends and every plane after it. The used length of the block is::
+
+    used_bytes = min(B / 8, msb_bytes + 8 * s)
+
+and it is written and read as ``ceil(used_bytes / 32)`` beats (1 or 2). Bits
+of those beats past the stream are written as zero.
+
+Split selection
+---------------
+
+The encoder costs every split from 0 to ``d`` and keeps the smallest ``s``
+whose MSB section fits, that is ``8 * msb_bytes(s) <= B``. The split
+``s = d`` has no MSB section and always fits, so every block compresses.
+Where split 0 fits, the block is stored losslessly.
+
+Header
+------
+
+Each block has a 16-bit header.
+
+========  ===============================================
+Bits      Field
+========  ===============================================
+3:0       split ``s``
+7:4       ``k`` (0 when ``w = 0``)
+13:8      ``msb_bytes`` (0 to 48)
+14        1 for a written block
+15        0
+========  ===============================================
+
+The header table lies at the descriptor's header base, two bytes per block,
+so the header of block ``n`` of the buffer is at ``header_base + 2n``. A
+header of zero marks a block that was never written, and the block reads as
+64 zero samples with an OKAY response. Firmware clears the table when it
+marks a buffer.
+
+Decoding
+--------
+
+The decoder takes ``s``, ``k`` and ``msb_bytes`` from the header, so it knows
+where every LSB lies before parsing any code. It keeps the payload as a
+384-bit stream in which bits past the beats that were read are zero, and it
+reads bits past position 383 as zero. It rebuilds ``m[i]`` modulo ``2**w``.
+Sample ``i`` has LSB plane ``p`` if its position is below
+``min(B, 8*msb_bytes + 64*s)``. Because the cut drops a tail, the planes that
+a sample lacks are always its lowest ones, ``0`` to ``t-1``; the decoder
+fills them with the middle of their range, bit ``t-1`` set and the bits below
+it clear. Then ``x[i] = (m[i] << s) | lsb[i]``, zero-extended to 16 bits.
+
+A header that is neither zero nor well formed (bit 14 clear, bit 15 set,
+``s > d``, ``k > max(w-1, 0)`` or ``8 * msb_bytes > B``) reads as 64 zero
+samples with SLVERR. A well-formed header over a damaged payload decodes by
+the rules above and cannot hang the decoder, because the number of groups is
+fixed.
+
+Example
+-------
+
+A 10-bit block of 64 equal samples at 512 (mid-scale) and a 256-bit budget.
+At split 0, ``w = 10``, every residual is 0, ``S = 0`` and ``k = 0``. Each code
+is a single zero bit, so the MSB section is ``10 + 63 = 73`` bits, 10 bytes,
+and the block is stored losslessly in 10 bytes with header ``0x4A00``.
+
+Units
+=====
+
+=================  ==========================================================
+Unit               Contents
+=================  ==========================================================
+``axi_slave``      codec-side channel slices, range lookup, classification,
+                   burst split into blocks, write completion order, read
+                   ordering by ID, the ``s_axi_r`` beat arbiter
+``range_table``    16 descriptors in the core domain, lookup in two stages,
+                   busy counters
+``lane``           encoder, decoder, write-staging and read-staging buffers
+                   (``LANES`` copies)
+``header_cache``   four ways of 256 sets, tag and data banks, four fills,
+                   the conflict table
+``axi_master``     NoC-side channel slices, AW/W and AR arbitration, ID map,
+                   response routing, the port guard
+``link_pipe``      288 bits, two register stages, no reset, no logic
+``ring_node``      ring protocol and configuration registers in the
+                   ``ring_clk`` domain, crossings to the core
+=================  ==========================================================
+
+Every memory sits behind a wrapper (``sram_64x256``, ``sram_256x64``,
+``sram_256x32``) whose read data is registered in the wrapper, so a read
+returns two cycles after its request. Synchronizers sit behind
+``sync_bit`` and the reset synchronizers behind ``reset_sync``.
+
+The core logic uses synchronous resets taken from the reset synchronizer,
+active high inside the design (``core_reset``), because no scan flop of the
+kit has an asynchronous reset.
+
+Lane
+====
+
+A lane encodes one block and decodes one block every 16 cycles. Blocks are
+given to lanes in turn: the ``n``-th compressed write block goes to lane
+``n mod LANES``, and so does the ``n``-th compressed read block, counted
+separately. A lane therefore works as two FIFOs, one per direction, and
+returns each direction's results in the order it got them.
+
+Lane ports
+----------
+
+All lane ports are in the ``clk`` domain and use valid/ready handshakes. A
+transfer happens in a cycle in which both are high.
+
+=====================  =====  ==============================================
+Port                   Dir    Meaning
+=====================  =====  ==============================================
+``enc_in_valid``       in     a raw beat of a block to encode
+``enc_in_ready``       out
+``enc_in_data``        in     256 bits, samples ``16b`` to ``16b+15``
+``enc_in_last``        in     the fourth beat of the block
+``enc_in_depth10``     in     sample depth 10 (else 8), held for the block
+``enc_in_budget``      in     2 bits: 0, 1, 2 for 256, 320, 384 bits
+``enc_out_valid``      out    a payload beat of an encoded block
+``enc_out_ready``      in
+``enc_out_data``       out    256 bits of the stream
+``enc_out_last``       out    the block's last payload beat
+``enc_out_header``     out    16-bit header, held for the block
+``enc_out_bytes``      out    6-bit ``used_bytes``, held for the block
+``dec_cmd_valid``      in     a block to decode, in NoC issue order
+``dec_cmd_ready``      out
+``dec_cmd_header``     in     16-bit header
+``dec_cmd_depth10``    in
+``dec_cmd_budget``     in
+``dec_cmd_slot``       in     4-bit read-staging slot
+``dec_cmd_zero``       in     no payload follows; the block is all zero
+``dec_data_valid``     in     a payload beat, for the oldest command that
+``dec_data_ready``     out    waits for one
+``dec_data``           in     256 bits
+``dec_data_last``      in     the payload's last beat
+``rs_done``            out    64 bits: bit ``4*slot+b`` set once expanded
+                              beat ``b`` of ``slot`` is in read staging
+``rs_error``           out    16 bits: the slot's header was malformed
+``rs_rd_valid``        in     read beat ``rs_rd_beat`` of ``rs_rd_slot``
+``rs_rd_ready``        out
+``rs_rd_slot``         in
+``rs_rd_beat``         in     2 bits
+``rs_rd_data``         out    256 bits, exactly two cycles after the
+                              accepted read
+``rs_rd_data_valid``   out
+``rs_free_valid``      in     clears ``rs_done`` and ``rs_error`` of
+``rs_free_slot``       in     ``rs_free_slot``
+=====================  =====  ==============================================
+
+A payload of ``used_bytes`` leaves the lane as ``ceil(used_bytes/32)`` beats.
+The decoder needs no payload beat for a command with ``dec_cmd_zero`` set or
+with a malformed header; for a malformed header the control still sends the
+beats of a payload read that it issued, and the lane drops them. The control
+reserves read-staging slots in order and frees a slot after its fourth beat
+has been read.
+
+Encoder pipeline
+----------------
+
+The encoder reads a block from write staging into a block register in four
+cycles and then makes three passes of 16 cycles over it, four samples a
+cycle.
+
+1. Pass 1 sums the mapped residuals ``S`` of every split, which fixes each
+   split's ``k_sel``.
+2. Pass 2 sums the code lengths ``L(k_sel)`` and ``L(0)`` of every split and
+   selects the split and ``k``.
+3. Pass 3 packs one group a cycle. The group's length is summed one stage
+   ahead, so the write-pointer loop is a single 9-bit add. The LSB planes
+   are placed at ``8 * msb_bytes`` by a byte-aligned shifter when the block
+   leaves.
+
+The passes overlap on four block registers, so a lane starts a block every
+16 cycles with no bubble.
+
+Decoder pipeline
+----------------
+
+The decoder parses one group a cycle. Its loop aligns a window at the read
+pointer, finds the fourth zero of the prefix field and adds the group
+length; that is too long for one cycle at 714 ps, so the loop holds two
+registers and alternates between two blocks. Each block advances one group
+every two cycles and the lane still parses a group a cycle. No timing
+exception is used. Inverse DPCM carries the last MSB sample of each group
+into the next, and the LSB merge takes its bits at the positions that the
+header gives. An expanded beat is written to read staging as soon as its 16
+samples are known, so the first beat of a block is ready before its later
+groups are parsed.
+
+Decode latency budget, from the first compressed beat at the NoC R slice:
+
+======  =======================================================
+Cycle   Step
+======  =======================================================
+0       first compressed beat captured at the NoC R slice
+1       routed to the lane's decoder
+2-10    groups 0 to 3 parsed, one every two cycles
+11      inverse DPCM and LSB merge of samples 0 to 15
+12      beat 0 written to read staging
+13-16   ``rs_done`` seen, staging read, output slice
+17      first ``s_axi_rvalid``
+======  =======================================================
+
+The limit is 18 cycles.
+
+Transactions
+============
+
+Writes and reads are classified by the range table on their start address.
+An access that matches no enabled descriptor is a bypass access and passes
+through unchanged. An access that matches is compressed or expanded, or is
+refused with SLVERR when it breaks the rules for marked buffers (see the
+interface document).
+
+NoC IDs
+-------
+
+The NoC ID tells the unit that owns a transaction.
+
+=================  ==========================  ==============================
+Traffic            NoC ID                      Notes
+=================  ==========================  ==============================
+bypass write       ``{2'b00, awid}``           codec ID kept, so one ID stays
+                                               ordered through the NoC
+bypass read        ``{2'b00, arid}``           read data passes through
+payload write      ``{2'b10, entry}``          ``entry`` of the conflict table
+header write       ``{2'b11, entry}``
+payload read       ``{2'b10, 4'b0, lane}``     one ID per lane, so payloads of
+                                               a lane return in issue order
+                                               and never interleave
+header fill        ``{2'b11, 4'b0, fill}``     fill index 0 to 3
+=================  ==========================  ==============================
+
+Write path
+----------
+
+1. The codec AW is looked up in two stages and classified. A compressed
+   burst gets a write tracker entry; so does a bypass burst. Codec B
+   responses leave in AW order from the tracker, each with the worst
+   response of the NoC transactions behind it.
+2. A bypass AW is sent to the NoC only when its first data beat is at the
+   head of the codec W channel. Its beats then go straight to the NoC W
+   channel. This keeps NoC write data in NoC address order without a bypass
+   burst ever waiting for payloads that sit behind its own data.
+3. A compressed burst is split into blocks. Each block, in request order,
+   takes a conflict-table entry and then goes to the next lane in turn; the
+   entry is taken before any beat of the block leaves the W channel, and a
+   block whose address is already in the table waits there. A block whose
+   strobes are not all set is still encoded, but its payload is dropped and
+   its tracker entry gets SLVERR.
+4. The payload writer takes encoded blocks from the lanes in the same turn
+   and writes each one (1 or 2 beats, strobes over ``used_bytes``) with ID
+   ``{2'b10, entry}``.
+5. After an OKAY B the header cache writes the header: it waits while a fill
+   that covers the header's line is in flight, updates a cached line by
+   read-modify-write, and sends the 2-byte write with ID ``{2'b11, entry}``.
+   A failed payload write skips its header write.
+6. The header write's B retires the entry and counts toward the codec B.
+
+Read path
+---------
+
+1. The codec AR is looked up and classified. A request whose ID still has an
+   outstanding read of the other kind (bypass, or compressed and refused)
+   waits at the classifier.
+2. A bypass AR goes to the NoC with ID ``{2'b00, arid}``. Its data passes
+   through to ``s_axi_r`` beat by beat.
+3. A compressed burst is split into blocks, and each block reserves its
+   read-staging slot in request order, in the next lane in turn, before its
+   header lookup. A burst whose next block finds its lane full waits there.
+4. Each block then takes a conflict-table entry (waiting while its address
+   is in the table) and looks up its header.
+5. On a hit, a zero header or a malformed one gives the lane a command with
+   no payload; any other header issues the payload read of
+   ``ceil(used_bytes/32)`` beats with ID ``{2'b10, 4'b0, lane}`` and gives the
+   lane the command at the same time. The entry retires with the payload's
+   last beat.
+6. On a miss, the block joins the fill of its 32-byte header group if one is
+   in flight, else starts a fill (at most four in flight), and parks. When
+   the fill returns, its four lines are installed and the parked blocks take
+   their headers from the fill beat. A fill with an error response is not
+   installed, and its blocks read as zero with that error.
+7. The output sequencer sends compressed bursts in request order. A burst
+   starts as soon as its first expanded beat is in read staging, and a slot
+   is freed after its fourth beat has been read. ``s_axi_r`` is granted beat
+   by beat between bypass data and the current compressed burst, so bypass
+   bursts of other IDs can interleave with a compressed burst that waits for
+   a later block, and the NoC R channel keeps draining.
+
+Header cache
+------------
+
+Four ways of 256 sets hold 64-bit lines of four headers. The line address is
+the header address divided by 8; its low 8 bits select the set, and the tag
+bank holds a valid bit and the upper 29 bits. A miss fetches the aligned 32
+bytes that hold four lines (the headers of 16 blocks) in one NoC beat and
+installs the four lines in four consecutive sets. The victim way comes from
+a round-robin counter. The cache is write-through, and a header write that
+misses allocates nothing.
+
+The cache is cleared after a core reset and whenever any descriptor is
+enabled, by walking the 256 sets and clearing every valid bit. Lookups wait
+during the walk, which takes 256 cycles.
+
+Conflict table
+--------------
+
+The table holds up to 64 blocks in flight. A write block is entered when it
+is dispatched to a lane and leaves when its header write's B arrives (or its
+payload write fails or is dropped). A read block is entered before its
+header lookup and leaves when its payload's last beat arrives (at once for a
+zero, malformed or failed block). A block whose address matches any entry
+waits, whatever the kinds. The comparison uses block address bits 22:7, so
+two blocks 8 MB apart can also wait on each other. That costs time only.
+
+A fill is not issued while a write entry that has sent its header write,
+and not yet had the B, lies in the fill's header group. A header write is
+not issued while a fill of its group is in flight. Both wait on a NoC
+response that does not depend on them, so neither can deadlock.
+
+Range table and ring
+====================
+
+The descriptors live in the ``ring_clk`` domain and are written over the
+register ring. The core takes each descriptor's enable through a
+synchronizer and uses the other fields only while the synchronized enable is
+set, and the ring node refuses to change a field of a descriptor that is
+enabled or busy. A rising synchronized enable starts the header-cache walk.
+
+Each descriptor has a counter of compressed transactions in flight in the
+core, counted from classification until the codec response's last beat. The
+busy flags (counter not zero) return to the ring domain through a
+request-acknowledge snapshot.
+
+Resets
+======
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. In test mode the synchronizer is bypassed so that the reset is
+controllable.
+
+=====================  ====================================================
+Event                  Effect
+=====================  ====================================================
+core reset alone       Every ``s_axi`` VALID and READY output is low from
+                       the assertion on. The pipelines, the lanes, the
+                       trackers and the header cache are cleared. The
+                       configuration is kept. The NoC port guard finishes
+                       any open W burst with WSTRB at zero, holds each NoC
+                       VALID that was asserted until it is accepted, and
+                       absorbs late B and R responses. The core issues no
+                       new NoC request until the guard is idle.
+ring reset alone       Every descriptor is disabled. Traffic in the core
+                       completes, and later accesses pass through.
+both                   Everything, the guard included, is reset.
+=====================  ====================================================
+
+The NoC channel slices and the guard are reset only when both resets are
+asserted, because the NoC is not reset with the core and AXI does not allow
+a VALID to fall before its READY.
+
+Clocking
+========
+
+``clk`` runs at 1.4 GHz (714 ps) in mode ``func`` and at 100 MHz in mode
+``shift``. ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``. The only
+crossings are the descriptor enables, the quasi-static descriptor fields
+(qualified by the enables), the busy snapshot handshake and the resets.
+
+Floorplan
+=========
+
+The outline follows from synthesis as (cell area + macro area) / 0.62, at
+1.6:1 with the long side east-west. The 16 macros take 16,662 um2:
+
+=====================  ==================  =====  ==============  =========
+Use                    Macro               Count  Size (um)       Area
+=====================  ==================  =====  ==============  =========
+write staging          ``fakeram7_64x256``   4    33.25 x 46.80    6,224.4
+read staging           ``fakeram7_64x256``   4    33.25 x 46.80    6,224.4
+header data, per way   ``fakeram_256x64``    4    16.72 x 42.00    2,809.0
+header tags, per way   ``fakeram7_256x32``   4     8.36 x 42.00    1,404.5
+=====================  ==================  =====  ==============  =========
+
+Data flows from north to south. The codec AXI slices lie in a north strip
+across the full width, the NoC slices in a south strip. Each lane's two tile
+buffers hang below the north strip as a stack, with the lane's encoder and
+decoder beside and below them, so raw data comes down from the north edge
+and compressed data leaves to the south. Lanes 0 and 1 stand west of a
+center column and lanes 2 and 3 east of it, mirrored. The center column
+holds the header cache as two rows of two ways, each way a data bank and a
+tag bank facing one pin channel, with the range table and the codec
+distribution above it.
+
+Every fakeram pin is on M4 along the macro's west edge, so a macro is placed
+in N orientation where its logic lies to the west and in FN (mirrored) where
+it lies to the east. A macro keeps a 2 um halo on its pinless sides and a
+channel of at least 10 um on its pin side.
+
+The link's first register stage is a column at the west edge and its second
+a column at the east edge, so the link crosses the full width in one cycle
+with repeaters in the logic strips. It routes on M6 (and M4 outside macros)
+in a horizontal band, and over the tile-buffer stacks on M6 alone, since the
+macros block M1 to M4. Power straps on M6 are kept out of the band. The
+lanes' vertical buses use M5 and M7.
+
+Pins
+----
+
+===================  =======  ==================================================
+Interface            Edge     Layers
+===================  =======  ==================================================
+``s_axi_*``          north    M5 and M7, ``clk`` and ``rst_n`` at the middle
+``m_axi_*``          south    M5 and M7
+``link_in_data``     west     M4 and M6
+``link_out_data``    east     M4 and M6
+ring and test        west     M4 and M6, ``ring_clk`` beside the ring ports
+===================  =======  ==================================================
+
+Power grid
+==========
+
+M1 and M2 carry the rails. Straps run on M5 (which also joins the macros' M4
+supply pins) and on M6, and the main mesh on M8 and M9, with the block's
+supply pins on M9. Signals stay on M1 to M7. The static drop must stay
+within 3% of the supply on each rail, fed at the M9 pins, with 2.5 mW in
+each macro.
+
+Test
+====
+
+Every flop except the link stages, the synchronizers and the reset
+synchronizers is a scan flop. There are 16 chains, balanced in length.
+Chain 15 holds the ``ring_clk`` domain alone, because the library has no
+lockup latch and no chain may cross clocks. ``scan_en`` drives every scan
+enable through a buffer tree, and ``test_mode`` bypasses the reset
+synchronizers. The kit's scan flop has only an inverted output, so a chain
+inverts at every flop that is swapped in. The chains are stitched by
+location after a first global placement.
+
+In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` held at 1.
+
+Timing plan
+===========
+
+At the slow corner the period is 714 ps. After 21 ps of uncertainty, 5% OCV
+on cells and nets, the flop overhead and the port-skew allowance, about
+560 ps is left for logic and wire. The recurrences are the packer's write
+pointer (one 9-bit add), the parser's read pointer (two cycles, two blocks),
+the inverse-DPCM carry and the costing accumulators. The restricted library
+has no full adder, half adder or majority cell, so wide sums are split into
+carry-save stages across pipeline registers.
+
+Port budgets count from the mean clock arrival at the registers: 300 ps on
+the codec AXI ports, 380 ps on the NoC AXI ports, 250 ps on the link and
+4 ns on the ring. Every AXI channel is registered at the pins by a two-entry
+skid buffer, so no input reaches more than one flop and no output comes from
+logic other than the reset gating of VALID and READY.
+
+Flops are LVT and RVT only. SLVT is used for combinational cells on critical
+paths, up to 32% of instances, and no SLVT cell sits on a clock net. The
+macros have a typical timing view only, so sign-off derates them by 10% and
+figures that rest on them are estimates.
+
+Restricted library
+==================
+
+A setup script builds the restricted Liberty for SS, TT and FF (RVT, LVT
+and SLVT) into the build folder from the installed kit and writes the cell
+list, which is committed. It removes every cell of fractional drive strength
+except fillers, every AND-OR-invert and OR-AND-invert cell with a three-high
+stack and its non-inverting twin, every full adder, half adder and majority
+cell, every latch except the clock gates, and every SLVT flop and SLVT clock
+gate. Synthesis, placement, the clock tree, repair and sign-off read only
+this library.
