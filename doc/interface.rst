@@ -200,7 +200,11 @@ Malformed or partial access                  SLVERR as above; no memory is
 NoC error on a payload write                 The header is not written; the
                                              codec B carries the error.
 NoC error on a header write or bypass        The codec B carries it.
-access
+access                                       After a payload or header
+                                             write error the block's
+                                             content is undefined until it
+                                             is written again, and a read
+                                             may return a mix with OKAY.
 NoC error on a payload read                  Every beat of that block
                                              carries it.
 NoC error on a header fill                   The fill is not installed; the

@@ -16,7 +16,7 @@ slot through two register stages that we own.
 The block is implemented flat as one level, ``pepino_rfc``. This document is
 the specification: the bit-exact block format, the pipelines, the transaction
 rules, the floorplan, the clocking and the test plan. What is seen at the
-ports and registers is in the interface document (``doc/interface.rst``).
+ports and registers is in *Pepino-RFC interface*.
 
 Block format
 ============
@@ -376,8 +376,12 @@ Read path
 6. On a miss, the block joins the fill of its 32-byte header group if one is
    in flight, else starts a fill (at most four in flight), and parks. When
    the fill returns, its four lines are installed and the parked blocks take
-   their headers from the fill beat. A fill with an error response is not
-   installed, and its blocks read as zero with that error.
+   their headers from the fill beat. A lookup that misses in the cycle of
+   its group's fill beat takes its header from that beat. A fill slot stays
+   allocated, and a miss joins it and takes its header from the fill's
+   data, until two cycles after its last line is installed. A fill with an
+   error response is not installed, and its blocks read as zero with that
+   error.
 7. The output sequencer sends compressed bursts in request order. A burst
    starts as soon as its first expanded beat is in read staging, and a slot
    is freed after its fourth beat has been read. ``s_axi_r`` is granted beat
@@ -393,8 +397,21 @@ the header address divided by 8; its low 8 bits select the set, and the tag
 bank holds a valid bit and the upper 29 bits. A miss fetches the aligned 32
 bytes that hold four lines (the headers of 16 blocks) in one NoC beat and
 installs the four lines in four consecutive sets. The victim way comes from
-a round-robin counter. The cache is write-through, and a header write that
-misses allocates nothing.
+a round-robin counter, once per fill, and all four lines go into that way.
+Because a group's four sets are aligned, a fill evicts exactly one whole
+group, so the lines of a group are always all present or all absent. The
+cache is write-through, and a header write that misses allocates nothing.
+
+A header write that hits updates the line by read-modify-write. Its merge
+takes the data of any later data-bank write to the same set, including one
+in the cycle of its read, and fill installs are forwarded the same way, so
+two updates of one line are never lost. A header write whose B carries an
+error invalidates its group in the cache, because the write may not have
+reached memory.
+
+The tag and data banks are single-port. A cycle serves one of: an install
+or walk step, a header write's bank write, a header write's read, a lookup
+read, in that order of priority.
 
 The cache is cleared after a core reset and whenever any descriptor is
 enabled, by walking the 256 sets and clearing every valid bit. Lookups wait
@@ -411,10 +428,17 @@ zero, malformed or failed block). A block whose address matches any entry
 waits, whatever the kinds. The comparison uses block address bits 22:7, so
 two blocks 8 MB apart can also wait on each other. That costs time only.
 
-A fill is not issued while a write entry that has sent its header write,
-and not yet had the B, lies in the fill's header group. A header write is
-not issued while a fill of its group is in flight. Both wait on a NoC
-response that does not depend on them, so neither can deadlock.
+A header write is counted from the start of its read-modify-write until
+its B. A fill is not issued while a header write of its group is counted,
+and a header write does not start while a fill of its group is in flight
+(from NoC issue to its beat) or in the cycle in which such a fill is
+issued. Both wait on a NoC response that does not depend on them, so
+neither can deadlock. A write insert and a read insert in the same cycle
+are compared with each other, and the write is entered first.
+
+These rules were model-checked before the RTL was written. The models,
+their sizes and what they leave out are described in the protocol model
+document, *Protocol models*.
 
 Range table and ring
 ====================
