@@ -146,7 +146,8 @@ fills them with the middle of their range, bit ``t-1`` set and the bits below
 it clear. Then ``x[i] = (m[i] << s) | lsb[i]``, zero-extended to 16 bits.
 
 A header that is neither zero nor well formed (bit 14 clear, bit 15 set,
-``s > d``, ``k > max(w-1, 0)`` or ``8 * msb_bytes > B``) reads as 64 zero
+``s > d``, ``k > max(w-1, 0)``, ``8 * msb_bytes > B``, or ``msb_bytes = 0``
+with ``s < d``) reads as 64 zero
 samples with SLVERR. A well-formed header over a damaged payload decodes by
 the rules above and cannot hang the decoder, because the number of groups is
 fixed.

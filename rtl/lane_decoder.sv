@@ -80,7 +80,7 @@ module lane_decoder (
 
     pend_malformed = 1'b0;
     if (pend_header != 16'd0) begin
-      pend_malformed = !pend_header[14] || pend_header[15] || (pend_header[3:0] > pend_depth) || (pend_header[7:4] > pend_kmax) || (pend_msb_bits > pend_budget_bits);
+      pend_malformed = !pend_header[14] || pend_header[15] || (pend_header[3:0] > pend_depth) || (pend_header[7:4] > pend_kmax) || (pend_msb_bits > pend_budget_bits) || ((pend_header[3:0] < pend_depth) && (pend_header[13:8] == 6'd0));
     end
     pend_wants_data = !pend_zero && (pend_header != 16'd0);
 
