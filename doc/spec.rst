@@ -150,7 +150,13 @@ A header that is neither zero nor well formed (bit 14 clear, bit 15 set,
 with ``s < d``) reads as 64 zero
 samples with SLVERR. A well-formed header over a damaged payload decodes by
 the rules above and cannot hang the decoder, because the number of groups is
-fixed.
+fixed. Two rules matter only for damaged payloads: a prefix ends at its
+first zero or after twelve ones, so that after twelve ones the next bit
+closes the prefix whatever its value, and a decoded ``u`` of ``2**w`` or more
+is unmapped in full before the sum is taken modulo ``2**w``.
+
+Note that splits above ``d - 3`` are never chosen at 256 bits (above
+``d - 4`` at 320 and ``d - 5`` at 384), because those splits always fit.
 
 Example
 -------
