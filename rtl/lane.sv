@@ -1,0 +1,272 @@
+// One lane: write staging, encoder, decoder and read staging
+module lane (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         enc_in_valid,
+  output logic         enc_in_ready,
+  input  logic [255:0] enc_in_data,
+  input  logic         enc_in_last,
+  input  logic         enc_in_depth10,
+  input  logic [1:0]   enc_in_budget,
+  output logic         enc_out_valid,
+  input  logic         enc_out_ready,
+  output logic [255:0] enc_out_data,
+  output logic         enc_out_last,
+  output logic [15:0]  enc_out_header,
+  output logic [5:0]   enc_out_bytes,
+
+  input  logic         dec_cmd_valid,
+  output logic         dec_cmd_ready,
+  input  logic [15:0]  dec_cmd_header,
+  input  logic         dec_cmd_depth10,
+  input  logic [1:0]   dec_cmd_budget,
+  input  logic [3:0]   dec_cmd_slot,
+  input  logic         dec_cmd_zero,
+  input  logic         dec_data_valid,
+  output logic         dec_data_ready,
+  input  logic [255:0] dec_data,
+  input  logic         dec_data_last,
+
+  output logic [63:0]  rs_done,
+  output logic [15:0]  rs_error,
+  input  logic         rs_rd_valid,
+  output logic         rs_rd_ready,
+  input  logic [3:0]   rs_rd_slot,
+  input  logic [1:0]   rs_rd_beat,
+  output logic [255:0] rs_rd_data,
+  output logic         rs_rd_data_valid,
+  input  logic         rs_free_valid,
+  input  logic [3:0]   rs_free_slot
+);
+
+  // Write staging, a ring of 16 blocks. The encoder reads each block twice,
+  // for pass 1 and for pass 3, and a block's place is free once pass 3 has
+  // read it.
+  logic         accept;
+  logic         write_fire;
+  logic [3:0]   write_block;
+  logic [1:0]   write_beat;
+  logic [3:0]   read_block;
+  logic [3:0]   pack_block;
+  logic [4:0]   staged_blocks;
+  logic [4:0]   unread_blocks;
+  logic [2:0]   staged_meta [16];
+  logic         front_read;
+  logic [1:0]   front_beat;
+  logic         pack_read;
+  logic [1:0]   pack_beat;
+  logic         port_busy;
+  logic         front_done;
+  logic         pack_done;
+  logic [5:0]   staging_address;
+  logic [255:0] staging_data;
+
+  // The encoder reads at fixed phases, two cycles in four while both of its
+  // reads run, so it wins the port. Raw beats that meet its reads wait in a
+  // write buffer of two beats, so that a block of four beats goes in without
+  // a bubble.
+  logic         buffer_write [2];
+  logic [255:0] buffer_data [2];
+  logic [5:0]   buffer_address [2];
+  logic         buffer_last [2];
+  logic [2:0]   buffer_meta [2];
+  logic [1:0]   buffered;
+  logic         buffer_head;
+  logic         buffer_tail;
+  logic         push;
+  logic         pop;
+  logic [5:0]   write_address;
+  logic         write_last;
+  logic [2:0]   write_meta;
+  logic         block_written;
+
+  assign port_busy = front_read || pack_read;
+  assign enc_in_ready = staged_blocks != 5'd16 && !(port_busy && buffered == 2'd2);
+  assign accept = enc_in_valid && enc_in_ready;
+  assign write_fire = !port_busy && (buffered != 2'd0 || accept);
+  assign push = accept && (port_busy || buffered != 2'd0);
+  assign pop = write_fire && buffered != 2'd0;
+
+  assign write_address = buffered != 2'd0 ? buffer_address[buffer_head] : {write_block, write_beat};
+  assign write_last = buffered != 2'd0 ? buffer_last[buffer_head] : enc_in_last;
+  assign write_meta = buffered != 2'd0 ? buffer_meta[buffer_head] : {enc_in_depth10, enc_in_budget};
+  assign block_written = write_fire && write_last;
+  assign front_done = front_read && front_beat == 2'd3;
+  assign pack_done = pack_read && pack_beat == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffered <= '0;
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
+    end else begin
+      buffered <= buffered + 2'(push) - 2'(pop);
+      if (push) begin
+        buffer_tail <= !buffer_tail;
+      end
+      if (pop) begin
+        buffer_head <= !buffer_head;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_buffer
+    assign buffer_write[e] = push && buffer_tail == 1'(e);
+    always_ff @(posedge clk) begin
+      if (buffer_write[e]) begin
+        buffer_data[e] <= enc_in_data;
+        buffer_address[e] <= {write_block, write_beat};
+        buffer_last[e] <= enc_in_last;
+        buffer_meta[e] <= {enc_in_depth10, enc_in_budget};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_block <= '0;
+      write_beat <= '0;
+      read_block <= '0;
+      pack_block <= '0;
+      staged_blocks <= '0;
+      unread_blocks <= '0;
+    end else begin
+      if (accept) begin
+        if (enc_in_last) begin
+          write_block <= write_block + 4'd1;
+          write_beat <= '0;
+        end else begin
+          write_beat <= write_beat + 2'd1;
+        end
+      end
+      if (front_done) begin
+        read_block <= read_block + 4'd1;
+      end
+      if (pack_done) begin
+        pack_block <= pack_block + 4'd1;
+      end
+      staged_blocks <= staged_blocks + 5'(accept && enc_in_last) - 5'(pack_done);
+      unread_blocks <= unread_blocks + 5'(block_written) - 5'(front_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_written) begin
+      staged_meta[write_address[5:2]] <= write_meta;
+    end
+  end
+
+  always_comb begin
+    if (pack_read) begin
+      staging_address = {pack_block, pack_beat};
+    end else if (front_read) begin
+      staging_address = {read_block, front_beat};
+    end else begin
+      staging_address = write_address;
+    end
+  end
+
+  sram_64x256 u_write_staging (
+    .clk   (clk),
+    .ce    (port_busy || write_fire),
+    .we    (write_fire),
+    .addr  (staging_address),
+    .wdata (buffered != 2'd0 ? buffer_data[buffer_head] : enc_in_data),
+    .rdata (staging_data)
+  );
+
+  lane_encoder u_encoder (
+    .clk            (clk),
+    .rst            (rst),
+    .block_ready    (unread_blocks != 5'd0),
+    .block_depth10  (staged_meta[read_block][2]),
+    .block_budget   (staged_meta[read_block][1:0]),
+    .front_read     (front_read),
+    .front_beat     (front_beat),
+    .pack_read      (pack_read),
+    .pack_beat      (pack_beat),
+    .read_data      (staging_data),
+    .enc_out_valid  (enc_out_valid),
+    .enc_out_ready  (enc_out_ready),
+    .enc_out_data   (enc_out_data),
+    .enc_out_last   (enc_out_last),
+    .enc_out_header (enc_out_header),
+    .enc_out_bytes  (enc_out_bytes)
+  );
+
+  // Decoder
+  logic         expand_valid;
+  logic [3:0]   expand_slot;
+  logic [1:0]   expand_beat;
+  logic [255:0] expand_data;
+  logic         expand_error;
+
+  lane_decoder u_decoder (
+    .clk             (clk),
+    .rst             (rst),
+    .dec_cmd_valid   (dec_cmd_valid),
+    .dec_cmd_ready   (dec_cmd_ready),
+    .dec_cmd_header  (dec_cmd_header),
+    .dec_cmd_depth10 (dec_cmd_depth10),
+    .dec_cmd_budget  (dec_cmd_budget),
+    .dec_cmd_slot    (dec_cmd_slot),
+    .dec_cmd_zero    (dec_cmd_zero),
+    .dec_data_valid  (dec_data_valid),
+    .dec_data_ready  (dec_data_ready),
+    .dec_data        (dec_data),
+    .dec_data_last   (dec_data_last),
+    .wr_valid        (expand_valid),
+    .wr_slot         (expand_slot),
+    .wr_beat         (expand_beat),
+    .wr_data         (expand_data),
+    .wr_error        (expand_error)
+  );
+
+  // Read staging at slot * 4 + beat, where decoder writes take the port
+  logic       staging_read;
+  logic [1:0] staging_read_delay;
+
+  assign rs_rd_ready = !expand_valid;
+  assign staging_read = rs_rd_valid && rs_rd_ready;
+
+  sram_64x256 u_read_staging (
+    .clk   (clk),
+    .ce    (expand_valid || staging_read),
+    .we    (expand_valid),
+    .addr  (expand_valid ? {expand_slot, expand_beat} : {rs_rd_slot, rs_rd_beat}),
+    .wdata (expand_data),
+    .rdata (rs_rd_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staging_read_delay <= '0;
+    end else begin
+      staging_read_delay <= {staging_read_delay[0], staging_read};
+    end
+  end
+
+  assign rs_rd_data_valid = staging_read_delay[1];
+
+  // Slot status, where a decoder write wins over a free of the same slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rs_done <= '0;
+      rs_error <= '0;
+    end else begin
+      for (int slot = 0; slot < 16; slot++) begin
+        if (expand_valid && expand_slot == 4'(slot)) begin
+          rs_done[4*slot + int'(expand_beat)] <= 1'b1;
+          if (expand_error) begin
+            rs_error[slot] <= 1'b1;
+          end
+        end else if (rs_free_valid && rs_free_slot == 4'(slot)) begin
+          rs_done[4*slot +: 4] <= '0;
+          rs_error[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
