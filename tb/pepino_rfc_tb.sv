@@ -1,0 +1,2285 @@
+// Self-checking top-level testbench of pepino_rfc
+module pepino_rfc_tb;
+  import pepino_rfc_tb_pkg::*;
+
+  localparam bit [39:0] BUFFER_BASE = 40'h10_0000_0000;
+  localparam bit [39:0] BUFFER_STRIDE = 40'h100_0000;
+  localparam bit [39:0] BUFFER_SIZE = 40'h10_0000;
+  localparam bit [39:0] HEADER_BASE = 40'h40_0000_0000;
+  localparam bit [39:0] HEADER_STRIDE = 40'h1_0000;
+  localparam bit [39:0] BYPASS_BASE = 40'h20_0000_0000;
+  localparam int MAX_BLOCK_CASES = 1024;
+  localparam int MAX_DECODE_CASES = 512;
+  localparam int WATCHDOG_CYCLES = 8000;
+
+  // Run options
+  string test_name;
+  string cases_dir;
+  int seed;
+  int lanes;
+  real period_ns;
+
+  // Clocks and resets
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  // Codec port
+  logic [5:0]   s_axi_awid;
+  logic [39:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic         s_axi_awlock;
+  logic [3:0]   s_axi_awcache;
+  logic [2:0]   s_axi_awprot;
+  logic [3:0]   s_axi_awqos;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [255:0] s_axi_wdata;
+  logic [31:0]  s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [5:0]   s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [5:0]   s_axi_arid;
+  logic [39:0]  s_axi_araddr;
+  logic [7:0]   s_axi_arlen;
+  logic [2:0]   s_axi_arsize;
+  logic [1:0]   s_axi_arburst;
+  logic         s_axi_arlock;
+  logic [3:0]   s_axi_arcache;
+  logic [2:0]   s_axi_arprot;
+  logic [3:0]   s_axi_arqos;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [5:0]   s_axi_rid;
+  logic [255:0] s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rlast;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+
+  // NoC port
+  logic [7:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [7:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [7:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arlock;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic [3:0]   m_axi_arqos;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [7:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  // Link, ring and test
+  logic [287:0] link_in_data = '0;
+  logic [287:0] link_out_data;
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  pepino_rfc dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .s_axi_awid      (s_axi_awid),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awlen     (s_axi_awlen),
+    .s_axi_awsize    (s_axi_awsize),
+    .s_axi_awburst   (s_axi_awburst),
+    .s_axi_awlock    (s_axi_awlock),
+    .s_axi_awcache   (s_axi_awcache),
+    .s_axi_awprot    (s_axi_awprot),
+    .s_axi_awqos     (s_axi_awqos),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wlast     (s_axi_wlast),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_bid       (s_axi_bid),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_arid      (s_axi_arid),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arlen     (s_axi_arlen),
+    .s_axi_arsize    (s_axi_arsize),
+    .s_axi_arburst   (s_axi_arburst),
+    .s_axi_arlock    (s_axi_arlock),
+    .s_axi_arcache   (s_axi_arcache),
+    .s_axi_arprot    (s_axi_arprot),
+    .s_axi_arqos     (s_axi_arqos),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_rid       (s_axi_rid),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .s_axi_rlast     (s_axi_rlast),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .m_axi_awid      (m_axi_awid),
+    .m_axi_awaddr    (m_axi_awaddr),
+    .m_axi_awlen     (m_axi_awlen),
+    .m_axi_awsize    (m_axi_awsize),
+    .m_axi_awburst   (m_axi_awburst),
+    .m_axi_awlock    (m_axi_awlock),
+    .m_axi_awcache   (m_axi_awcache),
+    .m_axi_awprot    (m_axi_awprot),
+    .m_axi_awqos     (m_axi_awqos),
+    .m_axi_awvalid   (m_axi_awvalid),
+    .m_axi_awready   (m_axi_awready),
+    .m_axi_wdata     (m_axi_wdata),
+    .m_axi_wstrb     (m_axi_wstrb),
+    .m_axi_wlast     (m_axi_wlast),
+    .m_axi_wvalid    (m_axi_wvalid),
+    .m_axi_wready    (m_axi_wready),
+    .m_axi_bid       (m_axi_bid),
+    .m_axi_bresp     (m_axi_bresp),
+    .m_axi_bvalid    (m_axi_bvalid),
+    .m_axi_bready    (m_axi_bready),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_arlock    (m_axi_arlock),
+    .m_axi_arcache   (m_axi_arcache),
+    .m_axi_arprot    (m_axi_arprot),
+    .m_axi_arqos     (m_axi_arqos),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .link_in_data    (link_in_data),
+    .link_out_data   (link_out_data),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  codec_master codec (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .awid     (s_axi_awid),
+    .awaddr   (s_axi_awaddr),
+    .awlen    (s_axi_awlen),
+    .awsize   (s_axi_awsize),
+    .awburst  (s_axi_awburst),
+    .awlock   (s_axi_awlock),
+    .awcache  (s_axi_awcache),
+    .awprot   (s_axi_awprot),
+    .awqos    (s_axi_awqos),
+    .awvalid  (s_axi_awvalid),
+    .awready  (s_axi_awready),
+    .wdata    (s_axi_wdata),
+    .wstrb    (s_axi_wstrb),
+    .wlast    (s_axi_wlast),
+    .wvalid   (s_axi_wvalid),
+    .wready   (s_axi_wready),
+    .bid      (s_axi_bid),
+    .bresp    (s_axi_bresp),
+    .bvalid   (s_axi_bvalid),
+    .bready   (s_axi_bready),
+    .arid     (s_axi_arid),
+    .araddr   (s_axi_araddr),
+    .arlen    (s_axi_arlen),
+    .arsize   (s_axi_arsize),
+    .arburst  (s_axi_arburst),
+    .arlock   (s_axi_arlock),
+    .arcache  (s_axi_arcache),
+    .arprot   (s_axi_arprot),
+    .arqos    (s_axi_arqos),
+    .arvalid  (s_axi_arvalid),
+    .arready  (s_axi_arready),
+    .rid      (s_axi_rid),
+    .rdata    (s_axi_rdata),
+    .rresp    (s_axi_rresp),
+    .rlast    (s_axi_rlast),
+    .rvalid   (s_axi_rvalid),
+    .rready   (s_axi_rready)
+  );
+
+  noc_memory noc (
+    .clk      (clk),
+    .awid     (m_axi_awid),
+    .awaddr   (m_axi_awaddr),
+    .awlen    (m_axi_awlen),
+    .awsize   (m_axi_awsize),
+    .awburst  (m_axi_awburst),
+    .awlock   (m_axi_awlock),
+    .awcache  (m_axi_awcache),
+    .awprot   (m_axi_awprot),
+    .awqos    (m_axi_awqos),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .wdata    (m_axi_wdata),
+    .wstrb    (m_axi_wstrb),
+    .wlast    (m_axi_wlast),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .bid      (m_axi_bid),
+    .bresp    (m_axi_bresp),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready),
+    .arid     (m_axi_arid),
+    .araddr   (m_axi_araddr),
+    .arlen    (m_axi_arlen),
+    .arsize   (m_axi_arsize),
+    .arburst  (m_axi_arburst),
+    .arlock   (m_axi_arlock),
+    .arcache  (m_axi_arcache),
+    .arprot   (m_axi_arprot),
+    .arqos    (m_axi_arqos),
+    .arvalid  (m_axi_arvalid),
+    .arready  (m_axi_arready),
+    .rid      (m_axi_rid),
+    .rdata    (m_axi_rdata),
+    .rresp    (m_axi_rresp),
+    .rlast    (m_axi_rlast),
+    .rvalid   (m_axi_rvalid),
+    .rready   (m_axi_rready)
+  );
+
+  // AXI handshake rules on both ports. The codec side may drop VALID in a
+  // core reset; the NoC side only when both resets are asserted.
+  axi_hold_checker #(.NAME("s_axi_b"), .WIDTH(8)) check_s_b (
+    .clk(clk), .enable(rst_n), .valid(s_axi_bvalid), .ready(s_axi_bready),
+    .payload({s_axi_bid, s_axi_bresp}));
+  axi_hold_checker #(.NAME("s_axi_r"), .WIDTH(265)) check_s_r (
+    .clk(clk), .enable(rst_n), .valid(s_axi_rvalid), .ready(s_axi_rready),
+    .payload({s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast}));
+  axi_hold_checker #(.NAME("m_axi_aw"), .WIDTH(72)) check_m_aw (
+    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_awvalid), .ready(m_axi_awready),
+    .payload({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache,
+              m_axi_awprot, m_axi_awqos}));
+  axi_hold_checker #(.NAME("m_axi_w"), .WIDTH(289)) check_m_w (
+    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_wvalid), .ready(m_axi_wready),
+    .payload({m_axi_wdata, m_axi_wstrb, m_axi_wlast}));
+  axi_hold_checker #(.NAME("m_axi_ar"), .WIDTH(72)) check_m_ar (
+    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_arvalid), .ready(m_axi_arready),
+    .payload({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache,
+              m_axi_arprot, m_axi_arqos}));
+
+  // Errors and progress
+
+  int errors;
+  longint progress_cycle;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR: %s (cycle %0d)", message, cycle);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + codec.error_count + noc.error_count + check_s_b.error_count + check_s_r.error_count
+           + check_m_aw.error_count + check_m_w.error_count + check_m_ar.error_count;
+  endfunction
+
+  function automatic void note_progress();
+    progress_cycle = cycle;
+  endfunction
+
+  // Vectors from the model
+
+  logic [31:0] block_count_word [0:0];
+  logic [7:0] block_cfg [0:MAX_BLOCK_CASES-1];
+  logic [1023:0] block_raw [0:MAX_BLOCK_CASES-1];
+  logic [15:0] block_header [0:MAX_BLOCK_CASES-1];
+  logic [7:0] block_bytes [0:MAX_BLOCK_CASES-1];
+  logic [383:0] block_payload [0:MAX_BLOCK_CASES-1];
+  logic [1023:0] block_decoded [0:MAX_BLOCK_CASES-1];
+  logic [31:0] decode_count_word [0:0];
+  logic [7:0] decode_cfg [0:MAX_DECODE_CASES-1];
+  logic [15:0] decode_header [0:MAX_DECODE_CASES-1];
+  logic [7:0] decode_beats [0:MAX_DECODE_CASES-1];
+  logic [383:0] decode_payload [0:MAX_DECODE_CASES-1];
+  logic [1023:0] decode_decoded [0:MAX_DECODE_CASES-1];
+  logic [0:0] decode_error [0:MAX_DECODE_CASES-1];
+  int block_cases;
+  int decode_cases;
+
+  task automatic load_vectors();
+    block_count_word[0] = '0;
+    decode_count_word[0] = '0;
+    $readmemh({cases_dir, "/blocks_count.hex"}, block_count_word);
+    $readmemh({cases_dir, "/blocks_cfg.hex"}, block_cfg);
+    $readmemh({cases_dir, "/blocks_raw.hex"}, block_raw);
+    $readmemh({cases_dir, "/blocks_header.hex"}, block_header);
+    $readmemh({cases_dir, "/blocks_bytes.hex"}, block_bytes);
+    $readmemh({cases_dir, "/blocks_payload.hex"}, block_payload);
+    $readmemh({cases_dir, "/blocks_decoded.hex"}, block_decoded);
+    $readmemh({cases_dir, "/decode_count.hex"}, decode_count_word);
+    $readmemh({cases_dir, "/decode_cfg.hex"}, decode_cfg);
+    $readmemh({cases_dir, "/decode_header.hex"}, decode_header);
+    $readmemh({cases_dir, "/decode_beats.hex"}, decode_beats);
+    $readmemh({cases_dir, "/decode_payload.hex"}, decode_payload);
+    $readmemh({cases_dir, "/decode_decoded.hex"}, decode_decoded);
+    $readmemh({cases_dir, "/decode_error.hex"}, decode_error);
+    block_cases = int'(block_count_word[0]);
+    decode_cases = int'(decode_count_word[0]);
+    if (block_cases <= 0 || block_cases > MAX_BLOCK_CASES || decode_cases <= 0 || decode_cases > MAX_DECODE_CASES)
+      fail($sformatf("vectors in %s unreadable: %0d block and %0d decode cases", cases_dir, block_cases,
+                     decode_cases));
+    for (int i = 0; i < block_cases; i++)
+      if ($isunknown({block_cfg[i], block_raw[i], block_header[i], block_bytes[i], block_payload[i],
+                      block_decoded[i]}))
+        fail($sformatf("block case %0d incomplete in %s", i, cases_dir));
+    for (int i = 0; i < decode_cases; i++)
+      if ($isunknown({decode_cfg[i], decode_header[i], decode_beats[i], decode_payload[i], decode_decoded[i],
+                      decode_error[i]}))
+        fail($sformatf("decode case %0d incomplete in %s", i, cases_dir));
+  endtask
+
+  // Block cases of one configuration (bit 2 depth 10, bits 1:0 budget code)
+  function automatic void cases_of(bit [2:0] config_code, ref int list[$]);
+    list.delete();
+    for (int i = 0; i < block_cases; i++)
+      if (block_cfg[i][2:0] == config_code)
+        list.push_back(i);
+  endfunction
+
+  // Clocks, link and reset checks
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 4;
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
+    void'($urandom(seed));
+    clk = 1'b0;
+    forever #(period_ns * 0.5 * 1ns) clk = ~clk;
+  end
+
+  // Asynchronous to clk: 10 ns with an offset
+  initial begin
+    ring_clk = 1'b0;
+    #(3.3ns);
+    forever #(5ns) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // Link: random data every cycle, out equals in of two edges before
+  logic [287:0] link_history [0:1];
+  longint link_edges = 0;
+
+  function automatic logic [287:0] random_link_word();
+    logic [287:0] word;
+    for (int i = 0; i < 9; i++)
+      word[32*i +: 32] = $urandom();
+    return word;
+  endfunction
+
+  always @(posedge clk) begin
+    if (link_edges >= 2 && link_out_data !== link_history[1])
+      fail($sformatf("link_out_data %h, want %h", link_out_data[63:0], link_history[1][63:0]));
+    link_history[1] <= link_history[0];
+    link_history[0] <= link_in_data;
+    link_edges <= link_edges + 1;
+    link_in_data <= random_link_word();
+  end
+
+  // No codec handshake while the core is in reset, and every codec VALID and
+  // READY output low from the assertion on
+  function automatic void check_codec_port_quiet(string when);
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+      fail($sformatf("s_axi VALID or READY high %s: awready %b wready %b arready %b bvalid %b rvalid %b", when,
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+  endfunction
+
+  function automatic void check_noc_port_quiet();
+    if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid)
+      fail("m_axi VALID high with both resets asserted");
+  endfunction
+
+  always @(negedge rst_n) begin
+    #(1ps);
+    check_codec_port_quiet("just after rst_n fell");
+  end
+
+  // Power-on starts with both resets low, and the first edges let the reset
+  // synchronizers settle from a random start in gate-level runs
+  always @(posedge clk or negedge clk) begin
+    if (!rst_n && cycle > 2)
+      check_codec_port_quiet("while rst_n is low");
+    if (!rst_n && !ring_rst_n && cycle > 2)
+      check_noc_port_quiet();
+  end
+
+  // NoC-side rules: IDs, attributes and bypass pass-through
+
+  typedef struct {
+    bit [7:0] id;
+    bit [39:0] addr;
+    bit [7:0] len;
+    bit [2:0] size;
+    bit [1:0] burst;
+    bit lock;
+    bit [3:0] cache;
+    bit [2:0] prot;
+    bit [3:0] qos;
+    longint cycle;
+  } request_t;
+
+  request_t bypass_aw_seen [$];
+  request_t bypass_ar_seen [$];
+  longint payload_r_cycles [$];
+  longint codec_r_cycles [$];
+  longint payload_writes;
+  int guard_aw_limit = -1;
+  bit guard_beat_held;
+  int noc_w_bursts;
+
+  function automatic void check_compressed_attributes(string channel, bit [7:0] id, bit [2:0] size,
+                                                      bit [1:0] burst, bit lock, bit [3:0] cache, bit [2:0] prot,
+                                                      bit [3:0] qos);
+    if (burst != INCR || lock || cache != 4'b0011 || prot != 3'b000 || qos != 4'd0)
+      fail($sformatf("noc %s id %h: burst %0d lock %0d cache %h prot %h qos %h, want INCR 0 3 0 0", channel, id,
+                     burst, lock, cache, prot, qos));
+  endfunction
+
+  function automatic request_t capture(bit [7:0] id, bit [39:0] addr, bit [7:0] len, bit [2:0] size,
+                                       bit [1:0] burst, bit lock, bit [3:0] cache, bit [2:0] prot, bit [3:0] qos);
+    request_t request;
+    request.id = id;
+    request.addr = addr;
+    request.len = len;
+    request.size = size;
+    request.burst = burst;
+    request.lock = lock;
+    request.cache = cache;
+    request.prot = prot;
+    request.qos = qos;
+    request.cycle = cycle;
+    return request;
+  endfunction
+
+  // Bypass requests are matched one cycle late, after the codec master has
+  // recorded the requests it had accepted
+  function automatic void match_bypass();
+    codec_write write;
+    codec_read read;
+    request_t seen;
+
+    while (bypass_aw_seen.size() > 0 && bypass_aw_seen[0].cycle < cycle) begin
+      seen = bypass_aw_seen.pop_front();
+      if (codec.bypass_aw[seen.id[5:0]].size() == 0) begin
+        fail($sformatf("unexpected bypass AW id %h addr %h", seen.id, seen.addr));
+      end else begin
+        write = codec.bypass_aw[seen.id[5:0]].pop_front();
+        if (seen.addr != write.addr || seen.len != write.len || seen.size != write.size || seen.burst != write.burst
+            || seen.lock != write.lock || seen.cache != write.cache || seen.prot != write.prot || seen.qos != write.qos)
+          fail($sformatf("bypass AW id %h addr %h len %0d differs from the codec's (addr %h len %0d)", seen.id,
+                         seen.addr, seen.len, write.addr, write.len));
+      end
+    end
+    while (bypass_ar_seen.size() > 0 && bypass_ar_seen[0].cycle < cycle) begin
+      seen = bypass_ar_seen.pop_front();
+      if (codec.bypass_ar[seen.id[5:0]].size() == 0) begin
+        fail($sformatf("unexpected bypass AR id %h addr %h", seen.id, seen.addr));
+      end else begin
+        read = codec.bypass_ar[seen.id[5:0]].pop_front();
+        if (seen.addr != read.addr || seen.len != read.len || seen.size != read.size || seen.burst != read.burst
+            || seen.lock != read.lock || seen.cache != read.cache || seen.prot != read.prot || seen.qos != read.qos)
+          fail($sformatf("bypass AR id %h addr %h len %0d differs from the codec's (addr %h len %0d)", seen.id,
+                         seen.addr, seen.len, read.addr, read.len));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    match_bypass();
+
+    if (m_axi_awvalid && m_axi_awready) begin
+      case (m_axi_awid[7:6])
+        2'b00: bypass_aw_seen.push_back(capture(m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst,
+                                                m_axi_awlock, m_axi_awcache, m_axi_awprot, m_axi_awqos));
+        2'b10: begin
+          payload_writes++;
+          check_compressed_attributes("payload AW", m_axi_awid, m_axi_awsize, m_axi_awburst, m_axi_awlock,
+                                      m_axi_awcache, m_axi_awprot, m_axi_awqos);
+          if (m_axi_awaddr[6:0] != 0 || m_axi_awlen > 1 || m_axi_awsize != 3'd5)
+            fail($sformatf("payload AW addr %h len %0d size %0d", m_axi_awaddr, m_axi_awlen, m_axi_awsize));
+        end
+        2'b11: begin
+          check_compressed_attributes("header AW", m_axi_awid, m_axi_awsize, m_axi_awburst, m_axi_awlock,
+                                      m_axi_awcache, m_axi_awprot, m_axi_awqos);
+          if (m_axi_awaddr[0] != 0 || m_axi_awlen != 0)
+            fail($sformatf("header AW addr %h len %0d", m_axi_awaddr, m_axi_awlen));
+        end
+        default: fail($sformatf("NoC AW with id %h of no traffic kind", m_axi_awid));
+      endcase
+    end
+
+    if (m_axi_arvalid && m_axi_arready) begin
+      case (m_axi_arid[7:6])
+        2'b00: bypass_ar_seen.push_back(capture(m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+                                                m_axi_arlock, m_axi_arcache, m_axi_arprot, m_axi_arqos));
+        2'b10: begin
+          check_compressed_attributes("payload AR", m_axi_arid, m_axi_arsize, m_axi_arburst, m_axi_arlock,
+                                      m_axi_arcache, m_axi_arprot, m_axi_arqos);
+          if (m_axi_arid[5:2] != 0 || int'(m_axi_arid[1:0]) >= lanes || m_axi_araddr[6:0] != 0
+              || m_axi_arlen > 1 || m_axi_arsize != 3'd5)
+            fail($sformatf("payload AR id %h addr %h len %0d size %0d", m_axi_arid, m_axi_araddr, m_axi_arlen,
+                           m_axi_arsize));
+        end
+        2'b11: begin
+          check_compressed_attributes("fill AR", m_axi_arid, m_axi_arsize, m_axi_arburst, m_axi_arlock,
+                                      m_axi_arcache, m_axi_arprot, m_axi_arqos);
+          if (m_axi_arid[5:2] != 0 || m_axi_araddr[4:0] != 0 || m_axi_arlen != 0 || m_axi_arsize != 3'd5)
+            fail($sformatf("fill AR id %h addr %h len %0d size %0d", m_axi_arid, m_axi_araddr, m_axi_arlen,
+                           m_axi_arsize));
+        end
+        default: fail($sformatf("NoC AR with id %h of no traffic kind", m_axi_arid));
+      endcase
+    end
+
+    if (m_axi_rvalid && m_axi_rready && m_axi_rid[7:6] == 2'b10)
+      payload_r_cycles.push_back(cycle);
+    if (s_axi_rvalid && s_axi_rready)
+      codec_r_cycles.push_back(cycle);
+
+    // After a core reset alone, bursts that were open finish with WSTRB 0,
+    // apart from a beat that was already offered at the assertion
+    if (m_axi_wvalid && m_axi_wready) begin
+      if (noc_w_bursts < guard_aw_limit) begin
+        if (guard_beat_held)
+          guard_beat_held = 1'b0;
+        else if (m_axi_wstrb != '0)
+          fail($sformatf("W beat of burst %0d open at the core reset has WSTRB %h", noc_w_bursts, m_axi_wstrb));
+      end
+      if (m_axi_wlast)
+        noc_w_bursts++;
+    end
+  end
+
+
+  // Register ring driver, with this instance as the first node
+
+  typedef struct {
+    bit [15:0] word0;
+    bit [15:0] word1;
+    bit [15:0] sent;
+    longint entered;
+  } frame_t;
+
+  frame_t ring_queue[$];
+  frame_t ring_in_flight[$];
+  frame_t ring_returned[$];
+  bit ring_second;
+  frame_t ring_current;
+  bit ring_out_second;
+  frame_t ring_out_frame;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_in_valid <= 1'b0;
+      ring_second = 1'b0;
+      ring_in_flight.delete();
+      ring_out_second = 1'b0;
+    end else begin
+
+      // Frames leaving the node
+      if (ring_out_valid) begin
+        if (!ring_out_second) begin
+          ring_out_frame.word0 = ring_out_data;
+          ring_out_frame.entered = ring_cycle;
+          ring_out_second = 1'b1;
+        end else begin
+          ring_out_frame.word1 = ring_out_data;
+          ring_out_second = 1'b0;
+          if (ring_in_flight.size() == 0) begin
+            fail($sformatf("ring frame %h %h came out with none sent", ring_out_frame.word0, ring_out_frame.word1));
+          end else begin
+            ring_current = ring_in_flight.pop_front();
+            if (ring_out_frame.entered != ring_current.entered + 2)
+              fail($sformatf("ring frame %h left %0d cycles after it entered, want 2", ring_current.word0,
+                             ring_out_frame.entered - ring_current.entered));
+            ring_out_frame.sent = ring_current.word0;
+            ring_returned.push_back(ring_out_frame);
+            note_progress();
+          end
+        end
+      end else if (ring_out_second) begin
+        fail("ring frame of one word");
+        ring_out_second = 1'b0;
+      end
+
+      // Frames entering the node, two words on consecutive cycles
+      if (ring_second) begin
+        ring_in_data <= ring_current.word1;
+        ring_second = 1'b0;
+      end else if (ring_queue.size() > 0) begin
+        ring_current = ring_queue.pop_front();
+        ring_current.entered = ring_cycle + 1;
+        ring_in_flight.push_back(ring_current);
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_current.word0;
+        ring_second = 1'b1;
+      end else begin
+        ring_in_valid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic ring_wait();
+    while (ring_queue.size() > 0 || ring_in_flight.size() > 0 || ring_second)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_send(bit done, bit [3:0] hops, bit write, bit [9:0] addr, bit [15:0] data);
+    frame_t frame;
+    frame.word0 = {done, hops, write, addr};
+    frame.word1 = data;
+    ring_queue.push_back(frame);
+  endtask
+
+  // The word 0 that a served frame must come back with
+  function automatic bit [15:0] served_word0(bit write, bit [9:0] addr);
+    return {1'b1, 4'd0, write, addr};
+  endfunction
+
+  task automatic ring_write(bit [9:0] addr, bit [15:0] data);
+    ring_send(1'b0, 4'd0, 1'b1, addr, data);
+  endtask
+
+  task automatic ring_read(bit [9:0] addr, output bit [15:0] data);
+    frame_t frame;
+    ring_wait();
+    ring_send(1'b0, 4'd0, 1'b0, addr, 16'h0);
+    ring_wait();
+    frame = ring_returned[$];
+    if (frame.word0 != served_word0(1'b0, addr))
+      fail($sformatf("ring read of %0d came back with word 0 %h", addr, frame.word0));
+    data = frame.word1;
+  endtask
+
+  // Reads sent back to back, values returned in order
+  task automatic ring_read_batch(bit [9:0] addrs[$], ref bit [15:0] values[$]);
+    int first;
+    ring_wait();
+    first = ring_returned.size();
+    foreach (addrs[i])
+      ring_send(1'b0, 4'd0, 1'b0, addrs[i], 16'h0);
+    ring_wait();
+    values.delete();
+    foreach (addrs[i]) begin
+      if (ring_returned[first + i].word0 != served_word0(1'b0, addrs[i]))
+        fail($sformatf("ring read of %0d came back with word 0 %h", addrs[i], ring_returned[first + i].word0));
+      values.push_back(ring_returned[first + i].word1);
+    end
+  endtask
+
+  // Check every returned frame of a batch of writes
+  task automatic ring_check_writes();
+    ring_wait();
+    foreach (ring_returned[i]) begin
+      if (ring_returned[i].sent[15:10] == 6'b000001 && ring_returned[i].word0 != {1'b1, ring_returned[i].sent[14:0]})
+        fail($sformatf("ring write frame %h came back as %h", ring_returned[i].sent, ring_returned[i].word0));
+    end
+    ring_returned.delete();
+  endtask
+
+  // Descriptors
+
+  bit [39:0] desc_base [16];
+  bit [39:0] desc_limit [16];
+  bit [39:0] desc_header [16];
+  bit [2:0] desc_config [16];
+  bit desc_enabled [16];
+
+  function automatic bit [39:0] buffer_base(int n);
+    return BUFFER_BASE + BUFFER_STRIDE * 40'(n);
+  endfunction
+
+  function automatic bit [39:0] header_base(int n);
+    return HEADER_BASE + HEADER_STRIDE * 40'(n);
+  endfunction
+
+  task automatic write_descriptor_fields(int n, bit [39:0] base, bit [39:0] limit, bit [39:0] header);
+    ring_write(10'(16 * n + 1), base[22:7]);
+    ring_write(10'(16 * n + 2), base[38:23]);
+    ring_write(10'(16 * n + 3), {15'd0, base[39]});
+    ring_write(10'(16 * n + 4), limit[22:7]);
+    ring_write(10'(16 * n + 5), limit[38:23]);
+    ring_write(10'(16 * n + 6), {15'd0, limit[39]});
+    ring_write(10'(16 * n + 7), header[20:5]);
+    ring_write(10'(16 * n + 8), header[36:21]);
+    ring_write(10'(16 * n + 9), {13'd0, header[39:37]});
+  endtask
+
+  function automatic bit [15:0] control_word(bit [2:0] config_code, bit enable);
+    return {12'd0, config_code[1:0], config_code[2], enable};
+  endfunction
+
+  task automatic program_descriptor(int n, bit [39:0] base, bit [39:0] limit, bit [39:0] header,
+                                    bit [2:0] config_code);
+    write_descriptor_fields(n, base, limit, header);
+    ring_write(10'(16 * n), control_word(config_code, 1'b1));
+    ring_check_writes();
+    desc_base[n] = base;
+    desc_limit[n] = limit;
+    desc_header[n] = header;
+    desc_config[n] = config_code;
+    desc_enabled[n] = 1'b1;
+  endtask
+
+  task automatic set_enable(int n, bit enable);
+    ring_write(10'(16 * n), control_word(desc_config[n], enable));
+    ring_check_writes();
+    desc_enabled[n] = enable;
+  endtask
+
+  // Poll the core's view of the enables until it matches
+  task automatic wait_enables(bit [15:0] want);
+    bit [15:0] seen;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_read(10'd257, seen);
+      if (seen == want)
+        return;
+    end
+    fail($sformatf("enable flags read %h, want %h", seen, want));
+  endtask
+
+  function automatic bit [15:0] enabled_mask();
+    bit [15:0] mask;
+    foreach (desc_enabled[i])
+      mask[i] = desc_enabled[i];
+    return mask;
+  endfunction
+
+  // Buffer n of the standard map
+  task automatic setup_buffer(int n, bit [2:0] config_code);
+    program_descriptor(n, buffer_base(n), buffer_base(n) + BUFFER_SIZE, header_base(n), config_code);
+  endtask
+
+  // Until the core uses the enables, and past the header-cache walk that an
+  // enable starts
+  task automatic wait_configured();
+    wait_enables(enabled_mask());
+    repeat (300) @(posedge clk);
+  endtask
+
+  function automatic bit [39:0] block_address(int n, int block);
+    return desc_base[n] + 40'(block) * 128;
+  endfunction
+
+  function automatic bit [39:0] header_address(int n, bit [39:0] addr);
+    return desc_header[n] + 2 * ((addr - desc_base[n]) >> 7);
+  endfunction
+
+  // Expected contents and transaction builders
+
+  block_t expect_block [bit [39:0]];
+  int expect_case [bit [39:0]];
+
+  function automatic block_t expected_block(bit [39:0] addr);
+    if (expect_block.exists(addr))
+      return expect_block[addr];
+    return '0;
+  endfunction
+
+  function automatic codec_write compressed_write(bit [5:0] id, bit [39:0] addr, int cases[$], string note);
+    codec_write write = new();
+    write.id = id;
+    write.addr = addr;
+    write.len = 8'(4 * cases.size() - 1);
+    write.note = note;
+    foreach (cases[j])
+      for (int b = 0; b < 4; b++)
+        write.data.push_back(block_beat(block_raw[cases[j]], b));
+    write.exp_resp = OKAY;
+    return write;
+  endfunction
+
+  // Record what reads of the blocks return once the write has its B
+  function automatic void expect_written(bit [39:0] addr, int cases[$]);
+    foreach (cases[j]) begin
+      expect_block[addr + 128 * 40'(j)] = block_decoded[cases[j]];
+      expect_case[addr + 128 * 40'(j)] = cases[j];
+    end
+  endfunction
+
+  function automatic codec_read compressed_read(bit [5:0] id, bit [39:0] addr, int blocks, string note);
+    codec_read read = new();
+    block_t block;
+    read.id = id;
+    read.addr = addr;
+    read.len = 8'(4 * blocks - 1);
+    read.note = note;
+    read.compressed = 1'b1;
+    for (int j = 0; j < blocks; j++) begin
+      block = expected_block(addr + 128 * 40'(j));
+      for (int b = 0; b < 4; b++) begin
+        read.exp_data.push_back(block_beat(block, b));
+        read.exp_resp.push_back(OKAY);
+        read.check_data.push_back(1'b1);
+      end
+    end
+    return read;
+  endfunction
+
+  function automatic codec_write bypass_write(bit [5:0] id, bit [39:0] addr, int beats, string note);
+    codec_write write = new();
+    beat_t data;
+    write.id = id;
+    write.addr = addr;
+    write.len = 8'(beats - 1);
+    write.note = note;
+    write.bypass = 1'b1;
+    write.cache = 4'($urandom_range(15));
+    write.prot = 3'($urandom_range(7));
+    write.qos = 4'($urandom_range(15));
+    for (int b = 0; b < beats; b++) begin
+      for (int i = 0; i < 8; i++)
+        data[32*i +: 32] = $urandom();
+      write.data.push_back(data);
+      write.strb.push_back($urandom_range(3) == 0 ? 32'($urandom()) : '1);
+    end
+    write.exp_resp = OKAY;
+    return write;
+  endfunction
+
+  // Data a bypass read returns, taken from NoC memory when it is issued
+  function automatic codec_read bypass_read(bit [5:0] id, bit [39:0] addr, int beats, string note);
+    codec_read read = new();
+    read.id = id;
+    read.addr = addr;
+    read.len = 8'(beats - 1);
+    read.note = note;
+    read.bypass = 1'b1;
+    read.cache = 4'($urandom_range(15));
+    read.prot = 3'($urandom_range(7));
+    read.qos = 4'($urandom_range(15));
+    for (int b = 0; b < beats; b++) begin
+      read.exp_data.push_back(noc.peek_line(addr + 40'(32 * b)));
+      read.exp_resp.push_back(OKAY);
+      read.check_data.push_back(1'b1);
+    end
+    return read;
+  endfunction
+
+  // A bypass write's bytes must be in NoC memory after its B
+  function automatic void check_bypass_memory(codec_write write);
+    for (int b = 0; b <= int'(write.len); b++)
+      for (int lane = 0; lane < 32; lane++)
+        if (write.strb[b][lane] && noc.peek_byte(write.addr + 40'(32 * b + lane)) != write.data[b][8*lane +: 8]) begin
+          fail($sformatf("bypass write %0d (%s) byte %0d of beat %0d not in memory", write.tag, write.note, lane, b));
+          return;
+        end
+  endfunction
+
+  // Payload bytes and header of a written block against the vectors; bytes
+  // past used_bytes keep the fill pattern, so the strobes were exact
+  function automatic void check_block_memory(int n, bit [39:0] addr, int index, bit check_tail);
+    bit [15:0] header;
+    int used;
+
+    header = noc.peek_half(header_address(n, addr));
+    if (header != block_header[index])
+      fail($sformatf("block case %0d at %h: header %h in memory, want %h", index, addr, header, block_header[index]));
+    used = int'(block_bytes[index]);
+    for (int j = 0; j < used; j++) begin
+      if (noc.peek_byte(addr + 40'(j)) != block_payload[index][8*j +: 8]) begin
+        fail($sformatf("block case %0d at %h: payload byte %0d is %h, want %h", index, addr, j,
+                       noc.peek_byte(addr + 40'(j)), block_payload[index][8*j +: 8]));
+        return;
+      end
+    end
+    if (check_tail)
+      for (int j = used; j < 128; j++)
+        if (noc.peek_byte(addr + 40'(j)) != fill_byte(addr + 40'(j))) begin
+          fail($sformatf("block case %0d at %h: byte %0d past used_bytes %0d was written", index, addr, j, used));
+          return;
+        end
+  endfunction
+
+  function automatic bit [7:0] fill_byte(bit [39:0] addr);
+    return 8'hA5 ^ addr[7:0] ^ addr[15:8];
+  endfunction
+
+  function automatic void prefill(bit [39:0] addr, int bytes);
+    for (int j = 0; j < bytes; j++)
+      noc.poke_byte(addr + 40'(j), fill_byte(addr + 40'(j)));
+  endfunction
+
+  // Payload reads the NoC saw for one block
+  function automatic int payload_reads_of(bit [39:0] addr, int from, ref int beats);
+    int count = 0;
+    beats = 0;
+    for (int i = from; i < noc.ar_log.size(); i++)
+      if (noc.ar_log[i].id[7:6] == 2'b10 && noc.ar_log[i].addr == addr) begin
+        count++;
+        beats = int'(noc.ar_log[i].len) + 1;
+      end
+    return count;
+  endfunction
+
+  function automatic int writes_to(bit [39:0] low, bit [39:0] high, int from);
+    int count = 0;
+    for (int i = from; i < noc.aw_log.size(); i++)
+      if (noc.aw_log[i].addr >= low && noc.aw_log[i].addr < high)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int reads_from(bit [39:0] low, bit [39:0] high, int from);
+    int count = 0;
+    for (int i = from; i < noc.ar_log.size(); i++)
+      if (noc.ar_log[i].addr >= low && noc.ar_log[i].addr < high)
+        count++;
+    return count;
+  endfunction
+
+  // Waiting
+
+  task automatic wait_write(codec_write write);
+    while (!write.done && !write.abandoned)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_read(codec_read read);
+    while (!read.done && !read.abandoned)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_codec_idle();
+    while (codec.outstanding() > 0)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_noc_idle();
+    while (!noc.idle())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_all();
+    wait_codec_idle();
+    wait_noc_idle();
+    note_progress();
+  endtask
+
+  function automatic void set_random_handshakes(int pct);
+    codec.valid_pct = pct;
+    codec.bready_pct = pct;
+    codec.rready_pct = pct;
+    noc.aw_ready_pct = pct;
+    noc.w_ready_pct = pct;
+    noc.ar_ready_pct = pct;
+    noc.b_valid_pct = pct;
+    noc.r_valid_pct = pct;
+  endfunction
+
+  // Write blocks of the cases in bursts of one to four blocks, then check memory
+  task automatic write_cases(int n, int first_block, int cases[$], bit check_memory);
+    codec_write writes[$];
+    int burst[$];
+    int position = 0;
+    int blocks;
+    bit [39:0] addr;
+
+    prefill(block_address(n, first_block), 128 * cases.size());
+    while (position < cases.size()) begin
+      blocks = $urandom_range(1, 4);
+      if (blocks > cases.size() - position)
+        blocks = cases.size() - position;
+      burst.delete();
+      for (int j = 0; j < blocks; j++)
+        burst.push_back(cases[position + j]);
+      addr = block_address(n, first_block + position);
+      writes.push_back(compressed_write(6'($urandom_range(7)), addr, burst, $sformatf("cases from %0d", position)));
+      codec.send_write(writes[$]);
+      position += blocks;
+    end
+    foreach (writes[i])
+      wait_write(writes[i]);
+    note_progress();
+    for (int j = 0; j < cases.size(); j++) begin
+      addr = block_address(n, first_block + j);
+      expect_written(addr, '{cases[j]});
+      if (check_memory)
+        check_block_memory(n, addr, cases[j], 1'b1);
+    end
+  endtask
+
+  // Read blocks back in bursts of one to four blocks
+  task automatic read_blocks(int n, int first_block, int count);
+    codec_read reads[$];
+    int position = 0;
+    int blocks;
+
+    while (position < count) begin
+      blocks = $urandom_range(1, 4);
+      if (blocks > count - position)
+        blocks = count - position;
+      reads.push_back(compressed_read(6'($urandom_range(7)), block_address(n, first_block + position), blocks,
+                                      $sformatf("blocks from %0d", first_block + position)));
+      codec.send_read(reads[$]);
+      position += blocks;
+    end
+    foreach (reads[i])
+      wait_read(reads[i]);
+    note_progress();
+  endtask
+
+  // Resets
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    repeat (4) @(posedge ring_clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Run 1: sustained workload
+
+  task automatic test_workload();
+    localparam int WRITE_BURSTS = 230;
+    localparam int PREFILL_BURSTS = 64;
+    localparam int WINDOW = 2000;
+    int cases[$];
+    codec_write writes[$];
+    codec_read reads[$];
+    longint window_start;
+    longint w_start;
+    longint r_start;
+    longint w_end;
+    longint r_end;
+    int list[$];
+    longint beats_start;
+    longint beats_end;
+    real encode_rate;
+    real decode_rate;
+
+    setup_buffer(0, 3'b101);
+    wait_configured();
+    cases_of(3'b101, cases);
+
+    fork
+      // Writer: 4-block bursts on IDs 8 to 11, a short queue ahead
+      begin
+        for (int k = 0; k < WRITE_BURSTS; k++) begin
+          list.delete();
+          for (int j = 0; j < 4; j++)
+            list.push_back(cases[(4 * k + j) % cases.size()]);
+          while (codec.aw_queue.size() > 3)
+            @(posedge clk);
+          writes.push_back(compressed_write(6'(8 + k % 4), block_address(0, 4 * k), list, $sformatf("burst %0d", k)));
+          codec.send_write(writes[$]);
+        end
+      end
+
+      // Reader: trails the writer, reading each burst after its B
+      begin
+        while (writes.size() < PREFILL_BURSTS || !writes[PREFILL_BURSTS - 1].done)
+          @(posedge clk);
+        for (int k = 0; k < WRITE_BURSTS; k++) begin
+          while (writes.size() <= k || !writes[k].done || codec.ar_queue.size() > 3)
+            @(posedge clk);
+          for (int j = 0; j < 4; j++)
+            expect_block[block_address(0, 4 * k + j)] = block_decoded[cases[(4 * k + j) % cases.size()]];
+          reads.push_back(compressed_read(6'(k % 4), block_address(0, 4 * k), 4, $sformatf("burst %0d", k)));
+          codec.send_read(reads[$]);
+        end
+      end
+
+      // Measuring window, once both directions stream
+      begin
+        while (reads.size() == 0)
+          @(posedge clk);
+        repeat (200) @(posedge clk);
+        window_start = cycle;
+        w_start = payload_writes;
+        r_start = codec.r_compressed_beats;
+        beats_start = codec.w_compressed_beats;
+        repeat (WINDOW) @(posedge clk);
+        w_end = payload_writes;
+        r_end = codec.r_compressed_beats;
+        beats_end = codec.w_compressed_beats;
+        if ((writes.size() < WRITE_BURSTS || !writes[$].done) && (reads.size() < WRITE_BURSTS || !reads[$].done))
+          $display("window %0d to %0d with both directions streaming", window_start, cycle);
+        else
+          fail("the workload ran dry inside the measuring window");
+      end
+    join
+
+    foreach (reads[i])
+      wait_read(reads[i]);
+    note_progress();
+
+    // Encoded blocks are counted at their NoC payload write, so that data
+    // parked in write staging does not count; expanded beats at s_axi_r
+    encode_rate = 64.0 * real'(w_end - w_start) / (real'(lanes) * WINDOW);
+    decode_rate = 16.0 * real'(r_end - r_start) / (real'(lanes) * WINDOW);
+    $display("lanes %0d (from +lanes, default 4), window %0d cycles: %0d blocks encoded, %0d codec W beats, %0d codec R beats",
+             lanes, WINDOW, w_end - w_start, beats_end - beats_start, r_end - r_start);
+    $display("FIGURE encode_samples_per_lane_cycle %0.3f", encode_rate);
+    $display("FIGURE decode_samples_per_lane_cycle %0.3f", decode_rate);
+    for (int k = 0; k < 8; k++)
+      check_block_memory(0, block_address(0, k), cases[k % cases.size()], 1'b0);
+  endtask
+
+  // Run 2: decode latency with the header in the cache
+
+  task automatic test_latency();
+    int short_cases[$];
+    int long_cases[$];
+    int picked[$];
+    int list[$];
+    codec_read read;
+    int fills;
+    int latency;
+    int worst = 0;
+    longint first_payload;
+
+    setup_buffer(0, 3'b000);
+    setup_buffer(1, 3'b110);
+    wait_configured();
+    codec.valid_pct = 100;
+    codec.rready_pct = 100;
+    codec.bready_pct = 100;
+
+    // Eight blocks of each configuration, written and read once to cache
+    // their headers
+    cases_of(3'b000, short_cases);
+    cases_of(3'b110, long_cases);
+    for (int j = 0; j < 8; j++)
+      picked.push_back(short_cases[(j * 5) % short_cases.size()]);
+    write_cases(0, 0, picked, 1'b1);
+    picked.delete();
+    for (int j = 0; j < 8; j++)
+      picked.push_back(long_cases[(j * 7 + 3) % long_cases.size()]);
+    write_cases(1, 0, picked, 1'b1);
+    read_blocks(0, 0, 8);
+    read_blocks(1, 0, 8);
+
+    // One read at a time, uncontended
+    for (int n = 0; n < 2; n++) begin
+      for (int j = 0; j < 8; j++) begin
+        repeat (20) @(posedge clk);
+        fills = reads_from(header_base(n), header_base(n) + HEADER_STRIDE, 0);
+        payload_r_cycles.delete();
+        codec_r_cycles.delete();
+        read = compressed_read(6'(j), block_address(n, j), 1, $sformatf("latency %0d.%0d", n, j));
+        codec.send_read(read);
+        wait_read(read);
+        if (reads_from(header_base(n), header_base(n) + HEADER_STRIDE, 0) != fills)
+          fail($sformatf("latency read of block %0d of buffer %0d missed in the header cache", j, n));
+        if (payload_r_cycles.size() == 0) begin
+          fail("latency read fetched no payload");
+        end else begin
+          latency = int'(codec_r_cycles[0] - payload_r_cycles[0]);
+          if (latency > worst)
+            worst = latency;
+        end
+      end
+    end
+    $display("FIGURE decode_latency_cycles %0d", worst);
+
+    // Sixteen blocks at 384 bits in one burst, headers cached
+    picked.delete();
+    for (int j = 0; j < 16; j++)
+      picked.push_back(long_cases[(j * 3 + 1) % long_cases.size()]);
+    write_cases(1, 32, picked, 1'b1);
+    read_blocks(1, 32, 16);
+    repeat (20) @(posedge clk);
+    fills = reads_from(header_base(1), header_base(1) + HEADER_STRIDE, 0);
+    payload_r_cycles.delete();
+    codec_r_cycles.delete();
+    read = compressed_read(6'd9, block_address(1, 32), 16, "long burst");
+    codec.send_read(read);
+    wait_read(read);
+    if (reads_from(header_base(1), header_base(1) + HEADER_STRIDE, 0) != fills)
+      fail("the long burst missed in the header cache");
+    if (payload_r_cycles.size() == 0) begin
+      fail("the long burst fetched no payload");
+    end else begin
+      first_payload = payload_r_cycles[0];
+      $display("long burst: %0d cycles from the first payload beat to RLAST", codec_r_cycles[$] - first_payload);
+      $display("FIGURE decode_latency_long_burst_cycles %0d", codec_r_cycles[0] - first_payload);
+    end
+  endtask
+
+  // Run 3: model vectors through the block, and decode cases planted in memory
+
+  task automatic test_vectors();
+    int cases[$];
+    int first_decode_block = 4096;
+    codec_read reads[$];
+    codec_read read;
+    int n;
+    bit [39:0] addr;
+    int ar_mark;
+    int count;
+    int beats;
+
+    for (n = 0; n < 6; n++)
+      setup_buffer(n, 3'((n / 3) << 2 | n % 3));
+    wait_configured();
+    set_random_handshakes(80);
+
+    // Every block case written, checked in memory, read back
+    for (n = 0; n < 6; n++) begin
+      cases_of(desc_config[n], cases);
+      write_cases(n, 0, cases, 1'b1);
+    end
+    ar_mark = noc.ar_log.size();
+    for (n = 0; n < 6; n++) begin
+      cases_of(desc_config[n], cases);
+      read_blocks(n, 0, cases.size());
+      foreach (cases[j]) begin
+        count = payload_reads_of(block_address(n, j), ar_mark, beats);
+        if (count != 1 || beats != (int'(block_bytes[cases[j]]) + 31) / 32)
+          fail($sformatf("block case %0d: %0d payload reads of %0d beats, want one of %0d", cases[j], count, beats,
+                         (int'(block_bytes[cases[j]]) + 31) / 32));
+      end
+    end
+
+    // Decode cases planted as header and payload
+    for (int i = 0; i < decode_cases; i++) begin
+      n = 0;
+      while (desc_config[n] != decode_cfg[i][2:0])
+        n++;
+      addr = block_address(n, first_decode_block + i);
+      noc.poke_half(header_address(n, addr), decode_header[i]);
+      for (int j = 0; j < 48; j++)
+        noc.poke_byte(addr + 40'(j), decode_payload[i][8*j +: 8]);
+      expect_block[addr] = decode_decoded[i];
+    end
+    ar_mark = noc.ar_log.size();
+    for (int i = 0; i < decode_cases; i++) begin
+      n = 0;
+      while (desc_config[n] != decode_cfg[i][2:0])
+        n++;
+      read = compressed_read(6'($urandom_range(7)), block_address(n, first_decode_block + i), 1,
+                             $sformatf("decode case %0d", i));
+      if (decode_error[i])
+        foreach (read.exp_resp[b])
+          read.exp_resp[b] = SLVERR;
+      reads.push_back(read);
+      codec.send_read(read);
+    end
+    foreach (reads[i])
+      wait_read(reads[i]);
+    for (int i = 0; i < decode_cases; i++) begin
+      n = 0;
+      while (desc_config[n] != decode_cfg[i][2:0])
+        n++;
+      count = payload_reads_of(block_address(n, first_decode_block + i), ar_mark, beats);
+      if (decode_beats[i] == 0 && count != 0 || decode_beats[i] != 0 && (count != 1 || beats != int'(decode_beats[i])))
+        fail($sformatf("decode case %0d: %0d payload reads of %0d beats, want %0d beats", i, count, beats,
+                       decode_beats[i]));
+    end
+    $display("%0d block cases and %0d decode cases run", block_cases, decode_cases);
+  endtask
+
+  // Run 4: bypass traffic
+
+  task automatic test_bypass();
+    int cases[$];
+    codec_write writes[$];
+    codec_write slow_writes[$];
+    codec_read reads[$];
+    codec_write write;
+    codec_read read;
+    int slot = 0;
+    int block = 0;
+    int blocks;
+    int list[$];
+    bit [39:0] addr;
+
+    setup_buffer(0, 3'b010);
+    wait_configured();
+    cases_of(3'b010, cases);
+    set_random_handshakes(75);
+
+    // Bypass and compressed writes mixed, on common and separate IDs
+    for (int k = 0; k < 40; k++) begin
+      if ($urandom_range(1)) begin
+        write = bypass_write(6'($urandom_range(1, 4)), BYPASS_BASE + 40'(4096 * slot) + 40'(32 * $urandom_range(7)),
+                             $urandom_range(1, 16), $sformatf("bypass slot %0d", slot));
+        slot++;
+      end else begin
+        blocks = $urandom_range(1, 2);
+        list.delete();
+        for (int j = 0; j < blocks; j++)
+          list.push_back(cases[(block + j) % cases.size()]);
+        write = compressed_write(6'($urandom_range(3, 6)), block_address(0, block), list, $sformatf("block %0d", block));
+        block += blocks;
+      end
+      writes.push_back(write);
+      codec.send_write(write);
+    end
+    foreach (writes[i])
+      wait_write(writes[i]);
+    foreach (writes[i]) begin
+      if (writes[i].bypass) begin
+        check_bypass_memory(writes[i]);
+      end else begin
+        list.delete();
+        for (int j = 0; j <= int'(writes[i].len) / 4; j++)
+          list.push_back(cases[((writes[i].addr - desc_base[0]) / 128 + j) % cases.size()]);
+        expect_written(writes[i].addr, list);
+        foreach (list[j])
+          check_block_memory(0, writes[i].addr + 128 * 40'(j), list[j], 1'b0);
+      end
+    end
+
+    // Reads of both kinds mixed, with new writes beside them
+    foreach (writes[i]) begin
+      if (writes[i].bypass)
+        read = bypass_read(6'($urandom_range(1, 4)), writes[i].addr, int'(writes[i].len) + 1, writes[i].note);
+      else
+        read = compressed_read(6'($urandom_range(1, 4)), writes[i].addr, (int'(writes[i].len) + 1) / 4,
+                               writes[i].note);
+      reads.push_back(read);
+      codec.send_read(read);
+      if (i % 4 == 0) begin
+        write = bypass_write(6'($urandom_range(1, 4)), BYPASS_BASE + 40'(4096 * slot), 4, "beside reads");
+        slot++;
+        codec.send_write(write);
+        slow_writes.push_back(write);
+      end
+    end
+    wait_all();
+    foreach (slow_writes[i])
+      check_bypass_memory(slow_writes[i]);
+    reads.delete();
+
+    // A compressed read of ID 1 whose later blocks miss, while bypass data
+    // of ID 2 arrives
+    set_random_handshakes(100);
+    list.delete();
+    for (int j = 0; j < 20; j++)
+      list.push_back(cases[j % cases.size()]);
+    write_cases(0, 64, list, 1'b0);
+    read = compressed_read(6'd1, block_address(0, 64), 1, "warm group of block 64");
+    codec.send_read(read);
+    wait_read(read);
+    reads.push_back(compressed_read(6'd1, block_address(0, 78), 4, "blocks 78 to 81, later ones miss"));
+    codec.send_read(reads[$]);
+    reads.push_back(bypass_read(6'd2, BYPASS_BASE + 40'h10_0000, 16, "bypass beside a missing read"));
+    codec.send_read(reads[$]);
+    reads.push_back(bypass_read(6'd2, BYPASS_BASE + 40'h10_1000, 16, "second bypass beside a missing read"));
+    codec.send_read(reads[$]);
+    reads.push_back(compressed_read(6'd1, block_address(0, 82), 2, "blocks 82 and 83"));
+    codec.send_read(reads[$]);
+    wait_all();
+
+    // Bypass reads of two IDs, with NoC data interleaved beat by beat
+    noc.interleave = 1'b1;
+    noc.reorder = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      reads.push_back(bypass_read(6'(3 + k % 2), BYPASS_BASE + 40'(4096 * k), 16,
+                                  $sformatf("interleaved %0d", k)));
+      codec.send_read(reads[$]);
+    end
+    reads.push_back(compressed_read(6'd5, block_address(0, 64), 4, "compressed among interleaved"));
+    codec.send_read(reads[$]);
+    wait_all();
+    noc.interleave = 1'b0;
+    noc.reorder = 1'b0;
+
+    // A bypass AW behind compressed write data that a slow NoC holds up
+    list.delete();
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(j + 9) % cases.size()]);
+    noc.w_hold = 1'b1;
+    write = compressed_write(6'd5, block_address(0, 100), list, "held by a slow NoC");
+    codec.send_write(write);
+    slow_writes.delete();
+    slow_writes.push_back(bypass_write(6'd6, BYPASS_BASE + 40'h20_0000, 8, "bypass behind held data"));
+    codec.send_write(slow_writes[0]);
+    slow_writes.push_back(bypass_write(6'd5, BYPASS_BASE + 40'h20_1000, 2, "bypass on the compressed ID"));
+    codec.send_write(slow_writes[1]);
+    repeat (300) @(posedge clk);
+    noc.w_hold = 1'b0;
+    wait_all();
+    check_bypass_memory(slow_writes[0]);
+    check_bypass_memory(slow_writes[1]);
+    expect_written(block_address(0, 100), list);
+    read = compressed_read(6'd6, block_address(0, 100), 4, "read after the slow NoC");
+    codec.send_read(read);
+    wait_all();
+  endtask
+
+  // Run 5: NoC errors
+
+  task automatic test_errors();
+    int cases[$];
+    int list[$];
+    codec_write write;
+    codec_read read;
+    bit [39:0] addr;
+    bit [39:0] header;
+    bit [15:0] old_header;
+    int aw_mark;
+    int ar_mark;
+
+    setup_buffer(0, 3'b100);
+    wait_configured();
+    cases_of(3'b100, cases);
+    write_cases(0, 0, '{cases[0 % cases.size()], cases[1 % cases.size()], cases[2 % cases.size()], cases[3 % cases.size()]}, 1'b1);
+
+    // Payload write B with SLVERR, then with DECERR: no header is written
+    // and the block keeps its old data
+    for (int k = 0; k < 2; k++) begin
+      addr = block_address(0, k);
+      header = header_address(0, addr);
+      old_header = noc.peek_half(header);
+      noc.inject(1'b0, 8'hC0, 8'h80, addr, addr + 128, k == 0 ? SLVERR : DECERR, 1);
+      aw_mark = noc.aw_log.size();
+      write = compressed_write(6'd2, addr, '{cases[(10 + k) % cases.size()]}, "failing payload write");
+      write.exp_resp = k == 0 ? SLVERR : DECERR;
+      codec.send_write(write);
+      wait_write(write);
+      if (writes_to(header, header + 2, aw_mark) != 0)
+        fail("a header was written after a failed payload write");
+      if (noc.peek_half(header) != old_header)
+        fail("the header changed after a failed payload write");
+      read = compressed_read(6'd3, addr, 1, "block after a failed write");
+      codec.send_read(read);
+      wait_read(read);
+    end
+
+    // Header write B with DECERR
+    addr = block_address(0, 8);
+    noc.inject(1'b0, 8'hC0, 8'hC0, header_address(0, addr), header_address(0, addr) + 2, DECERR, 1);
+    write = compressed_write(6'd2, addr, '{cases[5 % cases.size()]}, "failing header write");
+    write.exp_resp = DECERR;
+    codec.send_write(write);
+    wait_write(write);
+
+    // Bypass B with SLVERR
+    noc.inject(1'b0, 8'hC0, 8'h00, BYPASS_BASE, BYPASS_BASE + 40'h1000, SLVERR, 1);
+    write = bypass_write(6'd4, BYPASS_BASE, 4, "failing bypass write");
+    write.exp_resp = SLVERR;
+    codec.send_write(write);
+    wait_write(write);
+
+    // Worst of a burst: DECERR on block 0's header, SLVERR on block 1's payload
+    addr = block_address(0, 16);
+    noc.inject(1'b0, 8'hC0, 8'hC0, header_address(0, addr), header_address(0, addr) + 2, DECERR, 1);
+    noc.inject(1'b0, 8'hC0, 8'h80, addr + 128, addr + 256, SLVERR, 1);
+    aw_mark = noc.aw_log.size();
+    write = compressed_write(6'd2, addr, '{cases[6 % cases.size()], cases[7 % cases.size()]}, "two blocks, two errors");
+    write.exp_resp = DECERR;
+    codec.send_write(write);
+    wait_write(write);
+    if (writes_to(header_address(0, addr + 128), header_address(0, addr + 128) + 2, aw_mark) != 0)
+      fail("a header was written after a failed payload write in a burst");
+
+    // Payload read R with SLVERR: every beat of the block carries it
+    addr = block_address(0, 2);
+    read = compressed_read(6'd3, addr, 1, "warm block 2");
+    codec.send_read(read);
+    wait_read(read);
+    noc.inject(1'b1, 8'hC0, 8'h80, addr, addr + 128, SLVERR, 1);
+    read = compressed_read(6'd3, block_address(0, 1), 3, "payload read error on the second block");
+    for (int b = 4; b < 8; b++) begin
+      read.exp_resp[b] = SLVERR;
+      read.check_data[b] = 1'b0;
+    end
+    codec.send_read(read);
+    wait_read(read);
+    read = compressed_read(6'd3, addr, 1, "block 2 again");
+    codec.send_read(read);
+    wait_read(read);
+
+    // Bypass R with DECERR, data passed through
+    noc.inject(1'b1, 8'hC0, 8'h00, BYPASS_BASE + 40'h4000, BYPASS_BASE + 40'h5000, DECERR, 1);
+    noc.poke_line(BYPASS_BASE + 40'h4020, {8{32'h600d_da7a}});
+    read = bypass_read(6'd4, BYPASS_BASE + 40'h4000, 4, "failing bypass read");
+    foreach (read.exp_resp[b])
+      read.exp_resp[b] = DECERR;
+    codec.send_read(read);
+    wait_read(read);
+
+    // Header fill with DECERR, then SLVERR: not installed, blocks read as
+    // zero with the error, and a later read fetches the line again
+    list.delete();
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(20 + j) % cases.size()]);
+    write_cases(0, 64, list, 1'b1);
+    write_cases(0, 96, list, 1'b1);
+    for (int k = 0; k < 2; k++) begin
+      addr = block_address(0, 64 + 32 * k);
+      header = header_address(0, addr);
+      noc.inject(1'b1, 8'hC0, 8'hC0, header, header + 32, k == 0 ? DECERR : SLVERR, 1);
+      read = compressed_read(6'd5, addr, 2, "failing fill");
+      foreach (read.exp_resp[b]) begin
+        read.exp_resp[b] = k == 0 ? DECERR : SLVERR;
+        read.exp_data[b] = '0;
+      end
+      codec.send_read(read);
+      wait_read(read);
+      ar_mark = noc.ar_log.size();
+      read = compressed_read(6'd5, addr + 128, 2, "after a failing fill");
+      codec.send_read(read);
+      wait_read(read);
+      if (reads_from(header, header + 32, ar_mark) != 1)
+        fail("the line of a failed fill was not fetched again");
+    end
+    wait_all();
+    if (noc.rules_left() != 0)
+      fail($sformatf("%0d injected errors never met their transaction", noc.rules_left()));
+  endtask
+
+  // Run 6: core reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    int cases[$];
+    int list[$];
+    codec_write write;
+    codec_read read;
+    codec_write first_write;
+    codec_read first_read;
+    bit open_burst;
+    bit [15:0] value;
+    int limit;
+
+    setup_buffer(0, 3'b001);
+    wait_configured();
+    cases_of(3'b001, cases);
+    for (int j = 0; j < 8; j++)
+      list.push_back(cases[j]);
+    write_cases(0, 0, list, 1'b1);
+
+    // Traffic with a slow NoC
+    noc.latency = 200;
+    noc.w_ready_pct = 25;
+    codec.send_write(bypass_write(6'd3, BYPASS_BASE, 16, "open at the reset"));
+    codec.send_write(compressed_write(6'd1, block_address(0, 8), '{cases[8 % cases.size()], cases[9 % cases.size()], cases[10 % cases.size()], cases[11 % cases.size()]},
+                                      "in flight at the reset"));
+    codec.send_read(compressed_read(6'd2, block_address(0, 0), 4, "in flight at the reset"));
+    codec.send_read(bypass_read(6'd4, BYPASS_BASE + 40'h8000, 8, "in flight at the reset"));
+    codec.send_write(bypass_write(6'd3, BYPASS_BASE + 40'h1000, 16, "second bypass at the reset"));
+
+    // An open NoC W burst, then an AW held without AWREADY, with reads out
+    open_burst = 1'b0;
+    for (int i = 0; i < 2000 && !open_burst; i++) begin
+      @(posedge clk);
+      open_burst = noc.aw_open.size() > 0 && noc.w_data.size() > 0 && noc.reads.size() > 0;
+    end
+    if (!open_burst)
+      fail("no open NoC W burst with reads outstanding before the reset");
+    noc.aw_hold = 1'b1;
+    for (int i = 0; i < 400 && !m_axi_awvalid; i++)
+      @(posedge clk);
+    if (!m_axi_awvalid)
+      fail("no NoC AW waiting at the core reset");
+    if (noc.reads.size() == 0)
+      fail("no NoC read outstanding at the core reset");
+
+    // Assert between edges
+    #(period_ns * 0.3 * 1ns);
+    guard_aw_limit = noc.aw_log.size() + (m_axi_awvalid ? 1 : 0);
+    guard_beat_held = m_axi_wvalid;
+    $display("core reset at cycle %0d: %0d NoC AWs to finish, %0d reads out, AW waiting %0d, W offered %0d",
+             cycle, guard_aw_limit - noc_w_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid);
+    rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    noc.aw_hold = 1'b0;
+    repeat (10) @(posedge clk);
+    noc.w_ready_pct = 100;
+
+    // Release between edges, with a write and a read offered in the first cycle
+    first_write = bypass_write(6'd7, BYPASS_BASE + 40'h2000, 2, "first cycle after the core reset");
+    first_read = compressed_read(6'd8, block_address(0, 1), 1, "first cycle after the core reset");
+    #(period_ns * 0.6 * 1ns);
+    rst_n = 1'b1;
+    codec.send_write(first_write);
+    codec.send_read(first_read);
+    wait_write(first_write);
+    wait_read(first_read);
+    check_bypass_memory(first_write);
+
+    // Late responses taken and dropped, the guard idle again
+    limit = 0;
+    while (!noc.idle() && limit < 3000) begin
+      @(posedge clk);
+      limit++;
+    end
+    if (!noc.idle())
+      fail("NoC responses due at the core reset were not all taken");
+    if (noc_w_bursts < guard_aw_limit)
+      fail("write bursts open at the core reset were not finished");
+
+    // Bypass requests dropped inside the core by the reset never reach the NoC
+    repeat (2) @(posedge clk);
+    codec.bypass_aw[3].delete();
+    codec.bypass_ar[4].delete();
+
+    // Configuration kept, traffic works again
+    ring_read(10'd0, value);
+    if (value != control_word(3'b001, 1'b1))
+      fail($sformatf("descriptor 0 control reads %h after the core reset", value));
+    ring_read(10'd1, value);
+    if (value != desc_base[0][22:7])
+      fail($sformatf("descriptor 0 base reads %h after the core reset", value));
+    list.delete();
+    for (int j = 0; j < 8; j++)
+      list.push_back(cases[(j + 12) % cases.size()]);
+    set_random_handshakes(80);
+    write_cases(0, 16, list, 1'b1);
+    read_blocks(0, 16, 8);
+    read_blocks(0, 0, 8);
+    guard_aw_limit = -1;
+  endtask
+
+  // Run 7: ring reset alone in mid-traffic
+
+  task automatic test_ring_reset();
+    int cases[$];
+    int list[$];
+    codec_write write;
+    codec_write writes[$];
+    codec_read reads[$];
+    codec_read read;
+    bit [15:0] value;
+    bit [9:0] addrs[$];
+    bit [15:0] values[$];
+    frame_t frame;
+
+    setup_buffer(0, 3'b110);
+    setup_buffer(1, 3'b000);
+    wait_configured();
+    cases_of(3'b110, cases);
+    for (int j = 0; j < 8; j++)
+      list.push_back(cases[j]);
+    write_cases(0, 0, list, 1'b1);
+
+    // Traffic that is in the core when the ring resets
+    noc.latency = 300;
+    list.delete();
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(j + 8) % cases.size()]);
+    writes.push_back(compressed_write(6'd1, block_address(0, 8), list, "in flight at the ring reset"));
+    codec.send_write(writes[0]);
+    reads.push_back(compressed_read(6'd2, block_address(0, 0), 4, "in flight at the ring reset"));
+    codec.send_read(reads[0]);
+    reads.push_back(compressed_read(6'd3, block_address(0, 4), 4, "in flight at the ring reset"));
+    codec.send_read(reads[1]);
+    while (codec.aw_queue.size() > 0 || codec.w_queue.size() > 0 || codec.ar_queue.size() > 0)
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+
+    // Ring reset between ring edges, and a frame in the first cycle after it
+    #(2.7ns);
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #(2ns);
+    ring_returned.delete();
+    ring_send(1'b0, 4'd0, 1'b0, 10'd0, 16'hFFFF);
+    ring_rst_n = 1'b1;
+
+    // A codec write offered in the first cycle after the release passes through
+    write = bypass_write(6'd4, block_address(0, 200), 4, "first cycle after the ring reset");
+    write.strb.delete();
+    for (int b = 0; b < 4; b++)
+      write.strb.push_back('1);
+    @(posedge clk);
+    codec.send_write(write);
+
+    for (int i = 0; i < 20 && (ring_queue.size() > 0 || ring_in_flight.size() > 0); i++)
+      @(posedge ring_clk);
+    if (ring_in_flight.size() > 0 || ring_returned.size() == 0) begin
+      fail("ring read sent in the first cycle after the ring reset was lost");
+      ring_in_flight.delete();
+    end else begin
+      frame = ring_returned[$];
+      if (frame.word0 != served_word0(1'b0, 10'd0) || frame.word1 != 16'h0000)
+        fail($sformatf("ring read in the first cycle after the ring reset came back as %h %h", frame.word0,
+                       frame.word1));
+    end
+    ring_returned.delete();
+
+    // Traffic in the core completes as compressed
+    foreach (writes[i])
+      wait_write(writes[i]);
+    expect_written(block_address(0, 8), list);
+    foreach (reads[i])
+      wait_read(reads[i]);
+    wait_write(write);
+    noc.latency = 40;
+    check_block_memory(0, block_address(0, 8), list[0], 1'b0);
+    check_bypass_memory(write);
+
+    // Descriptors cleared, later accesses pass through
+    for (int n = 0; n < 2; n++)
+      for (int r = 0; r < 10; r++)
+        addrs.push_back(10'(16 * n + r));
+    ring_read_batch(addrs, values);
+    foreach (values[i])
+      if (values[i] != 0)
+        fail($sformatf("register %0d reads %h after the ring reset", addrs[i], values[i]));
+    desc_enabled[0] = 1'b0;
+    desc_enabled[1] = 1'b0;
+    wait_enables(16'h0000);
+    read = bypass_read(6'd5, block_address(0, 0), 4, "compressed block read raw");
+    codec.send_read(read);
+    read = bypass_read(6'd5, block_address(0, 200), 4, "bypass block read back");
+    codec.send_read(read);
+    write = bypass_write(6'd6, block_address(1, 0), 4, "write to a cleared buffer");
+    codec.send_write(write);
+    wait_all();
+    check_bypass_memory(write);
+
+    // Enabled again, compressed again
+    setup_buffer(0, 3'b110);
+    wait_configured();
+    read_blocks(0, 0, 12);
+  endtask
+
+  // Run 8: requests that meet
+
+  task automatic test_hazards();
+    int cases[$];
+    int list[$];
+    codec_write write;
+    codec_write writes[$];
+    codec_read read;
+    codec_read reads[$];
+    bit [39:0] addr;
+    bit [15:0] value;
+    bit busy_seen;
+    int count;
+    int staging_blocks;
+    int fills;
+
+    setup_buffer(0, 3'b101);
+    wait_configured();
+    cases_of(3'b101, cases);
+    set_random_handshakes(85);
+    for (int j = 0; j < 16; j++)
+      list.push_back(cases[j]);
+    write_cases(0, 0, list, 1'b1);
+
+    // A read of a block while its header-line neighbour is written, with the
+    // line first uncached (blocks 0 and 1) and then cached (blocks 4 and 5)
+    for (int k = 0; k < 2; k++) begin
+      addr = block_address(0, 4 * k);
+      if (k == 1) begin
+        read = compressed_read(6'd1, addr, 1, "cache the line");
+        codec.send_read(read);
+        wait_read(read);
+      end
+      read = compressed_read(6'd1, addr, 1, "read beside a neighbour's write");
+      write = compressed_write(6'd2, addr + 128, '{cases[(40 + k) % cases.size()]}, "neighbour write");
+      codec.send_read(read);
+      codec.send_write(write);
+      wait_read(read);
+      wait_write(write);
+      expect_written(addr + 128, '{cases[(40 + k) % cases.size()]});
+      reads.delete();
+      reads.push_back(compressed_read(6'd3, addr + 128, 1, "neighbour after its B"));
+      codec.send_read(reads[0]);
+      reads.push_back(compressed_read(6'd3, addr, 2, "both after the B"));
+      codec.send_read(reads[1]);
+      wait_all();
+      check_block_memory(0, addr + 128, cases[(40 + k) % cases.size()], 1'b0);
+    end
+
+    // Two writes of one block back to back, with one ID and with two
+    for (int k = 0; k < 2; k++) begin
+      addr = block_address(0, 8 + k);
+      writes.delete();
+      writes.push_back(compressed_write(6'd4, addr, '{cases[(44 + k) % cases.size()]}, "first of two writes"));
+      writes.push_back(compressed_write(6'(k == 0 ? 4 : 5), addr, '{cases[(46 + k) % cases.size()]}, "second of two writes"));
+      codec.send_write(writes[0]);
+      codec.send_write(writes[1]);
+      wait_write(writes[0]);
+      wait_write(writes[1]);
+      expect_written(addr, '{cases[(46 + k) % cases.size()]});
+      check_block_memory(0, addr, cases[(46 + k) % cases.size()], 1'b0);
+      read = compressed_read(6'd6, addr, 1, "after two writes");
+      codec.send_read(read);
+      wait_all();
+    end
+
+    // A read and a write of one block in flight together, in both orders:
+    // the read sees the whole old or the whole new block
+    for (int k = 0; k < 2; k++) begin
+      addr = block_address(0, 12 + k);
+      write = compressed_write(6'd7, addr, '{cases[(50 + k) % cases.size()]}, "write meeting a read");
+      read = compressed_read(6'd8, addr, 1, "read meeting a write");
+      read.alt_data = read.exp_data;
+      read.has_alt = 1'b1;
+      for (int b = 0; b < 4; b++)
+        read.exp_data[b] = block_beat(block_decoded[cases[(50 + k) % cases.size()]], b);
+      if (k == 0) begin
+        codec.send_write(write);
+        codec.send_read(read);
+      end else begin
+        codec.send_read(read);
+        codec.send_write(write);
+      end
+      wait_all();
+      expect_written(addr, '{cases[(50 + k) % cases.size()]});
+      read = compressed_read(6'd8, addr, 1, "after the meeting write");
+      codec.send_read(read);
+      wait_all();
+    end
+
+    // Three reads of one ID: the first misses, and the other two together
+    // need every read-staging slot
+    staging_blocks = 16 * lanes;
+    read = compressed_read(6'd9, block_address(0, 1000), 1, "missing first read");
+    codec.send_read(read);
+    reads.delete();
+    reads.push_back(compressed_read(6'd9, block_address(0, 1024), staging_blocks / 2, "half the staging"));
+    codec.send_read(reads[0]);
+    reads.push_back(compressed_read(6'd9, block_address(0, 1024 + staging_blocks / 2), staging_blocks / 2,
+                                    "other half of the staging"));
+    codec.send_read(reads[1]);
+    wait_all();
+
+    // A descriptor disabled in mid-traffic: busy set until its last
+    // transaction answers, field writes refused meanwhile, later accesses
+    // pass through, and an enable clears the header cache
+    set_random_handshakes(100);
+    noc.latency = 400;
+    list.delete();
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(60 + j) % cases.size()]);
+    writes.delete();
+    writes.push_back(compressed_write(6'd10, block_address(0, 32), list, "in flight at the disable"));
+    codec.send_write(writes[0]);
+    reads.delete();
+    reads.push_back(compressed_read(6'd11, block_address(0, 0), 4, "in flight at the disable"));
+    codec.send_read(reads[0]);
+    while (codec.aw_queue.size() > 0 || codec.w_queue.size() > 0 || codec.ar_queue.size() > 0)
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+    set_enable(0, 1'b0);
+    busy_seen = 1'b0;
+    for (int attempt = 0; attempt < 6 && !busy_seen; attempt++) begin
+      ring_read(10'd256, value);
+      busy_seen = value[0];
+    end
+    if (!busy_seen)
+      fail("busy flag of descriptor 0 never read as set with its transactions in flight");
+    ring_write(10'd1, 16'h7777);
+    ring_check_writes();
+    ring_read(10'd256, value);
+    if (value[0]) begin
+      ring_read(10'd1, value);
+      if (value != desc_base[0][22:7])
+        fail($sformatf("base of a busy descriptor changed to %h", value));
+    end else begin
+      $display("note: descriptor 0 was no longer busy at the field write");
+    end
+    wait_enables(16'h0000);
+    write = bypass_write(6'd12, block_address(0, 40), 4, "after the disable");
+    write.strb.delete();
+    for (int b = 0; b < 4; b++)
+      write.strb.push_back('1);
+    codec.send_write(write);
+    wait_all();
+    noc.latency = 40;
+    expect_written(block_address(0, 32), list);
+    check_block_memory(0, block_address(0, 32), list[0], 1'b0);
+    check_bypass_memory(write);
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      ring_read(10'd256, value);
+      if (!value[0])
+        break;
+    end
+    if (value[0])
+      fail("busy flag of descriptor 0 still set after its traffic completed");
+    write_descriptor_fields(0, desc_base[0], desc_limit[0], desc_header[0]);
+    ring_write(10'd0, control_word(desc_config[0], 1'b1));
+    ring_check_writes();
+    desc_enabled[0] = 1'b1;
+    wait_configured();
+    fills = noc.ar_log.size();
+    read = compressed_read(6'd1, block_address(0, 4), 1, "after the enable");
+    codec.send_read(read);
+    wait_all();
+    if (reads_from(header_base(0), header_base(0) + HEADER_STRIDE, fills) == 0)
+      fail("a read after an enable did not fetch its header line again");
+
+    // Overlapping descriptors: the lowest numbered one wins
+    program_descriptor(2, buffer_base(3), buffer_base(3) + 40'h1000, header_base(2), 3'b000);
+    program_descriptor(3, buffer_base(3), buffer_base(3) + BUFFER_SIZE, header_base(3), 3'b110);
+    wait_configured();
+    cases_of(3'b000, list);
+    write = compressed_write(6'd13, buffer_base(3), '{list[3]}, "overlap, descriptor 2");
+    codec.send_write(write);
+    wait_write(write);
+    expect_written(buffer_base(3), '{list[3]});
+    check_block_memory(2, buffer_base(3), list[3], 1'b0);
+    cases_of(3'b110, list);
+    write = compressed_write(6'd13, buffer_base(3) + 40'h1000, '{list[5]}, "overlap, descriptor 3 only");
+    codec.send_write(write);
+    wait_write(write);
+    expect_written(buffer_base(3) + 40'h1000, '{list[5]});
+    check_block_memory(3, buffer_base(3) + 40'h1000, list[5], 1'b0);
+    read = compressed_read(6'd13, buffer_base(3), 1, "overlap read, descriptor 2");
+    codec.send_read(read);
+    read = compressed_read(6'd13, buffer_base(3) + 40'h1000, 1, "overlap read, descriptor 3");
+    codec.send_read(read);
+    wait_all();
+  endtask
+
+  // Run 9: malformed and partial accesses
+
+  task automatic refused_write(codec_write write);
+    int aw_mark;
+    aw_mark = noc.aw_log.size();
+    write.exp_resp = SLVERR;
+    codec.send_write(write);
+    wait_write(write);
+    repeat (100) @(posedge clk);
+    if (noc.aw_log.size() != aw_mark)
+      fail($sformatf("refused write (%s) reached the NoC", write.note));
+  endtask
+
+  task automatic refused_read(codec_read read);
+    int ar_mark;
+    ar_mark = noc.ar_log.size();
+    read.compressed = 1'b0;
+    read.exp_data.delete();
+    read.exp_resp.delete();
+    read.check_data.delete();
+    for (int b = 0; b <= int'(read.len); b++) begin
+      read.exp_data.push_back('0);
+      read.exp_resp.push_back(SLVERR);
+      read.check_data.push_back(1'b1);
+    end
+    codec.send_read(read);
+    wait_read(read);
+    repeat (20) @(posedge clk);
+    if (noc.ar_log.size() != ar_mark)
+      fail($sformatf("refused read (%s) reached the NoC", read.note));
+  endtask
+
+  task automatic test_malformed();
+    int cases[$];
+    int list[$];
+    codec_write write;
+    codec_read read;
+    bit [39:0] addr;
+    int aw_mark;
+    int row_blocks;
+
+    setup_buffer(0, 3'b001);
+    wait_configured();
+    cases_of(3'b001, cases);
+    set_random_handshakes(90);
+    addr = block_address(0, 16);
+
+    // Writes that break a rule of their AW
+    write = compressed_write(6'd1, addr + 32, '{cases[0 % cases.size()]}, "misaligned");
+    refused_write(write);
+    write = compressed_write(6'd1, addr, '{cases[0 % cases.size()], cases[1 % cases.size()]}, "partial block");
+    write.len = 5;
+    write.data = write.data[0:5];
+    refused_write(write);
+    write = compressed_write(6'd1, addr, '{cases[0 % cases.size()]}, "FIXED burst");
+    write.burst = FIXED;
+    refused_write(write);
+    write = compressed_write(6'd1, addr, '{cases[0 % cases.size()]}, "WRAP burst");
+    write.burst = WRAP;
+    refused_write(write);
+    write = compressed_write(6'd1, addr, '{cases[0 % cases.size()], cases[1 % cases.size()]}, "16-byte beats");
+    write.size = 3'd4;
+    refused_write(write);
+    write = compressed_write(6'd1, addr, '{cases[0 % cases.size()]}, "exclusive");
+    write.lock = 1'b1;
+    refused_write(write);
+    write = compressed_write(6'd1, desc_limit[0] - 128, '{cases[0 % cases.size()], cases[1 % cases.size()]}, "beyond the limit");
+    refused_write(write);
+
+    // A strobe missing in one block: the other block is written
+    aw_mark = noc.aw_log.size();
+    prefill(addr, 256);
+    write = compressed_write(6'd2, addr, '{cases[2 % cases.size()], cases[3 % cases.size()]}, "strobe missing in block 1");
+    for (int b = 0; b < 8; b++)
+      write.strb.push_back(b == 6 ? 32'hFFFF_FBFF : '1);
+    write.exp_resp = SLVERR;
+    codec.send_write(write);
+    wait_write(write);
+    wait_all();
+    expect_written(addr, '{cases[2 % cases.size()]});
+    check_block_memory(0, addr, cases[2 % cases.size()], 1'b1);
+    if (writes_to(addr + 128, addr + 256, aw_mark) != 0
+        || writes_to(header_address(0, addr + 128), header_address(0, addr + 128) + 2, aw_mark) != 0)
+      fail("the block with a missing strobe was written");
+
+    // Reads that break a rule
+    read = compressed_read(6'd3, addr + 64, 1, "misaligned read");
+    refused_read(read);
+    read = compressed_read(6'd3, addr, 1, "partial block read");
+    read.len = 1;
+    refused_read(read);
+    read = compressed_read(6'd3, addr, 1, "FIXED read");
+    read.burst = FIXED;
+    refused_read(read);
+    read = compressed_read(6'd3, addr, 1, "WRAP read");
+    read.burst = WRAP;
+    refused_read(read);
+    read = compressed_read(6'd3, addr, 2, "narrow read");
+    read.size = 3'd4;
+    refused_read(read);
+    read = compressed_read(6'd3, addr, 1, "exclusive read");
+    read.lock = 1'b1;
+    refused_read(read);
+    read = compressed_read(6'd3, desc_limit[0] - 256, 3, "read beyond the limit");
+    refused_read(read);
+
+    // A frame 864 samples wide: 13 whole blocks and a half block a row. The
+    // whole blocks are written; the half block and the next row's misaligned
+    // start are refused.
+    row_blocks = 13;
+    list.delete();
+    for (int j = 0; j < row_blocks; j++)
+      list.push_back(cases[j % cases.size()]);
+    addr = block_address(0, 256);
+    prefill(addr, 128 * 14);
+    write = compressed_write(6'd4, addr, list, "row of 864 samples, whole blocks");
+    codec.send_write(write);
+    wait_write(write);
+    expect_written(addr, list);
+    write = compressed_write(6'd4, addr + 128 * row_blocks, '{cases[20 % cases.size()]}, "row of 864 samples, last half block");
+    write.len = 1;
+    write.data = write.data[0:1];
+    refused_write(write);
+    write = compressed_write(6'd4, addr + 1728, '{cases[21 % cases.size()]}, "second row, misaligned start");
+    refused_write(write);
+    read = compressed_read(6'd5, addr, row_blocks, "row of 864 samples read back");
+    codec.send_read(read);
+    wait_all();
+    for (int j = 0; j < row_blocks; j++)
+      check_block_memory(0, addr + 128 * 40'(j), list[j], 1'b1);
+    for (int j = 128 * row_blocks; j < 128 * 14; j++)
+      if (noc.peek_byte(addr + 40'(j)) != fill_byte(addr + 40'(j))) begin
+        fail("a refused partial block was written");
+        break;
+      end
+  endtask
+
+  // Run 10: registers over the ring, and the link
+
+  task automatic test_ring_link();
+    bit [15:0] written [16][10];
+    bit [15:0] mask [10] = '{16'h000E, '1, '1, 16'h0001, '1, '1, 16'h0001, '1, '1, 16'h0007};
+    bit [15:0] value;
+    bit [9:0] addrs[$];
+    bit [15:0] values[$];
+    frame_t frame;
+
+    // Every register written with random data, enable clear, and read back
+    for (int n = 0; n < 16; n++)
+      for (int r = 0; r < 10; r++) begin
+        written[n][r] = 16'($urandom()) & mask[r];
+        ring_write(10'(16 * n + r), written[n][r] | 16'($urandom()) & ~mask[r] & (r == 0 ? 16'hFFFE : 16'hFFFF));
+      end
+    ring_check_writes();
+    for (int n = 0; n < 16; n++)
+      for (int r = 0; r < 10; r++)
+        addrs.push_back(10'(16 * n + r));
+    ring_read_batch(addrs, values);
+    for (int n = 0; n < 16; n++)
+      for (int r = 0; r < 10; r++)
+        if (values[10 * n + r] != written[n][r])
+          fail($sformatf("register %0d reads %h, want %h", 16 * n + r, values[10 * n + r], written[n][r]));
+
+    // Read-only registers
+    ring_write(10'd256, 16'hFFFF);
+    ring_write(10'd257, 16'hFFFF);
+    ring_check_writes();
+    ring_read(10'd256, value);
+    if (value != 0)
+      fail($sformatf("busy flags read %h with no traffic", value));
+    ring_read(10'd257, value);
+    if (value != 0)
+      fail($sformatf("enable flags read %h with every descriptor disabled", value));
+
+    // Field writes refused while enabled; the enable itself is taken
+    setup_buffer(3, 3'b101);
+    setup_buffer(9, 3'b010);
+    wait_enables(16'h0208);
+    ring_write(10'(16 * 3 + 1), 16'h1234);
+    ring_write(10'(16 * 3 + 7), 16'h4321);
+    ring_write(10'(16 * 9 + 9), 16'h0005);
+    ring_write(10'(16 * 3), control_word(3'b010, 1'b1));
+    ring_check_writes();
+    ring_read(10'(16 * 3 + 1), value);
+    if (value != desc_base[3][22:7])
+      fail($sformatf("base of an enabled descriptor changed to %h", value));
+    ring_read(10'(16 * 3 + 7), value);
+    if (value != desc_header[3][20:5])
+      fail($sformatf("header base of an enabled descriptor changed to %h", value));
+    ring_read(10'(16 * 9 + 9), value);
+    if (value != 16'(desc_header[9][39:37]))
+      fail($sformatf("header base bits 39:37 of an enabled descriptor changed to %h", value));
+    ring_read(10'(16 * 3), value);
+    if (value != control_word(3'b101, 1'b1))
+      fail($sformatf("control of an enabled descriptor reads %h, want %h", value, control_word(3'b101, 1'b1)));
+    ring_write(10'(16 * 3), control_word(3'b010, 1'b0));
+    ring_check_writes();
+    ring_read(10'(16 * 3), value);
+    if (value != control_word(3'b101, 1'b0))
+      fail($sformatf("control after a disable reads %h, want %h", value, control_word(3'b101, 1'b0)));
+    desc_enabled[3] = 1'b0;
+    wait_enables(16'h0200);
+    ring_write(10'(16 * 3 + 1), 16'h1234);
+    ring_check_writes();
+    ring_read(10'(16 * 3 + 1), value);
+    if (value != 16'h1234)
+      fail($sformatf("base of a disabled descriptor reads %h, want 1234", value));
+
+    // Frames for other nodes, and frames already served, pass on
+    ring_send(1'b0, 4'd3, 1'b1, 10'(16 * 3 + 1), 16'hBEEF);
+    ring_send(1'b1, 4'd0, 1'b1, 10'(16 * 3 + 1), 16'hCAFE);
+    ring_send(1'b1, 4'd5, 1'b0, 10'(16 * 3 + 2), 16'hF00D);
+    ring_wait();
+    frame = ring_returned[$ - 2];
+    if (frame.word0 != {1'b0, 4'd2, 1'b1, 10'(16 * 3 + 1)} || frame.word1 != 16'hBEEF)
+      fail($sformatf("frame for the third node came out as %h %h", frame.word0, frame.word1));
+    frame = ring_returned[$ - 1];
+    if (frame.word0 != {1'b1, 4'd0, 1'b1, 10'(16 * 3 + 1)} || frame.word1 != 16'hCAFE)
+      fail($sformatf("served frame came out as %h %h", frame.word0, frame.word1));
+    frame = ring_returned[$];
+    if (frame.word0 != {1'b1, 4'd5, 1'b0, 10'(16 * 3 + 2)} || frame.word1 != 16'hF00D)
+      fail($sformatf("served read frame came out as %h %h", frame.word0, frame.word1));
+    ring_returned.delete();
+    ring_read(10'(16 * 3 + 1), value);
+    if (value != 16'h1234)
+      fail($sformatf("a frame for another node wrote the register (%h)", value));
+
+    // The link has run with random data since power-on
+    repeat (200) @(posedge clk);
+    if (link_edges < 1000)
+      fail("link checked over too few cycles");
+  endtask
+
+  // Watchdog and end of run
+
+  always @(posedge clk) begin
+    if (codec.last_progress > progress_cycle)
+      progress_cycle = codec.last_progress;
+    if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
+      $display("ERROR: watchdog, nothing completed for %0d cycles; NoC idle %0d; codec waits for%s",
+               WATCHDOG_CYCLES, noc.idle(), codec.waiting_for());
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  task automatic end_of_run();
+    wait_all();
+    @(posedge clk);
+    match_bypass();
+    foreach (codec.bypass_aw[i])
+      if (codec.bypass_aw[i].size() != 0)
+        fail($sformatf("bypass write of ID %0d never reached the NoC", i));
+    foreach (codec.bypass_ar[i])
+      if (codec.bypass_ar[i].size() != 0)
+        fail($sformatf("bypass read of ID %0d never reached the NoC", i));
+    if (codec.b_count == 0 && codec.r_last_count == 0 && test_name != "ring_link")
+      fail("no codec transaction completed");
+    $display("%s: %0d cycles, %0d writes and %0d reads answered, %0d errors", test_name, cycle, codec.b_count,
+             codec.r_last_count, total_errors());
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    progress_cycle = 0;
+    #(1ps);
+    $display("test %s, seed %0d, lanes %0d, clk %0.3f ns", test_name, seed, lanes, period_ns);
+    load_vectors();
+    power_on_reset();
+    note_progress();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "vectors": test_vectors();
+      "bypass": test_bypass();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "hazards": test_hazards();
+      "malformed": test_malformed();
+      "ring_link": test_ring_link();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    end_of_run();
+  end
+
+endmodule
