@@ -1,0 +1,251 @@
+// Conflict table of 64 blocks in flight
+//
+// Every compressed block holds an entry from its insert until it retires,
+// and a block whose address bits 22:7 match any entry waits at the insert.
+// The 64-entry compare takes two cycles, so an insert port raises ready one
+// cycle after its request first appears, and the other port's insert of that
+// cycle is compared separately. Write entries also keep their header address
+// and a flag that counts a header write from its read-modify-write to its B,
+// which the fill check compares against a fill's header group.
+module conflict_table (
+  input  logic         clk,
+  input  logic         rst,
+
+  // write insert
+  input  logic         wr_valid,
+  output logic         wr_ready,
+  input  logic [15:0]  wr_block_tag,
+  input  logic [39:1]  wr_header_addr,
+  output logic [5:0]   wr_entry,
+
+  // read insert
+  input  logic         rd_valid,
+  output logic         rd_ready,
+  input  logic         rd_space,
+  input  logic [15:0]  rd_block_tag,
+  output logic [5:0]   rd_entry,
+
+  // retirements, up to four a cycle
+  input  logic [3:0]   retire_valid,
+  input  logic [23:0]  retire_entry,
+
+  // header write counted from its read-modify-write
+  input  logic         count_valid,
+  input  logic [5:0]   count_entry,
+
+  // header address of an entry
+  input  logic [5:0]   lookup_entry,
+  output logic [39:1]  lookup_header_addr,
+
+  // fill check: result one cycle after the group is given
+  input  logic         check_valid,
+  input  logic [15:0]  check_group,
+  output logic         check_blocked
+);
+
+  // Entry state
+  logic [63:0] valid_q;
+  logic [63:0] write_q;
+  logic [63:0] counted_q;
+  logic [15:0] block_tag_q [64];
+  logic [39:1] header_addr_q [64];
+
+  logic        wr_take;
+  logic        rd_take;
+
+  assign wr_take = wr_valid & wr_ready;
+  assign rd_take = rd_valid & rd_ready;
+
+  // Free entries: writes take the lowest, reads the highest
+  logic [5:0] low_free;
+  logic [5:0] high_free;
+  logic       any_free;
+  logic [5:0] low_free_q;
+  logic [5:0] high_free_q;
+  logic       any_free_q;
+
+  // Lowest set bit in two levels of eight, to keep the encoder shallow
+  function automatic logic [5:0] lowest_set(logic [63:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = '0;
+      for (int b = 7; b >= 0; b--) begin
+        if (bits[8*g+b]) begin
+          group_low[g] = 3'(b);
+        end
+      end
+    end
+    group = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {group, group_low[group]};
+  endfunction
+
+  logic [63:0] free_reversed;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      free_reversed[i] = !valid_q[63-i];
+    end
+  end
+
+  assign low_free = lowest_set(~valid_q);
+  assign high_free = 6'd63 - lowest_set(free_reversed);
+
+  assign any_free = !(&valid_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_free_q <= 1'b0;
+    end else begin
+      any_free_q <= any_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_free_q <= low_free;
+    high_free_q <= high_free;
+  end
+
+  // Compare stage 1
+  logic [63:0] wr_match_q;
+  logic [63:0] rd_match_q;
+  logic        same_q;
+  logic        wr_checked_q;
+  logic        rd_checked_q;
+  logic        wr_took_q;
+  logic        rd_took_q;
+  logic [5:0]  wr_took_entry_q;
+  logic [5:0]  rd_took_entry_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      wr_match_q[i] <= block_tag_q[i] == wr_block_tag;
+      rd_match_q[i] <= block_tag_q[i] == rd_block_tag;
+    end
+    same_q <= wr_block_tag == rd_block_tag;
+    wr_took_entry_q <= wr_entry;
+    rd_took_entry_q <= rd_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_checked_q <= 1'b0;
+      rd_checked_q <= 1'b0;
+      wr_took_q <= 1'b0;
+      rd_took_q <= 1'b0;
+    end else begin
+      wr_checked_q <= wr_valid & !wr_take;
+      rd_checked_q <= rd_valid & !rd_take;
+      wr_took_q <= wr_take;
+      rd_took_q <= rd_take;
+    end
+  end
+
+  // Compare stage 2. A read that meets a write of its block in the same
+  // cycle waits, so the write is entered first.
+  logic wr_conflict;
+  logic rd_conflict;
+
+  assign wr_conflict = |(wr_match_q & valid_q) | (rd_took_q & same_q);
+  assign rd_conflict = |(rd_match_q & valid_q) | (wr_took_q & same_q) | (wr_checked_q & wr_valid & same_q);
+
+  // The free entries are one cycle old, so the entry taken last cycle by the
+  // other port is excluded, and a read never takes the last free entry.
+  assign wr_entry = low_free_q;
+  assign rd_entry = high_free_q;
+  assign wr_ready = wr_checked_q & !wr_conflict & any_free_q & !(rd_took_q & rd_took_entry_q == low_free_q);
+  assign rd_ready = rd_checked_q & !rd_conflict & any_free_q & rd_space & high_free_q != low_free_q
+                    & !(wr_took_q & wr_took_entry_q == high_free_q);
+
+  // Entry updates
+  logic [63:0] retire_mask;
+
+  always_comb begin
+    retire_mask = '0;
+    for (int r = 0; r < 4; r++) begin
+      if (retire_valid[r]) begin
+        retire_mask[retire_entry[6*r +: 6]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      counted_q <= '0;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (retire_mask[i]) begin
+          valid_q[i] <= 1'b0;
+          counted_q[i] <= 1'b0;
+        end else if (count_valid && count_entry == 6'(i)) begin
+          counted_q[i] <= 1'b1;
+        end
+      end
+      if (wr_take) begin
+        valid_q[wr_entry] <= 1'b1;
+      end
+      if (rd_take) begin
+        valid_q[rd_entry] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_take) begin
+      write_q[wr_entry] <= 1'b1;
+      block_tag_q[wr_entry] <= wr_block_tag;
+      header_addr_q[wr_entry] <= wr_header_addr;
+    end
+    if (rd_take) begin
+      write_q[rd_entry] <= 1'b0;
+      block_tag_q[rd_entry] <= rd_block_tag;
+    end
+  end
+
+  assign lookup_header_addr = header_addr_q[lookup_entry];
+
+  // Fill check against counted header writes, in two stages
+  logic [63:0] group_match_q;
+  logic        check_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      group_match_q[i] <= write_q[i] & header_addr_q[i][20:5] == check_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= check_valid;
+    end
+  end
+
+  assign check_blocked = !check_q | |(group_match_q & counted_q);
+
+  // Invariants
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((retire_mask & ~valid_q) == '0)
+        else $error("conflict_table: entry retired twice");
+      assert (!(count_valid && !(valid_q[count_entry] && write_q[count_entry])))
+        else $error("conflict_table: header write counted for an entry that is not a write");
+      assert (!(wr_take && valid_q[wr_entry]))
+        else $error("conflict_table: write insert into a used entry");
+      assert (!(rd_take && valid_q[rd_entry]))
+        else $error("conflict_table: read insert into a used entry");
+      assert (!(wr_take && rd_take && wr_entry == rd_entry))
+        else $error("conflict_table: both inserts took one entry");
+    end
+  end
+
+endmodule

@@ -1,0 +1,1146 @@
+// Header cache and conflict table unit testbench
+module header_cache_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES = 4;
+  localparam logic [39:0] BLOCK_BASE = 40'h10_0000_0000;
+  localparam logic [39:0] HEADER_BASE = 40'h20_0000_0000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.357 clk = ~clk;
+
+  // Device under test
+  logic                  invalidate;
+  logic                  wr_ins_valid;
+  logic                  wr_ins_ready;
+  logic [39:7]           wr_ins_block_addr;
+  logic [39:1]           wr_ins_header_addr;
+  logic [5:0]            wr_ins_entry;
+  logic                  wr_retire_valid;
+  logic [5:0]            wr_retire_entry;
+  logic                  hdr_req_valid;
+  logic                  hdr_req_ready;
+  logic [5:0]            hdr_req_entry;
+  logic [15:0]           hdr_req_value;
+  logic                  hw_valid;
+  logic                  hw_ready;
+  logic [5:0]            hw_entry;
+  logic [39:1]           hw_addr;
+  logic [15:0]           hw_value;
+  logic                  hwb_valid;
+  logic [5:0]            hwb_entry;
+  logic                  rd_req_valid;
+  logic                  rd_req_ready;
+  logic [39:7]           rd_req_block_addr;
+  logic [39:1]           rd_req_header_addr;
+  logic                  rd_req_depth10;
+  logic [1:0]            rd_req_budget;
+  logic [1:0]            rd_req_lane;
+  logic [3:0]            rd_req_slot;
+  logic                  pr_valid;
+  logic                  pr_ready;
+  logic [39:7]           pr_addr;
+  logic                  pr_len;
+  logic [1:0]            pr_lane;
+  logic [LANES-1:0]      dec_cmd_valid;
+  logic [LANES-1:0]      dec_cmd_ready;
+  logic [16*LANES-1:0]   dec_cmd_header;
+  logic [LANES-1:0]      dec_cmd_depth10;
+  logic [2*LANES-1:0]    dec_cmd_budget;
+  logic [4*LANES-1:0]    dec_cmd_slot;
+  logic [LANES-1:0]      dec_cmd_zero;
+  logic                  pd_valid;
+  logic [1:0]            pd_lane;
+  logic [1:0]            pd_resp;
+  logic                  pd_last;
+  logic                  fill_valid;
+  logic                  fill_ready;
+  logic [39:5]           fill_addr;
+  logic [1:0]            fill_index;
+  logic                  fill_r_valid;
+  logic [1:0]            fill_r_index;
+  logic [255:0]          fill_r_data;
+  logic [1:0]            fill_r_resp;
+  logic [2*16*LANES-1:0] slot_resp;
+  logic                  slot_free_valid;
+  logic [1:0]            slot_free_lane;
+  logic [3:0]            slot_free_slot;
+  logic                  walking;
+
+  header_cache #(
+    .LANES (LANES)
+  ) dut (
+    .*
+  );
+
+  // Bookkeeping
+  int unsigned cycle = 0;
+  int errors = 0;
+  string test_name = "reset";
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d [%s]: %s", cycle, test_name, message);
+  endfunction
+
+  // Header memory, two bytes a word
+  logic [15:0] header_mem [logic [38:0]];
+
+  function automatic logic [15:0] mem_read(logic [39:1] addr);
+    return header_mem.exists(addr) ? header_mem[addr] : 16'h0000;
+  endfunction
+
+  function automatic logic [39:7] block_addr(int index);
+    logic [39:0] byte_addr = BLOCK_BASE + 40'(index) * 40'd128;
+    return byte_addr[39:7];
+  endfunction
+
+  function automatic logic [39:1] header_addr(int index);
+    logic [39:0] byte_addr = HEADER_BASE + 40'(index) * 40'd2;
+    return byte_addr[39:1];
+  endfunction
+
+  function automatic logic [39:5] group_of(logic [39:1] addr);
+    return addr[39:5];
+  endfunction
+
+  // A well-formed 10-bit header for a given budget
+  function automatic logic [15:0] good_header(int budget);
+    int split = $urandom_range(0, 10);
+    int width = 10 - split;
+    int kmax = width > 1 ? width - 1 : 0;
+    int k = $urandom_range(0, kmax);
+    int budget_bytes = budget == 0 ? 32 : budget == 1 ? 40 : 48;
+    int msb = width == 0 ? 0 : $urandom_range(2, budget_bytes);
+    return {2'b01, 6'(msb), 4'(k), 4'(split)};
+  endfunction
+
+  // NoC error injection
+  logic [1:0] fill_error [logic [39:5]];
+  logic [1:0] payload_error [logic [39:7]];
+
+  // NoC timing knobs
+  int fill_latency_min = 6;
+  int fill_latency_max = 12;
+  int fill_ready_percent = 100;
+  int payload_latency = 8;
+  int pr_ready_percent = 100;
+  int hw_ready_percent = 100;
+  int land_latency = 3;
+  int b_latency = 4;
+  int cmd_ready_percent = 80;
+
+  // Fills
+  typedef struct {
+    logic [39:5]  group;
+    logic [1:0]   index;
+    int unsigned  due;
+    logic [255:0] data;
+    logic [1:0]   resp;
+    bit           stale;
+  } fill_t;
+
+  fill_t       fills [$];
+  int          fills_issued = 0;
+  int          fills_outstanding_max = 0;
+  int unsigned fills_of_group [logic [39:5]];
+
+  // Header writes
+  typedef struct {
+    logic [39:1] addr;
+    logic [15:0] value;
+    logic [5:0]  entry;
+    int unsigned land;
+    int unsigned b;
+    bit          landed;
+  } header_write_t;
+
+  header_write_t header_writes [$];
+  int            header_writes_sent = 0;
+
+  // Payload reads
+  typedef struct {
+    logic [1:0]  lane;
+    logic [3:0]  slot;
+    int          beats;
+    logic [1:0]  resp;
+    int unsigned due;
+  } payload_t;
+
+  payload_t payloads [$];
+  int       payload_beat = 0;
+  bit       hold_hwb = 0;
+
+  // Read scoreboard
+  typedef struct {
+    bit          busy;
+    logic [39:7] block;
+    logic [15:0] header;
+    bit          zero;
+    bit          len;
+    logic [1:0]  resp;
+    bit          cmd_seen;
+    bit          pr_seen;
+    bit          data_done;
+    int unsigned done_cycle;
+    int unsigned data_cycle;
+  } read_t;
+
+  read_t reads [LANES][16];
+  logic [3:0] pr_order [LANES][$];
+  int reads_done = 0;
+
+  // Live conflict-table entries as the testbench sees them
+  logic [15:0] live_write_tags [$];
+  logic [15:0] live_read_tags [$];
+
+  function automatic bit tag_live(logic [15:0] tags [$], logic [15:0] tag);
+    foreach (tags[i]) begin
+      if (tags[i] == tag) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void tag_drop(ref logic [15:0] tags [$], input logic [15:0] tag);
+    foreach (tags[i]) begin
+      if (tags[i] == tag) begin
+        tags.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // Write blocks: insert, then a header update or a retire after a delay
+  typedef struct {
+    int          index;
+    bit          drop;
+    logic [15:0] value;
+    int          delay;
+  } write_request_t;
+
+  typedef struct {
+    logic [5:0]  entry;
+    logic [15:0] value;
+    bit          drop;
+    int unsigned due;
+  } write_followup_t;
+
+  write_request_t  write_queue [$];
+  write_followup_t followups [$];
+  logic [15:0]     write_tag_of_entry [64];
+  int              write_outstanding = 0;
+  int unsigned     write_accept_cycle;
+  logic [5:0]      last_write_entry;
+  bit              hdr_hold = 0;
+
+  // NoC model: fills, payload reads, header writes, B responses
+  function automatic bit group_has_fill(logic [39:5] group);
+    foreach (fills[i]) begin
+      if (fills[i].group == group && !fills[i].stale) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit group_has_header_write(logic [39:5] group);
+    foreach (header_writes[i]) begin
+      if (header_writes[i].addr[39:5] == group) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fill_r_valid <= 1'b0;
+      pd_valid <= 1'b0;
+      hwb_valid <= 1'b0;
+      fill_ready <= 1'b0;
+      pr_ready <= 1'b0;
+      hw_ready <= 1'b0;
+      fills.delete();
+      payloads.delete();
+      header_writes.delete();
+      payload_beat = 0;
+    end else begin
+      // fill issue
+      if (fill_valid && fill_ready) begin
+        fill_t fill;
+        fill.group = fill_addr;
+        fill.index = fill_index;
+        fill.due = cycle + $urandom_range(fill_latency_min, fill_latency_max);
+        for (int i = 0; i < 16; i++) begin
+          fill.data[16*i +: 16] = mem_read({fill_addr, 4'(i)});
+        end
+        fill.resp = fill_error.exists(fill_addr) ? fill_error[fill_addr] : 2'b00;
+        fill.stale = 0;
+        if (group_has_fill(fill_addr)) begin
+          fail($sformatf("second fill of group %h in flight", fill_addr));
+        end
+        if (group_has_header_write(fill_addr)) begin
+          fail($sformatf("fill of group %h issued while its header write waits for B", fill_addr));
+        end
+        foreach (fills[i]) begin
+          if (fills[i].index == fill_index) begin
+            fail("fill index used twice");
+          end
+        end
+        fills.push_back(fill);
+        fills_issued++;
+        fills_of_group[fill_addr] = fills_of_group.exists(fill_addr) ? fills_of_group[fill_addr] + 1 : 1;
+        if (fills.size() > fills_outstanding_max) begin
+          fills_outstanding_max = fills.size();
+        end
+      end
+
+      // a fill issued before an invalidation may meet a second fill of its group
+      if (invalidate) begin
+        foreach (fills[i]) begin
+          fills[i].stale = 1;
+        end
+      end
+
+      // payload read issue
+      if (pr_valid && pr_ready) begin
+        payload_t payload;
+        automatic bit found = 0;
+        payload.lane = pr_lane;
+        payload.beats = pr_len ? 2 : 1;
+        payload.resp = payload_error.exists(pr_addr) ? payload_error[pr_addr] : 2'b00;
+        payload.due = cycle + payload_latency;
+        for (int s = 0; s < 16; s++) begin
+          automatic read_t r = reads[pr_lane][s];
+          if (!found && r.busy && !r.zero && !r.pr_seen && r.block == pr_addr) begin
+            found = 1;
+            payload.slot = 4'(s);
+            reads[pr_lane][s].pr_seen = 1;
+            if (r.len != pr_len) begin
+              fail($sformatf("payload length %0d for block %h, expected %0d", pr_len, pr_addr, r.len));
+            end
+            pr_order[pr_lane].push_back(4'(s));
+          end
+        end
+        if (!found) begin
+          fail($sformatf("unexpected payload read of block %h on lane %0d", pr_addr, pr_lane));
+        end else begin
+          payloads.push_back(payload);
+        end
+      end
+
+      // header write issue
+      if (hw_valid && hw_ready) begin
+        header_write_t write;
+        write.addr = hw_addr;
+        write.value = hw_value;
+        write.entry = hw_entry;
+        write.land = cycle + land_latency;
+        write.b = cycle + land_latency + b_latency;
+        write.landed = 0;
+        if (group_has_fill(hw_addr[39:5])) begin
+          fail($sformatf("header write to group %h sent while a fill of it is in flight", hw_addr[39:5]));
+        end
+        header_writes.push_back(write);
+        header_writes_sent++;
+      end
+
+      // header writes land in memory, then their B returns
+      hwb_valid <= 1'b0;
+      foreach (header_writes[i]) begin
+        if (!header_writes[i].landed && cycle >= header_writes[i].land) begin
+          header_mem[header_writes[i].addr] = header_writes[i].value;
+          header_writes[i].landed = 1;
+        end
+      end
+      if (header_writes.size() > 0 && header_writes[0].landed && cycle >= header_writes[0].b && !hold_hwb) begin
+        hwb_valid <= 1'b1;
+        hwb_entry <= header_writes[0].entry;
+        tag_drop(live_write_tags, write_tag_of_entry[header_writes[0].entry]);
+        write_outstanding--;
+        header_writes.pop_front();
+      end
+
+      // one R beat a cycle: a payload burst in progress, else a fill, else a new burst
+      fill_r_valid <= 1'b0;
+      pd_valid <= 1'b0;
+      if (payload_beat == 0) begin
+        automatic int pick = -1;
+        foreach (fills[i]) begin
+          if (cycle >= fills[i].due && (pick < 0 || fills[i].due < fills[pick].due)) begin
+            pick = i;
+          end
+        end
+        if (pick >= 0) begin
+          fill_r_valid <= 1'b1;
+          fill_r_index <= fills[pick].index;
+          fill_r_data <= fills[pick].data;
+          fill_r_resp <= fills[pick].resp;
+          fills.delete(pick);
+        end else if (payloads.size() > 0 && cycle >= payloads[0].due) begin
+          payload_beat = 1;
+        end
+      end
+      if (payload_beat > 0) begin
+        automatic payload_t payload = payloads[0];
+        pd_valid <= 1'b1;
+        pd_lane <= payload.lane;
+        pd_resp <= payload.resp;
+        pd_last <= payload_beat == payload.beats;
+        if (payload_beat == payload.beats) begin
+          reads[payload.lane][payload.slot].data_done = 1;
+          reads[payload.lane][payload.slot].data_cycle = cycle;
+          tag_drop(live_read_tags, reads[payload.lane][payload.slot].block[22:7]);
+          payloads.pop_front();
+          payload_beat = 0;
+        end else begin
+          payload_beat++;
+        end
+      end
+
+      fill_ready <= $urandom_range(0, 99) < fill_ready_percent;
+      pr_ready <= $urandom_range(0, 99) < pr_ready_percent;
+      hw_ready <= $urandom_range(0, 99) < hw_ready_percent;
+    end
+  end
+
+  // Lanes: take commands and compare with the scoreboard
+  always @(posedge clk) begin
+    if (rst) begin
+      dec_cmd_ready <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (dec_cmd_valid[l] && dec_cmd_ready[l]) begin
+          automatic logic [3:0] slot = dec_cmd_slot[4*l +: 4];
+          automatic read_t r = reads[l][slot];
+          if (!r.busy || r.cmd_seen) begin
+            fail($sformatf("command for lane %0d slot %0d that has no read waiting", l, slot));
+          end else begin
+            if (dec_cmd_zero[l] != r.zero) begin
+              fail($sformatf("lane %0d slot %0d zero flag %0d, expected %0d", l, slot, dec_cmd_zero[l], r.zero));
+            end
+            if (!r.zero && dec_cmd_header[16*l +: 16] != r.header) begin
+              fail($sformatf("lane %0d slot %0d header %h, expected %h", l, slot, dec_cmd_header[16*l +: 16], r.header));
+            end
+            if (!r.zero) begin
+              if (pr_order[l].size() == 0 || pr_order[l][0] != slot) begin
+                fail($sformatf("lane %0d command for slot %0d out of payload order", l, slot));
+              end else begin
+                void'(pr_order[l].pop_front());
+              end
+            end
+            reads[l][slot].cmd_seen = 1;
+            reads[l][slot].done_cycle = cycle;
+          end
+        end
+        dec_cmd_ready[l] <= $urandom_range(0, 99) < cmd_ready_percent;
+      end
+    end
+  end
+
+  // Completed slots: check the response and free the slot
+  always @(posedge clk) begin
+    slot_free_valid <= 1'b0;
+    if (!rst) begin
+      automatic bit freed = 0;
+      for (int l = 0; l < LANES; l++) begin
+        for (int s = 0; s < 16; s++) begin
+          automatic read_t r = reads[l][s];
+          if (!freed && r.busy && r.cmd_seen && (r.zero || r.data_done) && cycle > r.done_cycle + 3
+              && (r.zero || cycle > r.data_cycle + 3)) begin
+            if (slot_resp[2*(16*l+s) +: 2] != r.resp) begin
+              fail($sformatf("lane %0d slot %0d response %0d, expected %0d", l, s, slot_resp[2*(16*l+s) +: 2], r.resp));
+            end
+            if (!r.zero && !r.pr_seen) begin
+              fail($sformatf("lane %0d slot %0d finished without its payload read", l, s));
+            end
+            slot_free_valid <= 1'b1;
+            slot_free_lane <= 2'(l);
+            slot_free_slot <= 4'(s);
+            reads[l][s].busy = 0;
+            reads_done++;
+            freed = 1;
+          end
+        end
+      end
+    end
+  end
+
+  // Read requests, presented in order
+  typedef struct {
+    int  index;
+    bit  depth10;
+    logic [1:0] budget;
+  } read_request_t;
+
+  read_request_t read_queue [$];
+  logic [1:0] next_lane = 0;
+  int reads_accepted = 0;
+  int reads_wanted = 0;
+  int unsigned read_accept_cycle;
+
+  function automatic int free_slot(int lane);
+    for (int s = 0; s < 16; s++) begin
+      if (!reads[lane][s].busy && !(rd_req_valid && rd_req_lane == 2'(lane) && rd_req_slot == 4'(s))) begin
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_read(int lane, int slot, read_request_t request);
+    read_t r;
+    logic [15:0] header = mem_read(header_addr(request.index));
+    logic [39:5] group = group_of(header_addr(request.index));
+    int split = int'(header[3:0]);
+    int k = int'(header[7:4]);
+    int msb = int'(header[13:8]);
+    int depth = request.depth10 ? 10 : 8;
+    int width = depth - split;
+    int kmax = width > 1 ? width - 1 : 0;
+    int budget_bytes = request.budget == 0 ? 32 : request.budget == 1 ? 40 : 48;
+    int used = msb + 8 * split < budget_bytes ? msb + 8 * split : budget_bytes;
+    bit malformed = !header[14] || header[15] || split > depth || k > kmax || msb > budget_bytes
+                    || split < depth && msb == 0;
+    r = '{default: 0};
+    r.busy = 1;
+    r.block = block_addr(request.index);
+    r.header = header;
+    r.len = used > 32;
+    if (fill_error.exists(group)) begin
+      r.zero = 1;
+      r.resp = fill_error[group];
+    end else if (header == 16'h0000) begin
+      r.zero = 1;
+    end else if (malformed) begin
+      r.zero = 1;
+      r.resp = 2'b10;
+    end else begin
+      r.resp = payload_error.exists(r.block) ? payload_error[r.block] : 2'b00;
+    end
+    reads[lane][slot] = r;
+    if (!r.zero) begin
+      live_read_tags.push_back(r.block[22:7]);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rd_req_valid <= 1'b0;
+    end else begin
+      if (rd_req_valid && rd_req_ready) begin
+        automatic read_request_t request = read_queue.pop_front();
+        if (tag_live(live_write_tags, rd_req_block_addr[22:7])) begin
+          fail($sformatf("read of block %h entered while a write of it is live", rd_req_block_addr));
+        end
+        expect_read(int'(rd_req_lane), int'(rd_req_slot), request);
+        reads_accepted++;
+        read_accept_cycle = cycle;
+        next_lane <= rd_req_lane + 1'b1;
+        rd_req_valid <= 1'b0;
+      end else if (!rd_req_valid && read_queue.size() > 0) begin
+        automatic int slot = free_slot(int'(next_lane));
+        if (slot >= 0) begin
+          automatic read_request_t request = read_queue[0];
+          rd_req_valid <= 1'b1;
+          rd_req_block_addr <= block_addr(request.index);
+          rd_req_header_addr <= header_addr(request.index);
+          rd_req_depth10 <= request.depth10;
+          rd_req_budget <= request.budget;
+          rd_req_lane <= next_lane;
+          rd_req_slot <= 4'(slot);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      wr_ins_valid <= 1'b0;
+      wr_retire_valid <= 1'b0;
+      hdr_req_valid <= 1'b0;
+    end else begin
+      if (wr_ins_valid && wr_ins_ready) begin
+        automatic write_request_t request = write_queue.pop_front();
+        write_followup_t followup;
+        if (tag_live(live_write_tags, wr_ins_block_addr[22:7]) || tag_live(live_read_tags, wr_ins_block_addr[22:7])) begin
+          fail($sformatf("write of block %h entered while its block is live", wr_ins_block_addr));
+        end
+        live_write_tags.push_back(wr_ins_block_addr[22:7]);
+        write_tag_of_entry[wr_ins_entry] = wr_ins_block_addr[22:7];
+        followup.entry = wr_ins_entry;
+        followup.value = request.value;
+        followup.drop = request.drop;
+        followup.due = cycle + request.delay;
+        followups.push_back(followup);
+        write_outstanding++;
+        write_accept_cycle = cycle;
+        last_write_entry = wr_ins_entry;
+        wr_ins_valid <= 1'b0;
+      end else if (!wr_ins_valid && write_queue.size() > 0) begin
+        wr_ins_valid <= 1'b1;
+        wr_ins_block_addr <= block_addr(write_queue[0].index);
+        wr_ins_header_addr <= header_addr(write_queue[0].index);
+      end
+
+      // retires and header updates, in due order
+      wr_retire_valid <= 1'b0;
+      if (hdr_req_valid && hdr_req_ready) begin
+        hdr_req_valid <= 1'b0;
+      end
+      if (followups.size() > 0 && cycle >= followups[0].due && !hdr_hold) begin
+        if (followups[0].drop) begin
+          wr_retire_valid <= 1'b1;
+          wr_retire_entry <= followups[0].entry;
+          tag_drop(live_write_tags, write_tag_of_entry[followups[0].entry]);
+          write_outstanding--;
+          void'(followups.pop_front());
+        end else if (!hdr_req_valid || hdr_req_ready) begin
+          hdr_req_valid <= 1'b1;
+          hdr_req_entry <= followups[0].entry;
+          hdr_req_value <= followups[0].value;
+          void'(followups.pop_front());
+        end
+      end
+    end
+  end
+
+  // Cache against memory: every valid line equals memory, and no line sits
+  // in two ways of a set
+  function automatic logic [31:0] tag_word(int way, int set);
+    case (way)
+      0: return dut.gen_way[0].u_tag.u_macro.mem[set];
+      1: return dut.gen_way[1].u_tag.u_macro.mem[set];
+      2: return dut.gen_way[2].u_tag.u_macro.mem[set];
+      default: return dut.gen_way[3].u_tag.u_macro.mem[set];
+    endcase
+  endfunction
+
+  function automatic logic [63:0] data_word(int way, int set);
+    case (way)
+      0: return dut.gen_way[0].u_data.u_macro.mem[set];
+      1: return dut.gen_way[1].u_data.u_macro.mem[set];
+      2: return dut.gen_way[2].u_data.u_macro.mem[set];
+      default: return dut.gen_way[3].u_data.u_macro.mem[set];
+    endcase
+  endfunction
+
+  int lines_cached = 0;
+
+  function automatic void check_cache();
+    lines_cached = 0;
+    for (int set = 0; set < 256; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        logic [31:0] tag = tag_word(way, set);
+        if (tag[29]) begin
+          logic [39:3] line = {tag[28:0], 8'(set)};
+          logic [63:0] data = data_word(way, set);
+          lines_cached++;
+          for (int other = way + 1; other < 4; other++) begin
+            logic [31:0] tag_other = tag_word(other, set);
+            if (tag_other[29] && tag_other[28:0] == tag[28:0]) begin
+              fail($sformatf("line %h in ways %0d and %0d", line, way, other));
+            end
+          end
+          for (int h = 0; h < 4; h++) begin
+            if (data[16*h +: 16] != mem_read({line, 2'(h)})) begin
+              fail($sformatf("cached header %h at %h, memory holds %h", data[16*h +: 16], {line, 2'(h), 1'b0},
+                             mem_read({line, 2'(h)})));
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Wait until every request has been served and the table is empty
+  task automatic wait_idle(int limit = 20000);
+    int waited = 0;
+    while (read_queue.size() > 0 || write_queue.size() > 0 || followups.size() > 0 || write_outstanding > 0
+           || reads_done < reads_wanted || dut.u_table.valid_q != '0 || walking || hdr_req_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("time-out: %0d reads left, %0d writes left, table %h", reads_wanted - reads_done,
+                       write_outstanding, dut.u_table.valid_q));
+        return;
+      end
+    end
+    repeat (4) @(posedge clk);
+    check_cache();
+  endtask
+
+  task automatic read_block(int index, bit depth10 = 1, logic [1:0] budget = 2'd2);
+    read_queue.push_back('{index: index, depth10: depth10, budget: budget});
+    reads_wanted++;
+  endtask
+
+  task automatic write_block(int index, logic [15:0] value, int delay = 2, bit drop = 0);
+    write_queue.push_back('{index: index, drop: drop, value: value, delay: delay});
+  endtask
+
+  task automatic clear_cache();
+    @(posedge clk);
+    invalidate <= 1'b1;
+    @(posedge clk);
+    invalidate <= 1'b0;
+    @(posedge clk);
+    while (walking) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic fill_group(int group, int blocks = 16);
+    for (int i = 0; i < blocks; i++) begin
+      header_mem[header_addr(16 * group + i)] = good_header(2);
+    end
+  endtask
+
+  task automatic expect_fills(int fills_before, int count, string what);
+    if (fills_issued - fills_before != count) begin
+      fail($sformatf("%s: %0d fills, expected %0d", what, fills_issued - fills_before, count));
+    end
+  endtask
+
+  task automatic start_test(string name);
+    $display("test %s done: %0d reads, %0d fills, %0d header writes so far", test_name, reads_done, fills_issued,
+             header_writes_sent);
+    test_name = name;
+  endtask
+
+  // Tests
+  int fills_before;
+  int walk_cycles;
+
+  initial begin
+    invalidate = 1'b0;
+    slot_free_valid = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < 16; s++) begin
+        reads[l][s] = '{default: 0};
+      end
+    end
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+
+    // walk after reset
+    start_test("walk");
+    @(posedge clk);
+    walk_cycles = 0;
+    while (walking) begin
+      @(posedge clk);
+      walk_cycles++;
+    end
+    if (walk_cycles < 256) begin
+      fail($sformatf("walk took %0d cycles", walk_cycles));
+    end
+    check_cache();
+    if (lines_cached != 0) begin
+      fail("lines valid after the walk");
+    end
+
+    // miss, then hits on the whole group
+    start_test("miss_hit");
+    fill_group(0);
+    fills_before = fills_issued;
+    read_block(0);
+    wait_idle();
+    expect_fills(fills_before, 1, "first read");
+    fills_before = fills_issued;
+    for (int i = 0; i < 16; i++) begin
+      read_block(i);
+    end
+    wait_idle();
+    expect_fills(fills_before, 0, "reads of a cached group");
+
+    // back-to-back misses of one group join one fill
+    start_test("join");
+    fill_group(1);
+    fills_before = fills_issued;
+    for (int i = 0; i < 8; i++) begin
+      read_block(16 + i);
+    end
+    wait_idle();
+    expect_fills(fills_before, 1, "eight reads of one group");
+
+    // zero, malformed and well-formed headers, every budget and both depths
+    start_test("headers");
+    header_mem[header_addr(32)] = 16'h0000;
+    header_mem[header_addr(33)] = 16'h0A04;
+    header_mem[header_addr(34)] = 16'hC000;
+    header_mem[header_addr(35)] = 16'h400B;
+    header_mem[header_addr(36)] = 16'h4095;
+    header_mem[header_addr(37)] = 16'h7102;
+    header_mem[header_addr(38)] = 16'h4A00;
+    header_mem[header_addr(39)] = 16'h6108;
+    header_mem[header_addr(40)] = 16'h4009;
+    header_mem[header_addr(41)] = 16'h400A;
+    header_mem[header_addr(42)] = 16'h4109;
+    header_mem[header_addr(43)] = 16'h5008;
+    header_mem[header_addr(44)] = 16'h4024;
+    header_mem[header_addr(45)] = 16'h4878;
+    header_mem[header_addr(46)] = 16'h4108;
+    header_mem[header_addr(47)] = 16'h4608;
+    for (int i = 32; i < 48; i++) begin
+      read_block(i, 1, 2'(i % 4));
+      read_block(i, i % 2 == 0, 2'd0);
+    end
+    wait_idle();
+
+    // payload read errors
+    start_test("payload_error");
+    payload_error[block_addr(2)] = 2'b10;
+    payload_error[block_addr(3)] = 2'b11;
+    read_block(2);
+    read_block(3);
+    read_block(4);
+    wait_idle();
+    payload_error.delete();
+
+    // fill error: blocks read as zero with the error, nothing installed
+    start_test("fill_error");
+    fill_group(3);
+    fill_error[group_of(header_addr(48))] = 2'b11;
+    fills_before = fills_issued;
+    for (int i = 0; i < 4; i++) begin
+      read_block(48 + i);
+    end
+    wait_idle();
+    fill_error.delete();
+    read_block(48);
+    wait_idle();
+    expect_fills(fills_before, 2, "read after a failed fill");
+
+    // four fills in flight, and a fifth group waits
+    start_test("four_fills");
+    clear_cache();
+    fill_latency_min = 60;
+    fill_latency_max = 80;
+    fills_outstanding_max = 0;
+    for (int g = 4; g < 9; g++) begin
+      fill_group(g);
+    end
+    for (int g = 4; g < 9; g++) begin
+      read_block(16 * g);
+    end
+    wait_idle();
+    if (fills_outstanding_max != 4) begin
+      fail($sformatf("%0d fills in flight at most, expected 4", fills_outstanding_max));
+    end
+
+    // parking table full: twenty misses on four slow fills
+    start_test("parking_full");
+    clear_cache();
+    for (int i = 0; i < 5; i++) begin
+      for (int g = 4; g < 8; g++) begin
+        read_block(16 * g + i);
+      end
+    end
+    wait_idle();
+    fill_latency_min = 6;
+    fill_latency_max = 12;
+
+    // hits while fills are in flight
+    start_test("hit_under_miss");
+    read_block(0);
+    wait_idle();
+    fill_latency_min = 40;
+    fill_latency_max = 40;
+    read_block(16 * 9);
+    for (int i = 1; i < 12; i++) begin
+      read_block(i);
+    end
+    wait_idle();
+    fill_latency_min = 6;
+    fill_latency_max = 12;
+
+    // header write read-modify-write on a cached line
+    start_test("header_write");
+    read_block(0);
+    wait_idle();
+    write_block(0, good_header(2));
+    write_block(5, good_header(2));
+    wait_idle();
+    fills_before = fills_issued;
+    read_block(0);
+    read_block(5);
+    wait_idle();
+    expect_fills(fills_before, 0, "reads after header writes");
+
+    // Protocol models, finding 3: header writes to one line one, two and three cycles apart
+    for (int gap = 0; gap < 4; gap++) begin
+      start_test($sformatf("rmw_forward_gap%0d", gap));
+      read_block(0);
+      wait_idle();
+      write_block(0, good_header(2), 1);
+      write_block(1, good_header(2), 1);
+      write_block(2, good_header(2), 1);
+      hdr_hold = 1;
+      wait (write_queue.size() == 0 && followups.size() == 3);
+      repeat (4) @(posedge clk);
+      followups[0].due = cycle + 1;
+      followups[1].due = cycle + 1 + gap;
+      followups[2].due = cycle + 1 + 2 * gap;
+      hdr_hold = 0;
+      wait_idle();
+      fills_before = fills_issued;
+      read_block(0);
+      read_block(1);
+      read_block(2);
+      wait_idle();
+      expect_fills(fills_before, 0, "reads of a line after its header writes");
+    end
+
+    // a header write waits for a fill of its group in flight
+    start_test("header_waits_for_fill");
+    clear_cache();
+    fill_latency_min = 50;
+    fill_latency_max = 50;
+    read_block(64);
+    wait (fills.size() > 0);
+    write_block(65, good_header(2), 1);
+    wait_idle();
+    fill_latency_min = 6;
+    fill_latency_max = 12;
+
+    // a fill waits for a header write of its group that has no B yet
+    start_test("fill_waits_for_header");
+    clear_cache();
+    hold_hwb = 1;
+    write_block(80, good_header(2), 1);
+    wait (header_writes.size() > 0);
+    fills_before = fills_issued;
+    read_block(81);
+    repeat (60) @(posedge clk);
+    expect_fills(fills_before, 0, "fill while a header write waits for B");
+    hold_hwb = 0;
+    wait_idle();
+    expect_fills(fills_before, 1, "fill after the header write's B");
+
+    // Protocol models, finding 2: a fill issued in the cycle in which a header write of its
+    // group starts, swept over the relative timing
+    for (int offset = 0; offset < 12; offset++) begin
+      start_test($sformatf("fill_meets_rmw_%0d", offset));
+      clear_cache();
+      write_block(96, good_header(2), 1);
+      hdr_hold = 1;
+      wait (write_queue.size() == 0 && followups.size() == 1);
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          hdr_hold = 0;
+        end
+        begin
+          read_block(97);
+        end
+      join
+      wait_idle();
+      read_block(96);
+      read_block(97);
+      wait_idle();
+    end
+
+    // Protocol models, finding 4: a lookup that decides in the cycle of its group's fill beat
+    for (int offset = 0; offset < 16; offset++) begin
+      start_test($sformatf("miss_meets_beat_%0d", offset));
+      clear_cache();
+      fill_latency_min = 8;
+      fill_latency_max = 8;
+      fills_before = fills_issued;
+      read_block(112);
+      wait (reads_accepted > 0 && read_queue.size() == 0);
+      repeat (offset) @(posedge clk);
+      read_block(116);
+      wait_idle();
+      expect_fills(fills_before, 1, "two reads of one group");
+    end
+
+    // Protocol models, finding 5: a lookup that reads the tag just before the install
+    for (int offset = 0; offset < 16; offset++) begin
+      start_test($sformatf("miss_meets_install_%0d", offset));
+      clear_cache();
+      fill_latency_min = 4;
+      fill_latency_max = 4;
+      fills_before = fills_issued;
+      read_block(128);
+      wait (fills.size() > 0);
+      repeat (offset) @(posedge clk);
+      read_block(132);
+      read_block(136);
+      wait_idle();
+      expect_fills(fills_before, 1, "reads around an install");
+    end
+    fill_latency_min = 6;
+    fill_latency_max = 12;
+
+    // Protocol models, finding 6: a write and a read of one block reach the table together
+    start_test("same_cycle_insert");
+    fill_group(10);
+    header_mem[header_addr(160)] = good_header(2);
+    read_block(160);
+    write_block(160, good_header(2), 30);
+    wait_idle();
+    if (read_accept_cycle <= write_accept_cycle) begin
+      fail("read entered before the write that met it");
+    end
+
+    // conflict waits: read behind read, write behind read, read behind write
+    start_test("conflict_waits");
+    payload_latency = 40;
+    read_block(161);
+    read_block(161);
+    wait_idle();
+    read_block(162);
+    wait (reads_accepted > 0 && read_queue.size() == 0);
+    write_block(162, good_header(2), 1);
+    wait_idle();
+    write_block(163, good_header(2), 40);
+    wait (write_queue.size() == 0);
+    read_block(163);
+    wait_idle();
+    payload_latency = 8;
+
+    // blocks 8 MB apart share table bits 22:7 and wait on each other
+    start_test("alias_wait");
+    write_block(164, good_header(2), 40);
+    wait (write_queue.size() == 0);
+    header_mem[header_addr(164 + 65536)] = good_header(2);
+    read_block(164 + 65536);
+    wait_idle();
+
+    // write dropped or failed: retired at once
+    start_test("write_retire");
+    write_block(170, 16'h0, 3, 1);
+    write_block(171, 16'h0, 1, 1);
+    read_block(170);
+    wait_idle();
+
+    // walk on invalidate: cached lines are fetched again
+    start_test("invalidate");
+    read_block(0);
+    wait_idle();
+    fills_before = fills_issued;
+    clear_cache();
+    check_cache();
+    if (lines_cached != 0) begin
+      fail("lines valid after the walk");
+    end
+    read_block(0);
+    wait_idle();
+    expect_fills(fills_before, 1, "read after the walk");
+
+    // a table rewritten behind the cache is read again after the walk
+    start_test("table_rewritten");
+    read_block(0);
+    read_block(1);
+    wait_idle();
+    header_mem[header_addr(0)] = good_header(2);
+    header_mem[header_addr(1)] = 16'h0000;
+    invalidate <= 1'b1;
+    read_block(0);
+    read_block(1);
+    @(posedge clk);
+    invalidate <= 1'b0;
+    wait_idle();
+
+    // random traffic over a few groups with slow and fast responses
+    for (int round = 0; round < 4; round++) begin
+      start_test($sformatf("random_%0d", round));
+      fill_latency_min = 2;
+      fill_latency_max = 30;
+      fill_ready_percent = 70;
+      pr_ready_percent = 70;
+      hw_ready_percent = 70;
+      cmd_ready_percent = 50;
+      payload_latency = $urandom_range(2, 20);
+      for (int g = 0; g < 5; g++) begin
+        fill_group(64 * g + 11);
+        fill_group(64 * g + 12);
+      end
+      clear_cache();
+      for (int n = 0; n < 400; n++) begin
+        automatic int index = 16 * (64 * $urandom_range(0, 4) + $urandom_range(11, 12)) + $urandom_range(0, 15);
+        if ($urandom_range(0, 99) < 30) begin
+          write_block(index, $urandom_range(0, 9) == 0 ? 16'h0000 : good_header(2), $urandom_range(1, 20),
+                      $urandom_range(0, 9) == 0);
+        end else begin
+          read_block(index, 1, 2'($urandom_range(0, 3)));
+        end
+        if ($urandom_range(0, 99) < 2) begin
+          invalidate <= 1'b1;
+          @(posedge clk);
+          invalidate <= 1'b0;
+        end
+        repeat ($urandom_range(0, 3)) @(posedge clk);
+      end
+      wait_idle(100000);
+    end
+
+    if (errors == 0) begin
+      $display("PASS header_cache_tb: %0d reads, %0d fills, %0d header writes", reads_done, fills_issued,
+               header_writes_sent);
+    end else begin
+      $display("FAIL header_cache_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Coverage of the cases the directed tests aim at
+  int park_max = 0;
+  int forward_r3 = 0;
+  int forward_r4 = 0;
+  int join_returned = 0;
+  int join_ahead = 0;
+  int full_stalls = 0;
+  int relaunches = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (int'(dut.park_count_q) > park_max) begin
+        park_max = int'(dut.park_count_q);
+      end
+      if (dut.r2_valid_q && dut.r3_write && dut.r3_addr_q[39:3] == dut.r2_addr_q[39:3]) begin
+        forward_r3++;
+      end
+      if (dut.r2_valid_q && dut.r4_valid_q && dut.r4_line_addr_q == dut.r2_addr_q[39:3]
+          && !(dut.r3_write && dut.r3_addr_q[39:3] == dut.r2_addr_q[39:3])) begin
+        forward_r4++;
+      end
+      if (dut.relaunch_load) begin
+        relaunches++;
+      end
+      if (dut.l3_push && !dut.l3_hit_q) begin
+        join_returned++;
+      end
+      if (dut.l3_valid_q && !dut.l3_hit_q && dut.l3_same_ahead_q && dut.ahead_fill_valid_q) begin
+        join_ahead++;
+      end
+      if (!dut.lookup_empty && !dut.launch && !walking && 6'(dut.park_count_q) + 6'(dut.lookups_ahead) >= 6'd16) begin
+        full_stalls++;
+      end
+    end
+  end
+
+  final begin
+    $display("coverage: parked at most %0d, stalls on a full parking table %0d, forwards from write %0d and from last write %0d, joins of a returned fill %0d, joins of the lookup ahead %0d, orphans launched again %0d",
+             park_max, full_stalls, forward_r3, forward_r4, join_returned, join_ahead, relaunches);
+  end
+
+  // Overall time-out
+  initial begin
+    #2ms;
+    $display("FAIL header_cache_tb: overall time-out");
+    $finish;
+  end
+
+endmodule
