@@ -1,0 +1,24 @@
+# Synthesis and place-and-route: every command line of both tools is here
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SYNTH_SCRIPT := tools/synth.tcl
+
+MACRO_CELLS := fakeram7_64x256 fakeram_256x64 fakeram7_256x32
+MACRO_LIBERTY := $(foreach cell,$(MACRO_CELLS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(cell).lib)
+MACRO_LEF := $(foreach cell,$(MACRO_CELLS),$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef)
+
+# Synthesis at the slow corner, with the functional constraints
+define run_synth
+	mkdir -p $(LOGS)
+	DESIGN_TOP=$(DESIGN) OUT_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) \
+	LIBERTY_LIST=$(abspath $(LIBRARY))/liberty_SS.list LEF_LIST=$(abspath $(LIBRARY))/lef.list \
+	MACRO_LIBERTY="$(MACRO_LIBERTY)" MACRO_LEF="$(MACRO_LEF)" LANES="$(LANES)" \
+	RTL_FILES="$(abspath $(RTL_FILES))" RTL_INCLUDES="$(abspath $(RTL_INCLUDES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	grep -h "FLOW-040\|^cells\|^area\|^worst slack" $(LOGS)/1_synth.log
+endef
+
+# One flow stage: $(call run_stage,NAME)
+run_stage = mkdir -p $(LOGS) && $(PNR_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	|| { tail -20 $(LOGS)/$(1).log; exit 1; }
