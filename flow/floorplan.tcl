@@ -1,0 +1,53 @@
+# Outline, rows and tracks from the synthesized netlist
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_verilog $results_dir/1_synth.v
+link_design $design_top
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Core at the target utilization and aspect, long side east-west, on whole
+# sites and on pairs of rows so that both rails end alike
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site [$lib findSite $site_name]] ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set core_height [expr {$core_width / $aspect_ratio}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+save_checkpoint floorplan

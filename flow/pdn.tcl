@@ -1,0 +1,108 @@
+# Taps and power grid
+
+source [file join [file dirname [info script]] load.tcl]
+load_checkpoint pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Taps, with the macros' halos kept free of rows
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh with the pins
+# on M9. M6 and M8 both run east-west, so the mesh lands on the M5 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cuts spaced for the V5 to V7 rules; the default arrays break them.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Cuts spaced for the V8 rule; the default arrays break it.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros: their M4 rails join the M5 straps
+define_pdn_grid -name macros -macro -default -halo $macro_halo -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Link band
+# The link crosses the full width on M6, so the M6 straps and their M5 vias
+# are taken out of its band. The M5 straps still reach the mesh through their
+# own stacks under M8.
+lassign [link_band] band_bottom band_top
+set band_bottom [expr {round($band_bottom * $dbu)}]
+set band_top [expr {round($band_top * $dbu)}]
+
+proc in_band {box} {
+    expr {[$box yMax] > $::band_bottom && [$box yMin] < $::band_top}
+}
+
+proc via_layers {box} {
+    if {[set via [$box getTechVia]] ne "NULL"} {
+        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    set via [$box getBlockVia]
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set m8_boxes {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                lappend m8_boxes $box
+            }
+        }
+    }
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![in_band $box]} {
+                continue
+            }
+            if {![$box isVia]} {
+                if {[[$box getTechLayer] getName] eq "M6"} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+                continue
+            }
+            if {[via_layers $box] ne {M5 M6}} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set under_mesh 0
+            foreach strap $m8_boxes {
+                if {$y >= [$strap yMin] && $y <= [$strap yMax] && $x >= [$strap xMin] && $x <= [$strap xMax]} {
+                    set under_mesh 1
+                    break
+                }
+            }
+            if {!$under_mesh} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+puts "removed $removed M6 straps and vias from the link band"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_checkpoint pdn

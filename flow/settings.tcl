@@ -1,0 +1,61 @@
+# Flow settings for pepino_rfc, by stage (lengths in um)
+
+set design_top pepino_rfc
+set results_dir $::env(RESULTS_DIR)
+set library_dir $::env(LIBRARY_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries and views
+set slow_liberty [split [string trim [read [open $library_dir/liberty_SS.list]]] "\n"]
+set lef_files [split [string trim [read [open $library_dir/lef.list]]] "\n"]
+set macro_cells {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
+# DFFHQx4 has no scan twin
+set dont_use_cells {DFFHQx4_ASAP7_75t_*}
+set func_sdc $::env(FUNC_SDC)
+
+# Floorplan
+set target_utilization 0.62
+set aspect_ratio 1.6
+set core_margin 2.16
+set site_name asap7sc7p5t
+set north_strip 15.0
+set south_strip 12.0
+set macro_halo 2.0
+set pin_channel 10.0
+set header_pin_channel 10.0
+set link_band_height 30.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# Both M8 straps of a pitch lie in the gap between two M6 pairs, so that the
+# stacks from M5 up to M8 never land on an M6 strap of the other net.
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.1}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# Routing layers
+set signal_layers M1-M7
+set clock_layers M5-M7
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+
+# Scan
+set scan_chains 16
+set ring_chain 15
+set scan_flop_map {
+    DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_exclude {u_link_pipe.stage1_q* u_link_pipe.stage2_q* *sync_q0* *sync_q1*}
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_root_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# Placement
+set place_density 0.70
+set setup_margin 0
