@@ -15,99 +15,113 @@ Tests are named by their bench run (``+test=NAME`` of
 First review
 ============
 
-===  ==================================  ========  ==============================  ================================
-ID   Failing case                        Severity  Fix                             Covered by
-===  ==================================  ========  ==============================  ================================
-R1   8-bit block, 256-bit budget, split  serious   The header carries the MSB      model vectors with partly cut
-     3 with 230 bits of MSB codes. The             length in bytes, codes are      planes at every budget
-     header gave only the used length,             padded to a byte and the LSB    (``tests/cases``); runs
-     so the decoder had to parse all 16            planes follow them, so every    ``vectors`` and ``latency``
-     groups before merging any LSB, and            LSB position is known from the
-     the first beat left at cycle 23.              header.
-R2   Blocks P and Q share an uncached    serious   Fills are tracked by header     protocol model (``make model``);
-     header line. A read of P fetches              group. A header write waits     run ``hazards`` (read of a
-     the line, the write of Q updates              while a fill of its group is    block while its neighbour is
-     memory and misses, and the fill               in flight, and no fill is       written)
-     then installs Q's old header.                 issued while a header write to
-                                                   its group waits for its B.
-R3   The parser's loop (align, find the  serious   The loop holds two registers    decoder unit bench; placed
-     fourth zero, add) needs about                 and alternates between two      timing at SS in ``runs/``
-     720 ps against 560 ps.                        blocks, with no timing
-                                                   exception.
-R4   Reads of freshly written frames     serious   Non-blocking header cache with  run ``workload``
-     miss once per line, and one fill              four fills, each fetching the   (``decode_samples_per_lane_cycle``)
-     at a time gives 1.4 samples a                 headers of 16 blocks in one
-     cycle a lane.                                 beat; a 64-entry conflict
-                                                   table.
-R5   Lanes 1 and 2, the north strip and  serious   The header cache moves to a     floorplan stage, the floorplan
-     the header row need 175.6 um of a             center column; lanes 0 and 1    check and the layout picture
-     172 um height.                                west, lanes 2 and 3 east.
-R6   A multi-block read of ID 1 starts   serious   Read-staging slots are          run ``bypass``
-     while a later block waits on a                reserved before the header
-     miss; bypass data of ID 2 then                lookup, and ``s_axi_r`` is
-     blocks the NoC R slice and                    granted beat by beat, so
-     neither burst completes.                      bypass data never waits
-                                                   behind a compressed burst.
-R7   A failed payload write still gets   serious   Every codec response carries    run ``errors``
-     its header written; a failed fill             the worst NoC response behind
-     is installed and reads as zero                it; a failed payload write
-     with OKAY.                                    skips its header; a failed
-                                                   fill is not installed.
-R8   A core reset during a two-beat NoC  serious   ``s_axi`` VALID and READY are   run ``core_reset``
-     write leaves the W burst open and             low from the assertion; the
-     shifts every later write.                     NoC guard is reset only with
-                                                   both resets and closes the
-                                                   open burst with WSTRB 0.
-R9   A flat 10-bit block at mid-scale    serious   The first MSB sample is sent    model vectors of flat, step and
-     sets ``k`` from the first residual            raw, ``k`` comes from the other ramp blocks at both depths and
-     and is stored lossy although                  63 residuals, and every split   all budgets; run ``vectors``
-     ``k = 0`` codes it in 87 bits.                is also costed at ``k = 0``.
-R10  Carry-save sums resolve two cycles  minor     The passes overlap on a fourth  lane unit bench (cycles per
-     after a pass, so with three block             block register.                 block); run ``workload``
-     registers a lane loses a cycle a
-     block.
-R11  An SRAM clock built 50 ps early at  minor     The instance estimate counts    first clock-tree run in
-     SS is only 28 ps early at FF, so              the hold buffers.               ``runs/``
-     most SRAM inputs need a hold
-     buffer.
-R12  A frame 864 samples wide ends each  minor     None in hardware. Marked        run ``malformed``
-     row with a partial block, which               buffers hold whole blocks, as
-     gets SLVERR.                                  the interface document states.
-===  ==================================  ========  ==============================  ================================
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 8-bit block, 256-bit budget, split 3 with 230 bits of MSB codes. The header gave only the used length, so the decoder had to parse all 16 groups before merging any LSB, and the first beat left at cycle 23.
+     - serious
+     - The header carries the MSB length in bytes, codes are padded to a byte and the LSB planes follow them, so every LSB position is known from the header.
+     - model vectors with partly cut planes at every budget (``tests/cases``); runs ``vectors`` and ``latency``
+   * - R2
+     - Blocks P and Q share an uncached header line. A read of P fetches the line, the write of Q updates memory and misses, and the fill then installs Q's old header.
+     - serious
+     - Fills are tracked by header group. A header write waits while a fill of its group is in flight, and no fill is issued while a header write to its group waits for its B.
+     - protocol model (``make model``); run ``hazards`` (read of a block while its neighbour is written)
+   * - R3
+     - The parser's loop (align, find the fourth zero, add) needs about 720 ps against 560 ps.
+     - serious
+     - The loop holds two registers and alternates between two blocks, with no timing exception.
+     - decoder unit bench; placed timing at SS in ``runs/``
+   * - R4
+     - Reads of freshly written frames miss once per line, and one fill at a time gives 1.4 samples a cycle a lane.
+     - serious
+     - Non-blocking header cache with four fills, each fetching the headers of 16 blocks in one beat; a 64-entry conflict table.
+     - run ``workload`` (``decode_samples_per_lane_cycle``)
+   * - R5
+     - Lanes 1 and 2, the north strip and the header row need 175.6 um of a 172 um height.
+     - serious
+     - The header cache moves to a center column; lanes 0 and 1 west, lanes 2 and 3 east.
+     - floorplan stage, the floorplan check and the layout picture
+   * - R6
+     - A multi-block read of ID 1 starts while a later block waits on a miss; bypass data of ID 2 then blocks the NoC R slice and neither burst completes.
+     - serious
+     - Read-staging slots are reserved before the header lookup, and ``s_axi_r`` is granted beat by beat, so bypass data never waits behind a compressed burst.
+     - run ``bypass``
+   * - R7
+     - A failed payload write still gets its header written; a failed fill is installed and reads as zero with OKAY.
+     - serious
+     - Every codec response carries the worst NoC response behind it; a failed payload write skips its header; a failed fill is not installed.
+     - run ``errors``
+   * - R8
+     - A core reset during a two-beat NoC write leaves the W burst open and shifts every later write.
+     - serious
+     - ``s_axi`` VALID and READY are low from the assertion; the NoC guard is reset only with both resets and closes the open burst with WSTRB 0.
+     - run ``core_reset``
+   * - R9
+     - A flat 10-bit block at mid-scale sets ``k`` from the first residual and is stored lossy although ``k = 0`` codes it in 87 bits.
+     - serious
+     - The first MSB sample is sent raw, ``k`` comes from the other 63 residuals, and every split is also costed at ``k = 0``.
+     - model vectors of flat, step and ramp blocks at both depths and all budgets; run ``vectors``
+   * - R10
+     - Carry-save sums resolve two cycles after a pass, so with three block registers a lane loses a cycle a block.
+     - minor
+     - The passes overlap on a fourth block register.
+     - lane unit bench (cycles per block); run ``workload``
+   * - R11
+     - An SRAM clock built 50 ps early at SS is only 28 ps early at FF, so most SRAM inputs need a hold buffer.
+     - minor
+     - The instance estimate counts the hold buffers.
+     - first clock-tree run in ``runs/``
+   * - R12
+     - A frame 864 samples wide ends each row with a partial block, which gets SLVERR.
+     - minor
+     - None in hardware. Marked buffers hold whole blocks, as the interface document states.
+     - run ``malformed``
 
 Second reading
 ==============
 
-===  ==================================  ========  ==============================  ================================
-ID   Failing case                        Severity  Fix                             Covered by
-===  ==================================  ========  ==============================  ================================
-P1   Bypass reads of IDs 1 and 2 whose   serious   ``s_axi_r`` is granted beat by  run ``bypass`` with interleaved
-     data the NoC interleaves. With                beat and bypass beats pass      NoC read data
-     whole-burst arbitration beat 2a               through as they come.
-     waits at the head of ``m_axi_r``
-     and beat 1b behind it.
-P2   ``rst_n`` alone falls while         serious   The NoC channel slices belong   run ``core_reset`` (reset
-     ``m_axi_awvalid`` waits for READY.            to the guard's reset domain. A  between clock edges, AWVALID
-     Dropping VALID breaks AXI, and a              VALID already high is held      held)
-     reset that falls between edges can            with its payload until
-     make the guard count a request                accepted, and new requests
-     the NoC never saw.                            wait until the guard is idle.
-P3   A 16-block read at 384 bits waits   serious   A compressed burst starts on    run ``latency`` (long burst)
-     for 32 payload beats before its               its first decoded beat;
-     first beat leaves, against 18                 bypass beats of other IDs can
-     cycles.                                       interleave with it.
-P4   A bypass AW issued ahead of its     serious   A bypass AW goes to the NoC     run ``bypass`` (bypass AW behind
-     data deadlocks when the data of an            only when its first data beat   stalled compressed data)
-     earlier compressed burst waits for            is at the head of the codec W
-     staging space.                                channel.
-P5   Two later reads of one ID take all  serious   Read-staging slots are          run ``hazards`` (three reads of
-     read-staging slots while the first            reserved in request order,      one ID)
-     waits on a fill; it can never                 before the header lookup.
-     issue and the later ones can never
-     answer.
-P6   Two writes of one ID to block X go  serious   A write block takes its         run ``hazards`` (two writes of
-     to different lanes, and the later             conflict-table entry in         one block)
-     one reaches memory first.                     request order before its data
-                                                   goes to a lane, and waits for
-                                                   any older entry of the block.
-===  ==================================  ========  ==============================  ================================
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Bypass reads of IDs 1 and 2 whose data the NoC interleaves. With whole-burst arbitration beat 2a waits at the head of ``m_axi_r`` and beat 1b behind it.
+     - serious
+     - ``s_axi_r`` is granted beat by beat and bypass beats pass through as they come.
+     - run ``bypass`` with interleaved NoC read data
+   * - P2
+     - ``rst_n`` alone falls while ``m_axi_awvalid`` waits for READY. Dropping VALID breaks AXI, and a reset that falls between edges can make the guard count a request the NoC never saw.
+     - serious
+     - The NoC channel slices belong to the guard's reset domain. A VALID already high is held with its payload until accepted, and new requests wait until the guard is idle.
+     - run ``core_reset`` (reset between clock edges, AWVALID held)
+   * - P3
+     - A 16-block read at 384 bits waits for 32 payload beats before its first beat leaves, against 18 cycles.
+     - serious
+     - A compressed burst starts on its first decoded beat; bypass beats of other IDs can interleave with it.
+     - run ``latency`` (long burst)
+   * - P4
+     - A bypass AW issued ahead of its data deadlocks when the data of an earlier compressed burst waits for staging space.
+     - serious
+     - A bypass AW goes to the NoC only when its first data beat is at the head of the codec W channel.
+     - run ``bypass`` (bypass AW behind stalled compressed data)
+   * - P5
+     - Two later reads of one ID take all read-staging slots while the first waits on a fill; it can never issue and the later ones can never answer.
+     - serious
+     - Read-staging slots are reserved in request order, before the header lookup.
+     - run ``hazards`` (three reads of one ID)
+   * - P6
+     - Two writes of one ID to block X go to different lanes, and the later one reaches memory first.
+     - serious
+     - A write block takes its conflict-table entry in request order before its data goes to a lane, and waits for any older entry of the block.
+     - run ``hazards`` (two writes of one block)

@@ -503,14 +503,14 @@ Floorplan
 The outline follows from synthesis as (cell area + macro area) / 0.62, at
 1.6:1 with the long side east-west. The 16 macros take 16,662 um2:
 
-=====================  ==================  =====  ==============  =========
-Use                    Macro               Count  Size (um)       Area
-=====================  ==================  =====  ==============  =========
-write staging          ``fakeram7_64x256``   4    33.25 x 46.80    6,224.4
-read staging           ``fakeram7_64x256``   4    33.25 x 46.80    6,224.4
-header data, per way   ``fakeram_256x64``    4    16.72 x 42.00    2,809.0
-header tags, per way   ``fakeram7_256x32``   4     8.36 x 42.00    1,404.5
-=====================  ==================  =====  ==============  =========
+=====================  ===================  =====  ==============  =========
+Use                    Macro                Count  Size (um)       Area
+=====================  ===================  =====  ==============  =========
+write staging          ``fakeram7_64x256``    4    33.25 x 46.80    6,224.4
+read staging           ``fakeram7_64x256``    4    33.25 x 46.80    6,224.4
+header data, per way   ``fakeram_256x64``     4    16.72 x 42.00    2,809.0
+header tags, per way   ``fakeram7_256x32``    4     8.36 x 42.00    1,404.5
+=====================  ===================  =====  ==============  =========
 
 Data flows from north to south. The codec AXI slices lie in a north strip
 across the full width, the NoC slices in a south strip. Each lane's two tile
