@@ -221,8 +221,9 @@ Resets
 ======
 
 Core reset (``rst_n`` alone): from its assertion every ``s_axi`` VALID and
-READY output is low, and no codec transfer is accepted until one cycle after
-the release has passed the synchronizer. The configuration is kept, and the
+READY output is low. READY rises once the release has passed the two-flop
+synchronizer, so a transfer offered in the first cycle after the release
+waits on READY for two cycles and then completes. The configuration is kept, and the
 header cache is cleared. On the NoC side, a VALID that was high stays high
 with its payload until it is accepted, an open write burst is completed
 with its remaining beats at WSTRB 0, and the B and R responses still due are
@@ -230,7 +231,11 @@ taken and dropped. No new NoC request leaves until then. The codec engines
 are reset with the core, so no codec transfer spans a core reset.
 
 Ring reset (``ring_rst_n`` alone): every descriptor is disabled and every
-register cleared. Traffic already in the core completes, and later accesses
+register cleared. ``ring_out_valid`` stays low during the reset, and a frame
+that arrives while ``ring_rst_n`` is low, or whose first word does, is
+dropped whole. A frame whose first word arrives in the first ``ring_clk``
+cycle after the release is served, since the ring has no READY; a release
+that lands on a clock edge can move that cycle one later. Traffic already in the core completes, and later accesses
 pass through, so firmware must stop the codec engines first.
 
 Both resets: everything is reset, the NoC side included, and every VALID

@@ -57,17 +57,13 @@ module ring_node (
   logic [15:0][15:0] slot_value;
 
   // Input register
+  // This stage has no reset, because the synchronized reset is still high
+  // for two edges after ring_rst_n rises and a frame sent in the first cycle
+  // after the release must be taken (the ring has no READY). The previous
+  // node keeps its VALID low in reset, which clears the stage in one edge.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      in_valid_q <= 1'b0;
-      in_first_q <= 1'b0;
-    end else begin
-      in_valid_q <= ring_in_valid;
-      in_first_q <= ring_in_valid & !(in_valid_q & in_first_q);
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
+    in_valid_q <= ring_in_valid;
+    in_first_q <= ring_in_valid & !(in_valid_q & in_first_q);
     in_data_q <= ring_in_data;
   end
 
@@ -125,12 +121,14 @@ module ring_node (
   end
 
   // Output register
+  // Word 1 goes out only behind its own word 0, so a frame whose word 0 was
+  // dropped in reset is dropped whole rather than leaving as one word.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       out_valid_q <= 1'b0;
       serve_q <= 1'b0;
     end else begin
-      out_valid_q <= in_valid_q;
+      out_valid_q <= in_valid_q & (in_first_q | out_valid_q);
       serve_q <= frame_serve;
     end
   end

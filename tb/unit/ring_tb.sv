@@ -536,6 +536,7 @@ module ring_tb;
   bit          enable_dropped;
   logic        burst_valid [7];
   logic [15:0] burst_data [7];
+  int          words_out;
 
   initial begin
     for (int i = 0; i < 2; i++) begin
@@ -774,6 +775,59 @@ module ring_tb;
       end
     end
     lookup_run(0, 100, "lookups after a ring reset");
+
+    // Frames in the first cycle after a ring reset
+    // The release falls between ring edges and word 0 follows at the next
+    // negative edge, so the node samples it while its synchronized reset is
+    // still asserted.
+    ring_write(0, 16*6 + 2, 16'h3c5a);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_write(0, 16*6 + 1, 16'ha5c3);
+    ring_expect(0, 16*6 + 1, 16'ha5c3, "write in the first cycle after a ring reset");
+    ring_expect(0, 16*6 + 2, 16'h0000, "ring reset before that write clears the register");
+
+    ring_write(0, 16*6 + 2, 16'h3c5a);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_expect(0, 16*6 + 2, 16'h0000, "read in the first cycle after a ring reset");
+    ring_expect(0, 16*6 + 1, 16'h0000, "ring reset clears the register written after the last one");
+
+    // A frame that straddles the release, and one inside the reset, must
+    // never leave as a single word.
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    words_out = 0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 4'd0, 1'b1, 10'(16*6 + 3)};
+    @(negedge ring_clk);
+    ring_in_data = 16'h0001;
+    @(negedge ring_clk);
+    ring_in_data = {1'b0, 4'd1, 1'b1, 10'(16*6 + 3)};
+    ring_rst_n = 1'b1;
+    for (int step = 0; step < 8; step++) begin
+      if (step == 0) begin
+        check(!ring_valid[1] && !ring_valid[2], "no ring word leaves during a ring reset");
+      end
+      if (ring_valid[2]) begin
+        words_out++;
+      end
+      @(negedge ring_clk);
+      if (step == 0) begin
+        ring_in_data = 16'h0001;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'h0000;
+      end
+    end
+    check(words_out == 0 || words_out == 2, $sformatf("frame across the release leaves as %0d words", words_out));
+    ring_frame({1'b0, 4'd0, 1'b0, 10'(16*6 + 1)}, 16'hdead, back0, back1);
+    check(back0 == {1'b1, 4'd0, 1'b0, 10'(16*6 + 1)} && back1 == 16'h0000, "ring frames served after a frame across the release");
 
     // Results
     $display("ring_tb: %0d passed, %0d failed", passed, failed);
