@@ -39,7 +39,7 @@ foreach folder $env(RTL_INCLUDES) {
 read_rtl {*}$options {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize
+synthesize -stages $out_dir/stages
 
 write_netlist -flat $out_dir/1_synth.v
 report_results
