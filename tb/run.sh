@@ -14,20 +14,12 @@ PERIOD_NS=0.714
 BENCH_FILES=${BENCH_FILES:-"tb/pepino_rfc_tb_pkg.sv tb/axi_hold_checker.sv tb/noc_memory.sv tb/codec_master.sv
   tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x256.sv tb/pepino_rfc_tb.sv"}
 
-RUNS=(
-  "+test=workload"
-  "+test=latency"
-  "+test=vectors"
-  "+test=bypass"
-  "+test=errors"
-  "+test=core_reset"
-  "+test=ring_reset"
-  "+test=hazards"
-  "+test=malformed"
-  "+test=ring_link"
-  "+test=bypass +seed=2"
-  "+test=core_reset +seed=2"
-)
+# The runs are design.json's, so this script and the sign-off bench agree
+mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#RUNS[@]} -eq 0 ]; then
+  echo "no runs in design.json"
+  exit 1
+fi
 
 if [ -z "${RTL:-}" ]; then
   if [ -f design.json ]; then
@@ -58,6 +50,7 @@ selected=("$@")
 status=0
 for run in "${RUNS[@]}"; do
   name=${run#+test=}
+  name=${name% +lanes=*}
   name=${name// +/_}
   if [ ${#selected[@]} -gt 0 ] && [[ ! " ${selected[*]} " =~ " $name " ]]; then
     continue

@@ -1,0 +1,47 @@
+# Verification, sign-off runs and CI
+
+SIGNOFF_CONFIG := signoff/pepino_rfc.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES := 8
+
+include tools/equivalence.mk
+
+.PHONY: check-model model unit bench early equivalence signoff ci
+
+# Reference model and its vectors
+check-model:
+	python3 model/check_model.py
+	python3 model/gen_cases.py --check
+
+include model/protocol/model.mk
+
+# Unit benches
+unit:
+	mkdir -p $(BUILD)/unit/lane $(BUILD)/unit/decoder $(BUILD)/unit/hc $(BUILD)/unit/ring $(BUILD)/unit/ctrl
+	$(MAKE) -f tb/unit/Makefile.decoder BUILD=$(BUILD)/unit/decoder THREADS=4
+	$(MAKE) -f tb/unit/Makefile.lane run BUILD=$(abspath $(BUILD))/unit/lane
+	$(MAKE) -f tb/unit/Makefile.hc run
+	$(MAKE) -f tb/unit/Makefile.ring
+	$(MAKE) -f tb/unit/Makefile.ctrl run
+
+# Sign-off checks of the sources: lock, design.json and the bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed design
+early: $(RESULTS)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+# Placed netlist against the RTL
+$(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
+	$(call run_stage,netlist)
+
+equivalence: $(RESULTS)/place.v
+	$(call run_equivalence,$(abspath $(RESULTS))/place.v,$(abspath $(RESULTS))/stages)
+
+# Whole sign-off run, outside CI
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# The test command of the README
+ci: check-library check-model bench place check-floorplan early equivalence
