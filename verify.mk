@@ -5,8 +5,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES := 8
 
 include tools/equivalence.mk
+include tools/scan_shift.mk
+include tools/xcheck.mk
 
-.PHONY: check-model model unit bench early equivalence signoff ci
+.PHONY: check-model model unit bench early equivalence scan-shift xcheck signoff ci
 
 # Reference model and its vectors
 check-model:
@@ -38,6 +40,13 @@ $(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
 
 equivalence: $(RESULTS)/place.v
 	$(call run_equivalence,$(abspath $(RESULTS))/place.v,$(abspath $(RESULTS))/stages)
+
+# Own checks: scan shift through every chain, no unknown control output after reset
+scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_SHIFT_DIR)/cells.v
+	$(run_scan_shift)
+
+xcheck:
+	$(run_xcheck)
 
 # Whole sign-off run, outside CI
 signoff:
