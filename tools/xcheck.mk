@@ -1,0 +1,23 @@
+# Four-state reset check of the RTL in poppy
+
+SIM_TOOL := poppy
+XCHECK_DIR := $(BUILD)/dft/xcheck
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_BENCH := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x256.sv \
+	tb/xcheck/xcheck_tb.sv
+XCHECK_INPUTS := zero x
+
+# One run for each input variant. Only the bench's own verdict with exit 0
+# passes, and every variant runs even after one has failed.
+define run_xcheck
+	mkdir -p $(XCHECK_DIR)
+	status=0; for inputs in $(XCHECK_INPUTS); do \
+		log=$(XCHECK_DIR)/$$inputs.log; \
+		timeout 600 $(SIM_TOOL) sim --threads 4 --build-threads 4 --timescale 1ps/1ps --top xcheck_tb \
+			$(XCHECK_RTL) $(XCHECK_BENCH) +inputs=$$inputs > $$log 2>&1; code=$$?; \
+		grep -h "^inputs\|unknown in\|^FIGURE" $$log; \
+		if [ $$code -eq 0 ] && [ "$$(grep '^XCHECK' $$log)" = "XCHECK PASS" ] && ! grep -q '^FAIL' $$log; then \
+			echo "xcheck inputs=$$inputs: PASS"; \
+		else grep -h "^FAIL" $$log | head -10; echo "xcheck inputs=$$inputs: FAIL (exit $$code)"; status=1; fi; \
+	done; exit $$status
+endef
