@@ -93,3 +93,6 @@ check-floorplan: $(RESULTS)/place.odb
 
 clean-flow:
 	rm -rf $(RESULTS)
+
+# Verification, sign-off and CI
+include verify.mk

@@ -4,6 +4,52 @@
 source [file join [file dirname [info script]] load.tcl]
 load_checkpoint scan_swap
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# AXI slice fences
+# The registers of each side's slices are held in a band along their own
+# edge, so that port paths stay short. The band is as tall as the registers
+# need at the fill below, and never taller than the edge's strip.
+proc slice_fence {name pattern edge strip} {
+    global block dbu core row_height slice_fill
+    set insts {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend insts $inst
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    if {![llength $insts]} {
+        error "no registers match $pattern"
+    }
+    set width [expr {[$core xMax] - [$core xMin]}]
+    set rows [expr {int(ceil($area / $slice_fill / $width / $row_height))}]
+    set height [expr {min($rows * $row_height, round($strip * $dbu))}]
+    if {$edge eq "north"} {
+        set y0 [expr {[$core yMax] - $height}]
+        set y1 [$core yMax]
+    } else {
+        set y0 [$core yMin]
+        set y1 [expr {[$core yMin] + $height}]
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] $y0 [$core xMax] $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "%s: %d registers in %.2f um along the %s edge" $name [llength $insts] [expr {double($height) / $dbu}] $edge]
+}
+
+slice_fence codec_slices {^u_axi_slave\.u_(aw|w|b|ar|r)_slice\.} north $north_strip
+slice_fence noc_slices {^u_axi_master\.u_(aw|w|b|ar|r)_slice\.} south $south_strip
+
 global_placement -density $place_density
 
 save_checkpoint global_place

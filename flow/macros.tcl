@@ -45,6 +45,64 @@ proc snap_y {value {direction down}} {
     expr {$::core_y0 + $steps * $::row_height}
 }
 
+# Column of the macro's supply rails: M4 across its width, first and last x
+proc rail_span {inst x orientation} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set low $width
+    set high 0.0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set low [expr {min($low, double([$box xMin]) / $dbu)}]
+                set high [expr {max($high, double([$box xMax]) / $dbu)}]
+            }
+        }
+    }
+    if {$orientation in {MY R180}} {
+        lassign [list [expr {$width - $high}] [expr {$width - $low}]] low high
+    }
+    list [expr {$x + $low}] [expr {$x + $high}]
+}
+
+# The M5 straps join the rails by vias only where a strap lies wholly on a
+# rail. A strap across a rail's end gets no via, so macros are moved by whole
+# sites until no strap crosses either end.
+proc crosses_strap {inst x orientation} {
+    global core_x0 m5_strap
+    set width [dict get $m5_strap width]
+    set pitch [dict get $m5_strap pitch]
+    set first [expr {$core_x0 + [dict get $m5_strap offset]}]
+    foreach end [rail_span $inst $x $orientation] {
+        foreach pair {0 1} {
+            set center [expr {$first + $pair * ($width + [dict get $m5_strap spacing])}]
+            set phase [expr {fmod($end - $center, $pitch)}]
+            if {$phase < 0} {
+                set phase [expr {$phase + $pitch}]
+            }
+            if {min($phase, $pitch - $phase) < $width / 2 + 0.01} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc clear_of_straps {inst x orientation direction} {
+    set step [expr {$direction eq "up" ? $::site_width : -$::site_width}]
+    for {set tries 0} {$tries < 100} {incr tries} {
+        if {![crosses_strap $inst $x $orientation]} {
+            return $x
+        }
+        set x [expr {$x + $step}]
+    }
+    error "no place clear of the M5 straps for [$inst getName]"
+}
+
 proc place_at {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -60,8 +118,10 @@ lassign [macro_size [find_macro u_header_cache.gen_way\[0\].u_data.u_macro]] dat
 lassign [macro_size [find_macro u_header_cache.gen_way\[0\].u_tag.u_macro]] tag_width
 set way_width [expr {$data_width + $header_pin_channel + $tag_width}]
 # With two lanes a stack's pinless side faces the header cache directly, so
-# the center column keeps two halos to each side
-set center_width [expr {2 * $way_width + 6 * $macro_halo}]
+# the center column keeps two halos to each side, and room to move the
+# header cache clear of the M5 straps
+set strap_room 1.08
+set center_width [expr {2 * $way_width + 6 * $macro_halo + 2 * $strap_room}]
 set pair_gap [expr {2 * $macro_halo}]
 
 # Slots by lane count: with three lanes the east half keeps the east-edge slot
@@ -87,14 +147,16 @@ set slot_3 [snap_x [expr {$core_x1 - $lane_strip - $ram_width}] up]
 set slot_2 [snap_x [expr {$slot_3 - $pair_gap - $ram_width}]]
 set slot_x [list $slot_0 $slot_1 $slot_2 $slot_3]
 set slot_orientation {R0 MY R0 MY}
+set slot_snap {down up down up}
 
 set write_y [snap_y [expr {$core_y1 - $north_strip - $macro_halo - $ram_height}]]
 set read_y [snap_y [expr {$write_y - $pair_gap - $ram_height}]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set slot [lindex $lane_slots $lane]
-    set x [lindex $slot_x $slot]
     set orientation [lindex $slot_orientation $slot]
-    place_at [find_macro gen_lane\[$lane\].u_lane.u_write_staging.u_macro] $x $write_y $orientation
+    set write_macro [find_macro gen_lane\[$lane\].u_lane.u_write_staging.u_macro]
+    set x [clear_of_straps $write_macro [lindex $slot_x $slot] $orientation [lindex $slot_snap $slot]]
+    place_at $write_macro $x $write_y $orientation
     place_at [find_macro gen_lane\[$lane\].u_lane.u_read_staging.u_macro] $x $read_y $orientation
 }
 
@@ -119,15 +181,41 @@ set header_y0 [snap_y [expr {$core_y0 + $south_strip + $macro_halo}] up]
 if {$header_y0 + 2 * $header_height + $pair_gap + $macro_halo > $core_y1 - $north_strip} {
     error "the header cache rows reach into the north strip"
 }
-for {set way 0} {$way < 4} {incr way} {
-    if {$way % 2 == 0} {
-        set x $header_x0
-    } else {
-        set x [snap_x [expr {$tag_x + $tag_width + $pair_gap}] up]
+# Columns of a row from its west edge: data and tag bank of the first way,
+# then of the second. The row moves as a whole until no macro edge lies
+# under a strap.
+proc header_columns {x0} {
+    global data_width tag_width header_pin_channel pair_gap
+    set data_0 $x0
+    set tag_0 [snap_x [expr {$data_0 + $data_width + $header_pin_channel}] up]
+    set data_1 [snap_x [expr {$tag_0 + $tag_width + $pair_gap}] up]
+    set tag_1 [snap_x [expr {$data_1 + $data_width + $header_pin_channel}] up]
+    list $data_0 $tag_0 $data_1 $tag_1
+}
+
+set data_macro [find_macro u_header_cache.gen_way\[0\].u_data.u_macro]
+set tag_macro [find_macro u_header_cache.gen_way\[0\].u_tag.u_macro]
+set room [expr {int($strap_room / $site_width)}]
+set columns {}
+for {set shift 0} {$shift <= 2 * $room} {incr shift} {
+    set sites [expr {$shift % 2 ? ($shift + 1) / 2 : -$shift / 2}]
+    set candidate [header_columns [expr {$header_x0 + $sites * $site_width}]]
+    lassign $candidate data_0 tag_0 data_1 tag_1
+    if {![crosses_strap $data_macro $data_0 MY] && ![crosses_strap $tag_macro $tag_0 R0] &&
+        ![crosses_strap $data_macro $data_1 MY] && ![crosses_strap $tag_macro $tag_1 R0]} {
+        set columns $candidate
+        break
     }
+}
+if {![llength $columns]} {
+    error "no header cache position clear of the M5 straps"
+}
+
+for {set way 0} {$way < 4} {incr way} {
     set y [snap_y [expr {$header_y0 + ($way / 2) * ($header_height + $pair_gap)}] up]
-    set tag_x [snap_x [expr {$x + $data_width + $header_pin_channel}] up]
-    place_at [find_macro u_header_cache.gen_way\[$way\].u_data.u_macro] $x $y MY
+    set data_x [lindex $columns [expr {2 * ($way % 2)}]]
+    set tag_x [lindex $columns [expr {2 * ($way % 2) + 1}]]
+    place_at [find_macro u_header_cache.gen_way\[$way\].u_data.u_macro] $data_x $y MY
     place_at [find_macro u_header_cache.gen_way\[$way\].u_tag.u_macro] $tag_x $y R0
 }
 

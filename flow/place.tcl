@@ -1,11 +1,19 @@
 # Placement with the chains in: incremental global placement, repair at the
-# slow corner, legalization and the placed timing
+# slow corner and legalization, twice, and the placed timing
 
 source [file join [file dirname [info script]] load.tcl]
 load_checkpoint scan_stitch
 
 global_placement -density $place_density -timing_driven -incremental
 
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Second repair on the legal placement. The first one places its buffers
+# without regard to the slice fences, and legalization moves those that land
+# in a fence out of it, up to 115 um from where the repair timed them.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -58,4 +58,5 @@ set scan_enable_fanout 24
 
 # Placement
 set place_density 0.70
+set slice_fill 0.5
 set setup_margin 0

@@ -1,4 +1,10 @@
 // Two-entry skid buffer for one AXI channel
+//
+// The output register holds the beat on the far side, and the skid register
+// catches the beat that arrives while that one waits. The skid register loads
+// whenever it is empty, so its data path has no enable logic, and both valid
+// flags are kept in one copy for each group of data bits to keep their
+// fan-out short across a wide channel.
 module axi_skid #(
   parameter int WIDTH = 8
 ) (
@@ -12,12 +18,19 @@ module axi_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             out_valid_q;
-  logic [WIDTH-1:0] out_data_q;
-  logic             skid_valid_q;
-  logic [WIDTH-1:0] skid_data_q;
-  logic             in_take;
-  logic             out_free;
+  localparam int GROUP = 32;
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
+
+  logic              out_valid_q;
+  logic [WIDTH-1:0]  out_data_q;
+  logic              skid_valid_q;
+  logic [WIDTH-1:0]  skid_data_q;
+  logic [GROUPS-1:0] out_valid_copy_q;
+  logic [GROUPS-1:0] skid_valid_copy_q;
+  logic              in_take;
+  logic              out_free;
+  logic              out_valid_next;
+  logic              skid_valid_next;
 
   // VALID and READY drop with the asynchronous assertion of rst, one edge
   // before the synchronous reset clears the flops behind them.
@@ -27,36 +40,38 @@ module axi_skid #(
 
   assign in_take = in_valid & !skid_valid_q;
   assign out_free = !out_valid_q | out_ready;
+  assign out_valid_next = out_free ? (skid_valid_q | in_take) : out_valid_q;
+  assign skid_valid_next = out_free ? 1'b0 : (skid_valid_q | in_take);
 
-  // Output register
+  // Valid flags and their copies
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-    end else if (out_free) begin
-      out_valid_q <= skid_valid_q | in_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data_q <= skid_valid_q ? skid_data_q : in_data;
-    end
-  end
-
-  // Skid register
-  always_ff @(posedge clk) begin
-    if (rst) begin
       skid_valid_q <= 1'b0;
-    end else if (out_free) begin
-      skid_valid_q <= 1'b0;
-    end else if (in_take) begin
-      skid_valid_q <= 1'b1;
+      out_valid_copy_q <= '0;
+      skid_valid_copy_q <= '0;
+    end else begin
+      out_valid_q <= out_valid_next;
+      skid_valid_q <= skid_valid_next;
+      out_valid_copy_q <= {GROUPS{out_valid_next}};
+      skid_valid_copy_q <= {GROUPS{skid_valid_next}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_take && !out_free) begin
-      skid_data_q <= in_data;
+  // Data, one group at a time
+  for (genvar index = 0; index < WIDTH; index++) begin : gen_bit
+    localparam int COPY = index / GROUP;
+
+    always_ff @(posedge clk) begin
+      if (!out_valid_copy_q[COPY] | out_ready) begin
+        out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_data[index];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!skid_valid_copy_q[COPY]) begin
+        skid_data_q[index] <= in_data[index];
+      end
     end
   end
 

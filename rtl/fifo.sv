@@ -1,7 +1,13 @@
 // Small synchronous FIFO in flops, read data shown ahead
+//
+// With REGISTERED_HEAD set, the head entry is also kept in a register of its
+// own, so pop_data comes from flops instead of the read multiplexer. The
+// register is loaded from the entry after the head one cycle ahead, and the
+// ports behave exactly as without it.
 module fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit REGISTERED_HEAD = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -27,11 +33,44 @@ module fifo #(
   assign full = count_q == COUNT_WIDTH'(DEPTH);
   assign empty = count_q == '0;
   assign count = count_q;
-  assign pop_data = entry_q[read_pointer_q];
 
   // A push into a full FIFO and a pop from an empty one are ignored
   assign do_push = push & !full;
   assign do_pop = pop & !empty;
+
+  // Head of the queue
+  if (REGISTERED_HEAD) begin : gen_head
+    logic [WIDTH-1:0]         head_q;
+    logic [POINTER_WIDTH-1:0] next_pointer_q;
+    logic [WIDTH-1:0]         head_next;
+
+    // On a pop the entry behind the head moves up, or the pushed one where
+    // the FIFO held a single entry. An empty FIFO takes the pushed entry.
+    always_comb begin
+      head_next = head_q;
+      if (do_pop) begin
+        head_next = do_push && write_pointer_q == next_pointer_q ? push_data : entry_q[next_pointer_q];
+      end else if (empty) begin
+        head_next = push_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_q <= head_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        next_pointer_q <= POINTER_WIDTH'(DEPTH > 1 ? 1 : 0);
+      end else if (do_pop) begin
+        next_pointer_q <= next_pointer_q == POINTER_WIDTH'(DEPTH - 1) ? '0 : next_pointer_q + 1'b1;
+      end
+    end
+
+    assign pop_data = head_q;
+  end else begin : gen_head_mux
+    assign pop_data = entry_q[read_pointer_q];
+  end
 
   // Storage
   always_ff @(posedge clk) begin

@@ -20,8 +20,12 @@ module master_w_slice (
   logic [288:0] out_data_q;
   logic         skid_valid_q;
   logic [288:0] skid_data_q;
+  logic [9:0]   out_valid_copy_q;
+  logic [9:0]   skid_valid_copy_q;
   logic         in_take;
   logic         out_free;
+  logic         out_valid_next;
+  logic         skid_valid_next;
 
   // VALID and READY drop with the asynchronous assertion of rst
   assign in_ready = !skid_valid_q & !rst;
@@ -30,38 +34,50 @@ module master_w_slice (
 
   assign in_take = in_valid & !skid_valid_q;
   assign out_free = !out_valid_q | out_ready;
+  assign out_valid_next = out_free ? (skid_valid_q | in_take) : out_valid_q;
+  assign skid_valid_next = out_free ? 1'b0 : (skid_valid_q | in_take);
 
-  // Output register
+  // Valid flags, with one copy for each 32 data bits to keep the enables'
+  // fan-out short
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-    end else if (out_free) begin
-      out_valid_q <= skid_valid_q | in_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data_q <= skid_valid_q ? skid_data_q : in_data;
-    end
-  end
-
-  // Skid register, strobes in bits 32:1
-  always_ff @(posedge clk) begin
-    if (rst) begin
       skid_valid_q <= 1'b0;
-    end else if (out_free) begin
-      skid_valid_q <= 1'b0;
-    end else if (in_take) begin
-      skid_valid_q <= 1'b1;
+      out_valid_copy_q <= '0;
+      skid_valid_copy_q <= '0;
+    end else begin
+      out_valid_q <= out_valid_next;
+      skid_valid_q <= skid_valid_next;
+      out_valid_copy_q <= {10{out_valid_next}};
+      skid_valid_copy_q <= {10{skid_valid_next}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_take && !out_free) begin
-      skid_data_q <= in_data;
-    end else if (strobe_clear) begin
-      skid_data_q[32:1] <= 32'd0;
+  // Output and skid registers, strobes in bits 32:1. The skid register
+  // loads while it is empty, and clears its strobes only while it is full.
+  for (genvar index = 0; index < 289; index++) begin : gen_bit
+    localparam int COPY = index / 32;
+
+    always_ff @(posedge clk) begin
+      if (!out_valid_copy_q[COPY] | out_ready) begin
+        out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_data[index];
+      end
+    end
+
+    if (index >= 1 && index <= 32) begin : gen_strobe
+      always_ff @(posedge clk) begin
+        if (!skid_valid_copy_q[COPY]) begin
+          skid_data_q[index] <= in_data[index];
+        end else if (strobe_clear) begin
+          skid_data_q[index] <= 1'b0;
+        end
+      end
+    end else begin : gen_data
+      always_ff @(posedge clk) begin
+        if (!skid_valid_copy_q[COPY]) begin
+          skid_data_q[index] <= in_data[index];
+        end
+      end
     end
   end
 

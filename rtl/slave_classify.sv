@@ -207,7 +207,8 @@ module slave_classify #(
   logic [3:0]  index5_q;
   logic        depth10_5_q;
   logic [1:0]  budget5_q;
-  logic [17:0] header_low5_q;
+  logic [9:0]  header_low5_q;
+  logic [8:0]  header_middle5_q;
   logic [17:0] header_high5_q;
   logic [3:0]  header_lsb5_q;
 
@@ -225,15 +226,21 @@ module slave_classify #(
     index5_q <= index4_q;
     depth10_5_q <= depth10_4_q;
     budget5_q <= budget4_q;
-    header_low5_q <= {1'b0, header_base4_q[21:5]} + {1'b0, offset4_q[20:4]};
+    header_low5_q <= {1'b0, header_base4_q[13:5]} + {1'b0, offset4_q[12:4]};
+    header_middle5_q <= {1'b0, header_base4_q[21:14]} + {1'b0, offset4_q[20:13]};
     header_high5_q <= header_base4_q[39:22] + {6'd0, offset4_q[32:21]};
     header_lsb5_q <= offset4_q[3:0];
   end
 
-  // Stage 6: header address carry, into the result FIFO
+  // Stage 6: header address carries, into the result FIFO
+  // The low sum is split in two so that no ripple passes 9 bits. The middle
+  // part can carry out either from its own sum or from the low carry, never
+  // from both, so the high part takes one increment.
+  logic [8:0]  header_middle6;
   logic [39:1] header_addr5;
 
-  assign header_addr5 = {header_high5_q + {17'd0, header_low5_q[17]}, header_low5_q[16:0], header_lsb5_q};
+  assign header_middle6 = {1'b0, header_middle5_q[7:0]} + {8'd0, header_low5_q[9]};
+  assign header_addr5 = {header_high5_q + {17'd0, header_middle5_q[8] | header_middle6[8]}, header_middle6[7:0], header_low5_q[8:0], header_lsb5_q};
   assign push = valid5_q;
   assign busy_inc_valid = valid5_q & hit5_q;
   assign busy_inc_index = index5_q;
@@ -243,7 +250,8 @@ module slave_classify #(
   // lookup needs. Results come back in request order.
   fifo #(
     .WIDTH (71),
-    .DEPTH (DEPTH)
+    .DEPTH (DEPTH),
+    .REGISTERED_HEAD (1'b1)
   ) u_request_fifo (
     .clk       (clk),
     .rst       (rst),

@@ -159,7 +159,8 @@ module slave_write_steer #(
 
   fifo #(
     .WIDTH (BLOCK_WIDTH),
-    .DEPTH (BLOCK_DEPTH)
+    .DEPTH (BLOCK_DEPTH),
+    .REGISTERED_HEAD (1'b1)
   ) u_block_fifo (
     .clk       (clk),
     .rst       (rst),
