@@ -81,18 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=vectors",
-      "+test=bypass",
-      "+test=errors",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=hazards",
-      "+test=malformed",
-      "+test=ring_link",
-      "+test=bypass +seed=2",
-      "+test=core_reset +seed=2"
+      "+test=workload +lanes=2",
+      "+test=latency +lanes=2",
+      "+test=vectors +lanes=2",
+      "+test=bypass +lanes=2",
+      "+test=errors +lanes=2",
+      "+test=core_reset +lanes=2",
+      "+test=ring_reset +lanes=2",
+      "+test=hazards +lanes=2",
+      "+test=malformed +lanes=2",
+      "+test=ring_link +lanes=2",
+      "+test=bypass +seed=2 +lanes=2",
+      "+test=core_reset +seed=2 +lanes=2"
     ]
   },
   "spec": "doc/spec.rst",

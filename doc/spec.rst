@@ -13,7 +13,9 @@ Compression in Systems-on-Chip* (Riemens et al., sections IV and V). The chip
 has two instances, and the 288-bit NoC link between two routers crosses our
 slot through two register stages that we own.
 
-The block is implemented flat as one level, ``pepino_rfc``. This document is
+The block is implemented flat as one level, ``pepino_rfc``. Its sizing
+parameter ``LANES`` (2 to 4) is set to 2, from the first synthesis (see
+*Sizing* below). This document is
 the specification: the bit-exact block format, the pipelines, the transaction
 rules, the floorplan, the clocking and the test plan. What is seen at the
 ports and registers is in *Pepino-RFC interface*.
@@ -253,30 +255,39 @@ Port                   Dir    Meaning
 =====================  =====  ==============================================
 
 A payload of ``used_bytes`` leaves the lane as ``ceil(used_bytes/32)`` beats.
-The decoder needs no payload beat for a command with ``dec_cmd_zero`` set or
-with a malformed header; for a malformed header the control still sends the
-beats of a payload read that it issued, and the lane drops them. The control
-reserves read-staging slots in order and frees a slot after its fourth beat
-has been read.
+The control issues no payload read for a zero or malformed header and gives
+the lane such a block with ``dec_cmd_zero`` set; the lane still flags a
+malformed header in ``rs_error``. A command with ``dec_cmd_zero`` clear is
+followed by its payload beats. The decoder holds two blocks in its parse
+loop and the payload of one more, so a lane can hold back the NoC R channel
+through ``dec_data_ready`` when payloads arrive faster than one every 16
+cycles. The control reserves read-staging slots in order and frees a slot
+after its fourth beat has been read.
 
 Encoder pipeline
 ----------------
 
-The encoder reads a block from write staging into a block register in four
-cycles and then makes three passes of 16 cycles over it, four samples a
-cycle.
+The encoder makes three passes of 16 cycles over a block, four samples a
+cycle, and the passes of consecutive blocks overlap, so a lane starts a
+block every 16 cycles with no bubble.
 
-1. Pass 1 sums the mapped residuals ``S`` of every split, which fixes each
-   split's ``k_sel``.
-2. Pass 2 sums the code lengths ``L(k_sel)`` and ``L(0)`` of every split and
-   selects the split and ``k``.
-3. Pass 3 packs one group a cycle. The group's length is summed one stage
-   ahead, so the write-pointer loop is a single 9-bit add. The LSB planes
-   are placed at ``8 * msb_bytes`` by a byte-aligned shifter when the block
-   leaves.
+1. Pass 1 streams the block from write staging, one beat every four
+   cycles, and sums the mapped residuals ``S`` of every split, which fixes
+   each split's ``k_sel``.
+2. Pass 2 takes the samples from a short register chain behind pass 1,
+   sums ``L(k_sel)`` and ``L(0)`` of every split and selects the split and
+   ``k``.
+3. Pass 3 reads the block from write staging a second time and packs one
+   group a cycle. The group's length is summed one stage ahead, so the
+   write-pointer loop is a single 9-bit add. The LSB planes are written into
+   the payload register at ``8 * msb_bytes`` during the same pass, a nibble
+   of each plane a cycle, and never past the budget. The block's staging
+   slot is freed after this read.
 
-The passes overlap on four block registers, so a lane starts a block every
-16 cycles with no bubble.
+Passes 1 and 2 run free, and a block enters pass 1 only when their result
+queue has room, so no pass ever stalls and no flop needs a load enable for
+it. The two staging reads take the macro's port at fixed phases, and raw
+beats that meet one wait in a two-beat buffer in front of the macro.
 
 Decoder pipeline
 ----------------
@@ -604,3 +615,18 @@ stack and its non-inverting twin, every full adder, half adder and majority
 cell, every latch except the clock gates, and every SLVT flop and SLVT clock
 gate. Synthesis, placement, the clock tree, repair and sign-off read only
 this library.
+
+Sizing
+======
+
+The first synthesis at full size gave about 37,800 cells a lane and about
+94,600 for the rest of the block, against the plan's 15,000 and 25,000. At
+``LANES`` = 4 that is 245,620 synthesized cells, at 2 it is 170,103, and
+placement adds about 8%. Of the allowed values, 2 comes nearest the planned
+80,000 placed instances, so ``LANES`` is 2, and the block carries 8 samples a
+cycle in each direction. The floorplan keeps the west half of the plan (lanes
+0 and 1 beside the center column) and the macros come to 12: four tile
+buffers and the eight header-cache banks. The block is still above the
+110,000 synthesized cells at which one level fits a whole sign-off run on
+the machine, and the storage of the control units is the next place to cut.
+
