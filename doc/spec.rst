@@ -512,13 +512,15 @@ Floorplan
 =========
 
 The outline follows from synthesis as (cell area + macro area) / 0.62, at
-1.6:1 with the long side east-west. The 16 macros take 16,662 um2:
+1.6:1 with the long side east-west. At ``LANES`` = 2 the core is 310.2 x
+194.4 um. The macros of four lanes would take 16,662 um2; two lanes have 12
+macros of 10,438 um2:
 
 =====================  ===================  =====  ==============  =========
 Use                    Macro                Count  Size (um)       Area
 =====================  ===================  =====  ==============  =========
-write staging          ``fakeram7_64x256``    4    33.25 x 46.80    6,224.4
-read staging           ``fakeram7_64x256``    4    33.25 x 46.80    6,224.4
+write staging          ``fakeram7_64x256``    2    33.25 x 46.80    3,112.2
+read staging           ``fakeram7_64x256``    2    33.25 x 46.80    3,112.2
 header data, per way   ``fakeram_256x64``     4    16.72 x 42.00    2,809.0
 header tags, per way   ``fakeram7_256x32``    4     8.36 x 42.00    1,404.5
 =====================  ===================  =====  ==============  =========
@@ -531,7 +533,9 @@ and compressed data leaves to the south. Lanes 0 and 1 stand west of a
 center column and lanes 2 and 3 east of it, mirrored. The center column
 holds the header cache as two rows of two ways, each way a data bank and a
 tag bank facing one pin channel, with the range table and the codec
-distribution above it.
+distribution above it. With two lanes, lane 0 takes the westmost slot in N
+orientation and lane 1 the eastmost in FN, so each lane sits beside its own
+edge and the center column keeps the header cache.
 
 Every fakeram pin is on M4 along the macro's west edge, so a macro is placed
 in N orientation where its logic lies to the west and in FN (mirrored) where
@@ -596,8 +600,11 @@ carry-save stages across pipeline registers.
 Port budgets count from the mean clock arrival at the registers: 300 ps on
 the codec AXI ports, 380 ps on the NoC AXI ports, 250 ps on the link and
 4 ns on the ring. Every AXI channel is registered at the pins by a two-entry
-skid buffer, so no input reaches more than one flop and no output comes from
-logic other than the reset gating of VALID and READY.
+skid buffer, so no data input reaches more than one flop and no output comes
+from logic other than the reset gating of VALID and READY. A READY input
+must reach the load enables of its slice's output register; it does so
+through one gate for each 32-bit group, and the slices are fenced in bands
+along the north and south edges.
 
 Flops are LVT and RVT only. SLVT is used for combinational cells on critical
 paths, up to 32% of instances, and no SLVT cell sits on a clock net. The
