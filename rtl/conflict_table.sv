@@ -37,6 +37,10 @@ module conflict_table (
   input  logic [5:0]   lookup_entry,
   output logic [39:1]  lookup_header_addr,
 
+  // header group sets of an entry whose header write failed
+  input  logic [5:0]   error_entry,
+  output logic [10:5]  error_sets,
+
   // fill check: result one cycle after the group is given
   input  logic         check_valid,
   input  logic [15:0]  check_group,
@@ -211,6 +215,7 @@ module conflict_table (
   end
 
   assign lookup_header_addr = header_addr_q[lookup_entry];
+  assign error_sets = header_addr_q[error_entry][10:5];
 
   // Fill check against counted header writes, in two stages
   logic [63:0] group_match_q;

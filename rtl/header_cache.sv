@@ -5,11 +5,13 @@
 // decision in L3. A miss joins the fill of its 32-byte header group or
 // starts one, and parks until the fill beat returns. Blocks with their
 // header go through an issue queue, where the header is checked and the
-// payload read and the lane command leave together. Header writes read the
-// line, merge in the new header with forwarding from the two older writes,
-// write the line back on a hit and go to the NoC.
+// payload read and the lane command leave together, once the lane's payload
+// buffer has room for the beats. Header writes read the line, merge in the
+// new header with forwarding from the two older writes, write the line back
+// on a hit and go to the NoC. A header write that fails clears its group.
 module header_cache #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int PAYLOAD_BEATS = 6
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -42,6 +44,7 @@ module header_cache #(
   // header write B
   input  logic                  hwb_valid,
   input  logic [5:0]            hwb_entry,
+  input  logic [1:0]            hwb_resp,
 
   // read block lookup
   input  logic                  rd_req_valid,
@@ -68,6 +71,9 @@ module header_cache #(
   output logic [2*LANES-1:0]    dec_cmd_budget,
   output logic [4*LANES-1:0]    dec_cmd_slot,
   output logic [LANES-1:0]      dec_cmd_zero,
+
+  // payload beats taken from the lanes' payload buffers
+  input  logic [LANES-1:0]      payload_used,
 
   // payload beats seen on the NoC
   input  logic                  pd_valid,
@@ -153,6 +159,10 @@ module header_cache #(
   logic [2:0]  fill_state_q [4];
   logic [39:5] fill_group_q [4];
   logic [3:0]  fill_stale_q;
+  logic        clear_active_q;
+  logic        clear_waiting;
+  logic        clear_start;
+  logic [10:5] error_sets;
 
   // Conflict table
   logic        rd_take;
@@ -186,6 +196,8 @@ module header_cache #(
     .count_entry        (h2_entry_q),
     .lookup_entry       (h0_entry_q),
     .lookup_header_addr (table_header_addr),
+    .error_entry        (hwb_entry),
+    .error_sets         (error_sets),
     .check_valid        (check_valid),
     .check_group        (check_group),
     .check_blocked      (check_blocked)
@@ -257,6 +269,65 @@ module header_cache #(
     );
   end
 
+  // Group clear after a failed header write. The line was already updated
+  // by the read-modify-write, but memory may still hold the old header, so
+  // the four sets of the group are cleared in every way. Clearing whole sets
+  // can drop other groups too, which costs a fill but keeps every group all
+  // present or all absent. Lookups wait while a clear is queued, so a read
+  // of the failed block, which enters the table after the B, never hits.
+  logic        clear_error;
+  logic        clear_overflow;
+  logic        clear_full;
+  logic        clear_empty;
+  logic [10:5] clear_head;
+  logic [10:5] clear_sets_q;
+  logic [1:0]  clear_line_q;
+
+  assign clear_error = hwb_valid & hwb_resp != 2'b00;
+  assign clear_overflow = clear_error & clear_full;
+
+  fifo #(
+    .WIDTH (6),
+    .DEPTH (4)
+  ) u_clear_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (clear_error),
+    .push_data (error_sets),
+    .pop       (clear_start),
+    .pop_data  (clear_head),
+    .full      (clear_full),
+    .empty     (clear_empty),
+    .count     ()
+  );
+
+  assign clear_waiting = !clear_empty | clear_active_q;
+  assign clear_start = !clear_empty & !clear_active_q & !walk_pending_q & !walk_active_q & !install_active_q
+                       & !r1_valid_q & !r2_valid_q & !r3_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_active_q <= 1'b0;
+      clear_line_q <= '0;
+    end else begin
+      if (clear_start) begin
+        clear_active_q <= 1'b1;
+        clear_line_q <= '0;
+      end else if (clear_active_q) begin
+        clear_line_q <= clear_line_q + 1'b1;
+        if (clear_line_q == 2'd3) begin
+          clear_active_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      clear_sets_q <= clear_head;
+    end
+  end
+
   // Invalidation walk
   logic [7:0] walk_set_q;
 
@@ -271,11 +342,11 @@ module header_cache #(
         if (walk_set_q == 8'd255) begin
           walk_active_q <= 1'b0;
         end
-      end else if (walk_pending_q && !install_active_q && !r1_valid_q && !r2_valid_q && !r3_valid_q) begin
+      end else if (walk_pending_q && !install_active_q && !clear_active_q && !r1_valid_q && !r2_valid_q && !r3_valid_q) begin
         walk_pending_q <= 1'b0;
         walk_active_q <= 1'b1;
       end
-      if (invalidate) begin
+      if (invalidate || clear_overflow) begin
         walk_pending_q <= 1'b1;
       end
     end
@@ -309,7 +380,7 @@ module header_cache #(
   // bank write, and header writes do not start during an install, so an
   // install never evicts a line that a header write is merging into.
   assign install_any = |install_due;
-  assign install_start = install_any & !install_active_q & !walk_pending_q & !walk_active_q
+  assign install_start = install_any & !install_active_q & !walk_pending_q & !walk_active_q & !clear_waiting
                          & !r1_valid_q & !r2_valid_q & !r3_valid_q;
 
   always_ff @(posedge clk) begin
@@ -419,7 +490,7 @@ module header_cache #(
 
   assign hw_full = 3'(hw_count) + 3'(r1_valid_q) + 3'(r2_valid_q) + 3'(r3_valid_q) >= 3'd4;
   assign rmw_start = h2_valid_q & !h2_filling_q & !hw_full & !walk_pending_q & !walk_active_q
-                     & !install_active_q & !install_start & !r3_valid_q;
+                     & !install_active_q & !install_start & !clear_waiting & !r3_valid_q;
 
   // Header write pipeline, R1 to R4
   logic [15:0] r1_value_q;
@@ -559,12 +630,12 @@ module header_cache #(
     end
   end
 
-  assign launch = (relaunch_valid_q | !lookup_empty) & !walk_pending_q & !walk_active_q & !install_active_q
+  assign launch = (relaunch_valid_q | !lookup_empty) & !walk_pending_q & !walk_active_q & !install_active_q & !clear_waiting
                   & !r3_write & !rmw_start & queue_room
                   & (relaunch_valid_q | 6'(park_count_q) + 6'(relaunch_valid_q) + 6'(lookups_ahead) < 6'(PARK_DEPTH));
   assign launch_head = relaunch_valid_q ? relaunch_q : lookup_head;
 
-  // Bank port, by priority: walk, install, header write, header read, lookup
+  // Bank port, by priority: walk, install, group clear, header write, header read, lookup
   always_comb begin
     bank_ce = 1'b0;
     bank_addr = launch_head.header_addr[10:3];
@@ -583,6 +654,10 @@ module header_cache #(
       data_we[victim_q] = 1'b1;
       tag_wdata = {2'b00, 1'b1, fill_group_q[install_fill_q][39:11]};
       data_wdata = fill_data_q[install_fill_q][64*install_line_q +: 64];
+    end else if (clear_active_q) begin
+      bank_ce = 1'b1;
+      bank_addr = {clear_sets_q, clear_line_q};
+      tag_we = 4'b1111;
     end else if (r3_write) begin
       bank_ce = 1'b1;
       bank_addr = r3_addr_q[10:3];
@@ -1035,13 +1110,14 @@ module header_cache #(
   logic [LANES-1:0]  pd_full;
   logic [LANES-1:0]  pd_empty;
   logic              iss_done;
+  logic [LANES-1:0]  payload_room;
 
-  assign pr_valid = iss_valid_q & iss_payload_q & !cmd_full[iss_q.lane];
+  assign pr_valid = iss_valid_q & iss_payload_q & !cmd_full[iss_q.lane] & payload_room[iss_q.lane];
   assign pr_addr = iss_q.block_addr;
   assign pr_len = iss_len_q;
   assign pr_lane = iss_q.lane;
 
-  assign iss_done = iss_valid_q & !cmd_full[iss_q.lane] & (!iss_payload_q | pr_ready);
+  assign iss_done = iss_valid_q & !cmd_full[iss_q.lane] & (!iss_payload_q | pr_valid & pr_ready);
   assign check_stage_move = check_stage_valid_q & (!iss_valid_q | iss_done);
   assign queue_pop = !queue_empty & (!check_stage_valid_q | check_stage_move);
 
@@ -1074,6 +1150,34 @@ module header_cache #(
           iss_payload_q <= 1'b1;
           iss_len_q <= check_stage_q.budget != 2'd0 && head_used > 8'd32;
         end
+      end
+    end
+  end
+
+  // Payload buffer space per lane, counted from the payload read issue until
+  // the decoder takes the beat
+  localparam int CREDIT_WIDTH = $clog2(PAYLOAD_BEATS + 1);
+
+  logic [CREDIT_WIDTH-1:0] payload_beats_q [LANES];
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_credit
+    logic [CREDIT_WIDTH-1:0] issued;
+
+    assign issued = iss_done & iss_payload_q & iss_q.lane == 2'(i) ? CREDIT_WIDTH'(iss_len_q) + 1'b1 : '0;
+    assign payload_room[i] = payload_beats_q[i] + CREDIT_WIDTH'(iss_len_q) < CREDIT_WIDTH'(PAYLOAD_BEATS);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        payload_beats_q[i] <= '0;
+      end else if (issued != '0 || payload_used[i]) begin
+        payload_beats_q[i] <= payload_beats_q[i] + issued - CREDIT_WIDTH'(payload_used[i]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(payload_used[i] && payload_beats_q[i] == '0))
+          else $error("header_cache: payload beat taken with none issued");
       end
     end
   end

@@ -1,5 +1,7 @@
-// One lane: write staging, encoder, decoder and read staging
-module lane (
+// One lane: write staging, encoder, payload buffer, decoder and read staging
+module lane #(
+  parameter int PAYLOAD_BEATS = 6
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -27,6 +29,7 @@ module lane (
   output logic         dec_data_ready,
   input  logic [255:0] dec_data,
   input  logic         dec_data_last,
+  output logic         dec_data_used,
 
   output logic [63:0]  rs_done,
   output logic [15:0]  rs_error,
@@ -195,6 +198,64 @@ module lane (
     .enc_out_bytes  (enc_out_bytes)
   );
 
+  // Payload buffer. The header cache issues a payload read only when its
+  // beats fit here, so NoC R beats never wait on the decoder. A beat that
+  // finds the buffer empty goes straight to the decoder, which keeps the
+  // decode latency. Every arriving beat is written at the write pointer, and
+  // the pointer moves only when the decoder did not take the beat at once,
+  // so the decoder's ready reaches the pointers and not the 257-bit enables.
+  localparam int POINTER_WIDTH = PAYLOAD_BEATS > 1 ? $clog2(PAYLOAD_BEATS) : 1;
+  localparam int COUNT_WIDTH = $clog2(PAYLOAD_BEATS + 1);
+
+  logic [256:0]             payload_entry [PAYLOAD_BEATS];
+  logic [POINTER_WIDTH-1:0] payload_write_q;
+  logic [POINTER_WIDTH-1:0] payload_read_q;
+  logic [COUNT_WIDTH-1:0]   payload_count_q;
+  logic                     payload_empty;
+  logic                     payload_full;
+  logic                     payload_write;
+  logic                     payload_push;
+  logic                     payload_pop;
+  logic                     decoder_data_valid;
+  logic                     decoder_data_ready;
+  logic [255:0]             decoder_data;
+  logic                     decoder_data_last;
+
+  assign payload_empty = payload_count_q == '0;
+  assign payload_full = payload_count_q == COUNT_WIDTH'(PAYLOAD_BEATS);
+  assign payload_write = dec_data_valid && !payload_full;
+  assign payload_push = payload_write && !(payload_empty && decoder_data_ready);
+  assign payload_pop = !payload_empty && decoder_data_ready;
+
+  assign decoder_data_valid = !payload_empty || dec_data_valid;
+  assign {decoder_data_last, decoder_data} = payload_empty ? {dec_data_last, dec_data} : payload_entry[payload_read_q];
+  assign dec_data_ready = !payload_full;
+  assign dec_data_used = decoder_data_valid && decoder_data_ready;
+
+  always_ff @(posedge clk) begin
+    if (payload_write) begin
+      payload_entry[payload_write_q] <= {dec_data_last, dec_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_write_q <= '0;
+      payload_read_q <= '0;
+      payload_count_q <= '0;
+    end else begin
+      if (payload_push) begin
+        payload_write_q <= payload_write_q == POINTER_WIDTH'(PAYLOAD_BEATS - 1) ? '0 : payload_write_q + 1'b1;
+      end
+      if (payload_pop) begin
+        payload_read_q <= payload_read_q == POINTER_WIDTH'(PAYLOAD_BEATS - 1) ? '0 : payload_read_q + 1'b1;
+      end
+      if (payload_push != payload_pop) begin
+        payload_count_q <= payload_push ? payload_count_q + 1'b1 : payload_count_q - 1'b1;
+      end
+    end
+  end
+
   // Decoder
   logic         expand_valid;
   logic [3:0]   expand_slot;
@@ -212,10 +273,10 @@ module lane (
     .dec_cmd_budget  (dec_cmd_budget),
     .dec_cmd_slot    (dec_cmd_slot),
     .dec_cmd_zero    (dec_cmd_zero),
-    .dec_data_valid  (dec_data_valid),
-    .dec_data_ready  (dec_data_ready),
-    .dec_data        (dec_data),
-    .dec_data_last   (dec_data_last),
+    .dec_data_valid  (decoder_data_valid),
+    .dec_data_ready  (decoder_data_ready),
+    .dec_data        (decoder_data),
+    .dec_data_last   (decoder_data_last),
     .wr_valid        (expand_valid),
     .wr_slot         (expand_slot),
     .wr_beat         (expand_beat),

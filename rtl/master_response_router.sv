@@ -36,6 +36,7 @@ module master_response_router #(
   output logic [5:0]           retire_entry,
   output logic                 hwb_valid,
   output logic [5:0]           hwb_entry,
+  output logic [1:0]           hwb_resp,
 
   // header update
   output logic                 hdr_req_valid,
@@ -157,6 +158,7 @@ module master_response_router #(
   assign retire_entry = b_stage_id_q[5:0];
   assign hwb_valid = header_b;
   assign hwb_entry = b_stage_id_q[5:0];
+  assign hwb_resp = b_stage_resp_q;
   assign hdr_push = payload_b & b_stage_resp_q == 2'b00;
 
   always_ff @(posedge clk) begin

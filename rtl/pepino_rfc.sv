@@ -1,6 +1,6 @@
 // Pepino-RFC top level
 module pepino_rfc #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -278,6 +278,7 @@ module pepino_rfc #(
   logic [15:0]           hw_value;
   logic                  hwb_valid;
   logic [5:0]            hwb_entry;
+  logic [1:0]            hwb_resp;
   logic                  rd_req_valid;
   logic                  rd_req_ready;
   logic [39:7]           rd_req_block_addr;
@@ -330,6 +331,7 @@ module pepino_rfc #(
   logic [6*LANES-1:0]    enc_out_bytes;
   logic [LANES-1:0]      dec_data_valid;
   logic [LANES-1:0]      dec_data_ready;
+  logic [LANES-1:0]      dec_data_used;
   logic [255:0]          dec_data;
   logic                  dec_data_last;
   logic [64*LANES-1:0]   rs_done;
@@ -514,8 +516,14 @@ module pepino_rfc #(
     .bypass_r_last         (bypass_r_last)
   );
 
+  // Payload beats buffered in each lane. A payload read comes back about 46
+  // cycles after its issue (40 of them in the NoC), and a lane takes up to
+  // two beats every 16 cycles, so six beats cover the round trip.
+  localparam int PAYLOAD_BEATS = 6;
+
   header_cache #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .PAYLOAD_BEATS (PAYLOAD_BEATS)
   ) u_header_cache (
     .clk                (clk),
     .rst                (core_rst),
@@ -538,6 +546,7 @@ module pepino_rfc #(
     .hw_value           (hw_value),
     .hwb_valid          (hwb_valid),
     .hwb_entry          (hwb_entry),
+    .hwb_resp           (hwb_resp),
     .rd_req_valid       (rd_req_valid),
     .rd_req_ready       (rd_req_ready),
     .rd_req_block_addr  (rd_req_block_addr),
@@ -558,6 +567,7 @@ module pepino_rfc #(
     .dec_cmd_budget     (dec_cmd_budget),
     .dec_cmd_slot       (dec_cmd_slot),
     .dec_cmd_zero       (dec_cmd_zero),
+    .payload_used       (dec_data_used),
     .pd_valid           (pd_valid),
     .pd_lane            (pd_lane),
     .pd_resp            (pd_resp),
@@ -579,7 +589,9 @@ module pepino_rfc #(
 
   // Lanes
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
-    lane u_lane (
+    lane #(
+      .PAYLOAD_BEATS (PAYLOAD_BEATS)
+    ) u_lane (
       .clk              (clk),
       .rst              (core_rst),
       .enc_in_valid     (enc_in_valid[i]),
@@ -605,6 +617,7 @@ module pepino_rfc #(
       .dec_data_ready   (dec_data_ready[i]),
       .dec_data         (dec_data),
       .dec_data_last    (dec_data_last),
+      .dec_data_used    (dec_data_used[i]),
       .rs_done          (rs_done[64*i +: 64]),
       .rs_error         (rs_error[16*i +: 16]),
       .rs_rd_valid      (rs_rd_valid[i]),
@@ -706,6 +719,7 @@ module pepino_rfc #(
     .hw_value          (hw_value),
     .hwb_valid         (hwb_valid),
     .hwb_entry         (hwb_entry),
+    .hwb_resp          (hwb_resp),
     .pr_valid          (pr_valid),
     .pr_ready          (pr_ready),
     .pr_addr           (pr_addr),

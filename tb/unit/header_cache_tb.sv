@@ -33,6 +33,7 @@ module header_cache_tb;
   logic [15:0]           hw_value;
   logic                  hwb_valid;
   logic [5:0]            hwb_entry;
+  logic [1:0]            hwb_resp;
   logic                  rd_req_valid;
   logic                  rd_req_ready;
   logic [39:7]           rd_req_block_addr;
@@ -53,6 +54,7 @@ module header_cache_tb;
   logic [2*LANES-1:0]    dec_cmd_budget;
   logic [4*LANES-1:0]    dec_cmd_slot;
   logic [LANES-1:0]      dec_cmd_zero;
+  logic [LANES-1:0]      payload_used;
   logic                  pd_valid;
   logic [1:0]            pd_lane;
   logic [1:0]            pd_resp;
@@ -126,6 +128,7 @@ module header_cache_tb;
   // NoC error injection
   logic [1:0] fill_error [logic [39:5]];
   logic [1:0] payload_error [logic [39:7]];
+  logic [1:0] header_error [logic [39:1]];
 
   // NoC timing knobs
   int fill_latency_min = 6;
@@ -161,6 +164,7 @@ module header_cache_tb;
     int unsigned land;
     int unsigned b;
     bit          landed;
+    logic [1:0]  resp;
   } header_write_t;
 
   header_write_t header_writes [$];
@@ -266,6 +270,7 @@ module header_cache_tb;
     if (rst) begin
       fill_r_valid <= 1'b0;
       pd_valid <= 1'b0;
+      payload_used <= '0;
       hwb_valid <= 1'b0;
       fill_ready <= 1'b0;
       pr_ready <= 1'b0;
@@ -348,6 +353,7 @@ module header_cache_tb;
         write.land = cycle + land_latency;
         write.b = cycle + land_latency + b_latency;
         write.landed = 0;
+        write.resp = header_error.exists(hw_addr) ? header_error[hw_addr] : 2'b00;
         if (group_has_fill(hw_addr[39:5])) begin
           fail($sformatf("header write to group %h sent while a fill of it is in flight", hw_addr[39:5]));
         end
@@ -355,17 +361,21 @@ module header_cache_tb;
         header_writes_sent++;
       end
 
-      // header writes land in memory, then their B returns
+      // header writes land in memory, then their B returns; a write that
+      // fails never reaches memory
       hwb_valid <= 1'b0;
       foreach (header_writes[i]) begin
         if (!header_writes[i].landed && cycle >= header_writes[i].land) begin
-          header_mem[header_writes[i].addr] = header_writes[i].value;
+          if (header_writes[i].resp == 2'b00) begin
+            header_mem[header_writes[i].addr] = header_writes[i].value;
+          end
           header_writes[i].landed = 1;
         end
       end
       if (header_writes.size() > 0 && header_writes[0].landed && cycle >= header_writes[0].b && !hold_hwb) begin
         hwb_valid <= 1'b1;
         hwb_entry <= header_writes[0].entry;
+        hwb_resp <= header_writes[0].resp;
         tag_drop(live_write_tags, write_tag_of_entry[header_writes[0].entry]);
         write_outstanding--;
         header_writes.pop_front();
@@ -374,6 +384,7 @@ module header_cache_tb;
       // one R beat a cycle: a payload burst in progress, else a fill, else a new burst
       fill_r_valid <= 1'b0;
       pd_valid <= 1'b0;
+      payload_used <= '0;
       if (payload_beat == 0) begin
         automatic int pick = -1;
         foreach (fills[i]) begin
@@ -395,6 +406,7 @@ module header_cache_tb;
         automatic payload_t payload = payloads[0];
         pd_valid <= 1'b1;
         pd_lane <= payload.lane;
+        payload_used[payload.lane] <= 1'b1;
         pd_resp <= payload.resp;
         pd_last <= payload_beat == payload.beats;
         if (payload_beat == payload.beats) begin
@@ -667,7 +679,7 @@ module header_cache_tb;
   task automatic wait_idle(int limit = 20000);
     int waited = 0;
     while (read_queue.size() > 0 || write_queue.size() > 0 || followups.size() > 0 || write_outstanding > 0
-           || reads_done < reads_wanted || dut.u_table.valid_q != '0 || walking || hdr_req_valid) begin
+           || reads_done < reads_wanted || dut.u_table.valid_q != '0 || walking || dut.clear_waiting || hdr_req_valid) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
@@ -1023,6 +1035,51 @@ module header_cache_tb;
     write_block(170, 16'h0, 3, 1);
     write_block(171, 16'h0, 1, 1);
     read_block(170);
+    wait_idle();
+
+    // Protocol models, finding 1: a header write whose B carries an error
+    // leaves memory as it was, so its group must leave the cache. P and Q
+    // share a line, and the group is cached when Q is written.
+    start_test("header_write_error");
+    clear_cache();
+    fill_group(12);
+    read_block(192);
+    wait_idle();
+    header_error[header_addr(193)] = 2'b10;
+    write_block(193, mem_read(header_addr(193)) ^ 16'h0100, 1);
+    wait_idle();
+    header_error.delete();
+    fills_before = fills_issued;
+    read_block(193);
+    read_block(192);
+    wait_idle();
+    expect_fills(fills_before, 1, "reads after a failed header write");
+    clear_cache();
+    read_block(193);
+    read_block(192);
+    wait_idle();
+
+    // failed header writes to six groups, more than the clear queue holds, with back-to-back B responses
+    start_test("header_write_error_burst");
+    clear_cache();
+    for (int g = 13; g < 19; g++) begin
+      fill_group(g);
+      read_block(16 * g);
+    end
+    wait_idle();
+    hold_hwb = 1;
+    for (int g = 13; g < 19; g++) begin
+      header_error[header_addr(16 * g + 1)] = 2'b11;
+      write_block(16 * g + 1, mem_read(header_addr(16 * g + 1)) ^ 16'h0100, 1);
+    end
+    wait (header_writes.size() == 6);
+    repeat (10) @(posedge clk);
+    hold_hwb = 0;
+    wait_idle();
+    header_error.delete();
+    for (int g = 13; g < 19; g++) begin
+      read_block(16 * g + 1);
+    end
     wait_idle();
 
     // walk on invalidate: cached lines are fetched again

@@ -53,6 +53,7 @@ module lane_tb;
   logic         dec_cmd_zero = 1'b0;
   logic         dec_data_valid = 1'b0;
   logic         dec_data_ready;
+  logic         dec_data_used;
   logic [255:0] dec_data = '0;
   logic         dec_data_last = 1'b0;
   logic [63:0]  rs_done;
