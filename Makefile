@@ -7,6 +7,8 @@ LIBRARY := $(BUILD)/lib
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 LANES ?=
 FUNC_SDC := constraints/pepino_rfc_func.sdc
 SHIFT_SDC := constraints/pepino_rfc_shift.sdc
