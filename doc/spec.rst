@@ -240,6 +240,7 @@ Port                   Dir    Meaning
 ``dec_data_ready``     out    waits for one
 ``dec_data``           in     256 bits
 ``dec_data_last``      in     the payload's last beat
+``dec_data_used``      out    a beat left the lane's payload buffer
 ``rs_done``            out    64 bits: bit ``4*slot+b`` set once expanded
                               beat ``b`` of ``slot`` is in read staging
 ``rs_error``           out    16 bits: the slot's header was malformed
@@ -258,10 +259,13 @@ A payload of ``used_bytes`` leaves the lane as ``ceil(used_bytes/32)`` beats.
 The control issues no payload read for a zero or malformed header and gives
 the lane such a block with ``dec_cmd_zero`` set; the lane still flags a
 malformed header in ``rs_error``. A command with ``dec_cmd_zero`` clear is
-followed by its payload beats. The decoder holds two blocks in its parse
-loop and the payload of one more, so a lane can hold back the NoC R channel
-through ``dec_data_ready`` when payloads arrive faster than one every 16
-cycles. The control reserves read-staging slots in order and frees a slot
+followed by its payload beats. Each lane buffers six payload beats in front
+of its decoder (a beat that finds the buffer empty goes straight to the
+decoder), and the header cache issues a payload read only when its beats fit
+in the lane's buffer, counted by credits that ``dec_data_used`` returns. So a
+lane never holds back the NoC R channel, which the other lane's payloads and
+the header fills share. Six beats cover the round trip of about 46 cycles
+at two beats every 16 cycles. The control reserves read-staging slots in order and frees a slot
 after its fourth beat has been read.
 
 Encoder pipeline
@@ -389,8 +393,8 @@ Read path
 5. On a hit, a zero header or a malformed one gives the lane a command with
    no payload; any other header issues the payload read of
    ``ceil(used_bytes/32)`` beats with ID ``{2'b10, 4'b0, lane}`` and gives the
-   lane the command at the same time. The entry retires with the payload's
-   last beat.
+   lane the command at the same time, once the payload's beats fit in the
+   lane's payload buffer. The entry retires with the payload's last beat.
 6. On a miss, the block joins the fill of its 32-byte header group if one is
    in flight, else starts a fill (at most four in flight), and parks. When
    the fill returns, its four lines are installed and the parked blocks take
@@ -425,7 +429,9 @@ takes the data of any later data-bank write to the same set, including one
 in the cycle of its read, and fill installs are forwarded the same way, so
 two updates of one line are never lost. A header write whose B carries an
 error invalidates its group in the cache, because the write may not have
-reached memory.
+reached memory. The cache clears the group's four sets in all four ways,
+which also drops the other groups cached there but keeps every group all
+present or all absent.
 
 The tag and data banks are single-port. A cycle serves one of: an install
 or walk step, a header write's bank write, a header write's read, a lookup
