@@ -101,8 +101,24 @@ Switch set to false             Model         Failure
 Findings
 ========
 
-Each finding below came from a counterexample and is fixed in the model.
-Each one is also a testbench sequence.
+Each finding below came from a counterexample and is fixed in the model
+and in the RTL. Each one is also a directed case of the header cache's unit
+bench (``tb/unit/header_cache_tb.sv``):
+
+=======  ==========================================================
+Finding  Unit bench case
+=======  ==========================================================
+1        ``header_write_error``, ``header_write_error_burst``
+2        ``fill_meets_rmw_N``, ``fill_waits_for_header``,
+         ``header_waits_for_fill``
+3        ``rmw_forward_gapN``
+4        ``miss_meets_beat_N``
+5        ``miss_meets_install_N``
+6        ``same_cycle_insert``
+=======  ==========================================================
+
+The top-level bench reaches findings 2 and 3 only by chance in its
+``hazards`` run, and never reads a block after a failed header write.
 
 1. A header write that ends with an error leaves the cache stale. The line
    was updated by read-modify-write when the write was issued. If the write
