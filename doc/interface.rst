@@ -241,5 +241,9 @@ pass through, so firmware must stop the codec engines first.
 Both resets: everything is reset, the NoC side included, and every VALID
 output is low.
 
+Each reset must be held asserted for at least four cycles of its clock
+(``clk`` for ``rst_n``, ``ring_clk`` for ``ring_rst_n``), because the
+constraints give the reset's paths into the core flops four core periods.
+
 In the first cycle after a reset has ended the block can accept a transfer:
 a transfer offered then either completes normally or waits on READY.
