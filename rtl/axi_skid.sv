@@ -4,9 +4,12 @@
 // catches the beat that arrives while that one waits. The skid register loads
 // whenever it is empty, so its data path has no enable logic, and both valid
 // flags are kept in one copy for each group of data bits to keep their
-// fan-out short across a wide channel.
+// fan-out short across a wide channel. The lowest CONTROL bits (a LAST
+// flag) are reset in the output register and load 0 with an empty beat, so
+// they are never unknown on the port.
 module axi_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int CONTROL = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -62,9 +65,21 @@ module axi_skid #(
   for (genvar index = 0; index < WIDTH; index++) begin : gen_bit
     localparam int COPY = index / GROUP;
 
-    always_ff @(posedge clk) begin
-      if (!out_valid_copy_q[COPY] | out_ready) begin
-        out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_data[index];
+    // The input word is unknown between beats, so a control bit takes it
+    // only together with in_valid.
+    if (index < CONTROL) begin : gen_control
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          out_data_q[index] <= 1'b0;
+        end else if (!out_valid_copy_q[COPY] | out_ready) begin
+          out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_valid & in_data[index];
+        end
+      end
+    end else begin : gen_data
+      always_ff @(posedge clk) begin
+        if (!out_valid_copy_q[COPY] | out_ready) begin
+          out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_data[index];
+        end
       end
     end
 

@@ -233,7 +233,8 @@ module axi_slave #(
   );
 
   axi_skid #(
-    .WIDTH (265)
+    .WIDTH   (265),
+    .CONTROL (1)
   ) u_r_slice (
     .clk       (clk),
     .rst       (rst),

@@ -3,7 +3,8 @@
 // The beat in the output register is on the port and is held as it is. A
 // beat waiting behind it has not been offered yet, so when the core is reset
 // in the middle of a burst its strobes are cleared and it finishes the burst
-// like the beats that follow.
+// like the beats that follow. WLAST in bit 0 is reset and loads 0 with an
+// empty beat, so it is never unknown on the port.
 module master_w_slice (
   input  logic         clk,
   input  logic         rst,
@@ -53,14 +54,25 @@ module master_w_slice (
     end
   end
 
-  // Output and skid registers, strobes in bits 32:1. The skid register
-  // loads while it is empty, and clears its strobes only while it is full.
+  // Output and skid registers, WLAST in bit 0 and strobes in bits 32:1. The
+  // skid register loads while it is empty, and clears its strobes only while
+  // it is full.
   for (genvar index = 0; index < 289; index++) begin : gen_bit
     localparam int COPY = index / 32;
 
-    always_ff @(posedge clk) begin
-      if (!out_valid_copy_q[COPY] | out_ready) begin
-        out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_data[index];
+    if (index == 0) begin : gen_last
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          out_data_q[index] <= 1'b0;
+        end else if (!out_valid_copy_q[COPY] | out_ready) begin
+          out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_valid & in_data[index];
+        end
+      end
+    end else begin : gen_word
+      always_ff @(posedge clk) begin
+        if (!out_valid_copy_q[COPY] | out_ready) begin
+          out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_data[index];
+        end
       end
     end
 

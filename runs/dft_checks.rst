@@ -92,7 +92,7 @@ after each assertion. The rules are:
   their clock after an assertion,
 * no VALID output rises, since nothing is offered.
 
-The check fails on the current RTL, in both variants:
+Before the fix the check failed in both variants, with the same figures:
 
 ::
 
@@ -102,20 +102,52 @@ The check fails on the current RTL, in both variants:
    FIGURE s_axi_awready_edges_after_release 2
    xcheck inputs=zero: FAIL (exit 1)
 
-``s_axi_rlast`` and ``m_axi_wlast`` are X from power-up until the first beat
-passes. They travel in the data word of the R and W output slices, which has
-no reset, and the words loaded while no beat is valid are X as well. Every
-other rule holds: the codec VALID and READY outputs are 0 from the
-assertion, no VALID rises, ``ring_out_valid`` is known from the first
-``ring_clk`` edge, and ``s_axi_awready`` rises at the second ``clk`` edge
-after the release of ``rst_n``, as the two-flop synchronizer gives. The RTL
-must either reset the LAST bits or gate LAST with VALID at the port before
-this check passes.
+``s_axi_rlast`` and ``m_axi_wlast`` were X from power-up on. They travel in
+the data word of the R and W output slices, which has no reset, and the
+words loaded while no beat is valid are X as well. The LAST bit of those two
+output registers now has a synchronous reset and loads 0 with an empty beat
+(``CONTROL`` = 1 on the R slice's ``axi_skid``, bit 0 of
+``master_w_slice``). The port is still driven straight from the flop, and
+the skid registers keep their data path without enables.
+
+Both halves are needed, as two copies of the RTL with one of them taken out
+show. With the reset alone LAST is known during reset but turns X at the
+first load after the release. With the gating alone it is X at the first
+edge, while the valid flags that select the load are still unknown.
+
+==============  ========  ========  =========================================
+RTL             zero      x         Unknown outputs (samples in each variant)
+==============  ========  ========  =========================================
+Before          3,400     3,400     ``s_axi_rlast``, ``m_axi_wlast`` (1,700
+                                    each)
+Reset only      3,274     3,274     ``s_axi_rlast`` (1,630), ``m_axi_wlast``
+                                    (1,644)
+Gating only     2         2         ``s_axi_rlast``, ``m_axi_wlast`` (1 each)
+Fixed           0         0         none
+==============  ========  ========  =========================================
+
+The zero and x columns give the failures of each variant. On the fixed RTL
+the check passes:
+
+::
+
+   inputs zero: 1702 samples over 1699 clk cycles, 0 failures
+   FIGURE s_axi_awready_edges_after_release 2
+   xcheck inputs=zero: PASS
+   inputs x: 1702 samples over 1699 clk cycles, 0 failures
+   FIGURE s_axi_awready_edges_after_release 2
+   xcheck inputs=x: PASS
+
+Every other rule held before and after the fix. The codec VALID and READY
+outputs are 0 from the assertion, no VALID rises, ``ring_out_valid`` is
+known from the first ``ring_clk`` edge, and ``s_axi_awready`` rises at the
+second ``clk`` edge after the release of ``rst_n``, as the two-flop
+synchronizer gives.
 
 Bad input
 ---------
 
-In a copy of the RTL, the reset of ``out_valid_q`` was deleted from
+In a copy of the fixed RTL, the reset of ``out_valid_q`` was deleted from
 ``axi_skid.sv`` and the check was run with ``XCHECK_RTL`` pointing at the
 copy. The reset gating hides the register while the reset is asserted, and
 the X appears at the release:
@@ -123,9 +155,10 @@ the X appears at the release:
 =======  ========  ==================================================
 Inputs   Failures  New unknown outputs (samples)
 =======  ========  ==================================================
-zero     11,596    ``s_axi_bvalid``, ``s_axi_rvalid`` (1,632 each),
-                   ``m_axi_awvalid``, ``m_axi_arvalid`` (1,645 each)
-x        3,407     the same four, for 1 or 2 samples until the high
+zero     9,196     ``s_axi_bvalid``, ``s_axi_rvalid`` (1,632 each),
+                   ``m_axi_awvalid``, ``m_axi_arvalid`` (1,645 each),
+                   ``s_axi_rlast`` (1,000)
+x        8         the same five, for 1 or 2 samples until the high
                    READY inputs clear them
 =======  ========  ==================================================
 
