@@ -502,6 +502,11 @@ ring reset alone       Every descriptor is disabled. Traffic in the core
 both                   Everything, the guard included, is reset.
 =====================  ====================================================
 
+No control output is unknown after a reset: every VALID and READY, both
+LAST outputs and ``ring_out_valid`` come from flops with a reset, and a LAST
+flop loads 0 with an empty beat. Data outputs may be unknown while their
+VALID is low.
+
 The NoC channel slices and the guard are reset only when both resets are
 asserted, because the NoC is not reset with the core and AXI does not allow
 a VALID to fall before its READY.
