@@ -28,7 +28,7 @@ module dec_lsb (
     for (int r = 0; r < 8; r++) begin
       for (int t = 0; t < 5; t++) begin
         if (4 * int'(column_select) + t < 64) begin
-          column[r][t] = row[r][4 * column_select + 6'(t)];
+          column[r][t] = row[r][6'(4 * column_select + 6'(t))];
         end else if (r < 7) begin
           column[r][t] = row[r + 1][0];
         end else begin

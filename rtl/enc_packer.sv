@@ -222,7 +222,6 @@ module enc_packer (
   // Bit alignment of the group and LSB nibble selection
   logic [6:0]   lsb_base;
   logic [2:0]   lsb_row;
-  logic [3:0]   plane_nibble [6];
   logic [127:0] group_a;
   logic [3:0]   word_a;
   logic [15:0]  column_a;
@@ -234,21 +233,12 @@ module enc_packer (
 
   assign lsb_base = {msb_bytes_p, 1'b0} + {3'd0, index_p};
   assign lsb_row = lsb_base[6:4];
-  for (genvar plane = 0; plane < 6; plane++) begin : g_plane
-    assign plane_nibble[plane] = lsb_p[4*plane +: 4];
-  end
 
   always_ff @(posedge clk) begin
     group_a <= 128'(group_p) << start_p[4:0];
     word_a <= start_p[8:5];
     column_a <= valid_p ? 16'd1 << lsb_base[3:0] : 16'd0;
-    for (int row = 0; row < 6; row++) begin
-      if (3'(row) >= lsb_row) begin
-        rows_a[4*row +: 4] <= plane_nibble[3'(row) - lsb_row];
-      end else begin
-        rows_a[4*row +: 4] <= '0;
-      end
-    end
+    rows_a <= lsb_p << {lsb_row, 2'b00};
     first_msb_a <= first_msb_p;
     index_a <= index_p;
     budget_a <= budget_p;

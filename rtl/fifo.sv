@@ -29,6 +29,8 @@ module fifo #(
   logic [COUNT_WIDTH-1:0]   count_q;
   logic                     do_push;
   logic                     do_pop;
+  logic [POINTER_WIDTH-1:0] read_select;
+  logic [WIDTH-1:0]         read_entry;
 
   assign full = count_q == COUNT_WIDTH'(DEPTH);
   assign empty = count_q == '0;
@@ -37,6 +39,20 @@ module fifo #(
   // A push into a full FIFO and a pop from an empty one are ignored
   assign do_push = push & !full;
   assign do_pop = pop & !empty;
+
+  // Entry read. The pointers wrap at DEPTH, but synthesis cannot see that,
+  // and where DEPTH is not a power of two an indexed read would give x past
+  // the last entry. The AND-OR form gives zero there in every tool.
+  if (DEPTH == 2 ** POINTER_WIDTH) begin : gen_read_index
+    assign read_entry = entry_q[read_select];
+  end else begin : gen_read_select
+    always_comb begin
+      read_entry = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        read_entry = read_entry | entry_q[i] & {WIDTH{read_select == POINTER_WIDTH'(i)}};
+      end
+    end
+  end
 
   // Head of the queue
   if (REGISTERED_HEAD) begin : gen_head
@@ -49,7 +65,7 @@ module fifo #(
     always_comb begin
       head_next = head_q;
       if (do_pop) begin
-        head_next = do_push && write_pointer_q == next_pointer_q ? push_data : entry_q[next_pointer_q];
+        head_next = do_push && write_pointer_q == next_pointer_q ? push_data : read_entry;
       end else if (empty) begin
         head_next = push_data;
       end
@@ -67,9 +83,11 @@ module fifo #(
       end
     end
 
+    assign read_select = next_pointer_q;
     assign pop_data = head_q;
   end else begin : gen_head_mux
-    assign pop_data = entry_q[read_pointer_q];
+    assign read_select = read_pointer_q;
+    assign pop_data = read_entry;
   end
 
   // Storage

@@ -100,12 +100,14 @@ module header_cache #(
   output logic                  walking
 );
 
+  localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
+
   typedef struct packed {
     logic [39:7] block_addr;
     logic [39:1] header_addr;
     logic        depth10;
     logic [1:0]  budget;
-    logic [1:0]  lane;
+    logic [LANE_WIDTH-1:0] lane;
     logic [3:0]  slot;
     logic [5:0]  entry;
   } lookup_t;
@@ -116,7 +118,7 @@ module header_cache #(
     logic [39:1] header_addr;
     logic        depth10;
     logic [1:0]  budget;
-    logic [1:0]  lane;
+    logic [LANE_WIDTH-1:0] lane;
     logic [3:0]  slot;
     logic [5:0]  entry;
     logic [39:7] block_addr;
@@ -127,7 +129,7 @@ module header_cache #(
     logic [1:0]  resp;
     logic        depth10;
     logic [1:0]  budget;
-    logic [1:0]  lane;
+    logic [LANE_WIDTH-1:0] lane;
     logic [3:0]  slot;
     logic [5:0]  entry;
     logic [39:7] block_addr;
@@ -219,7 +221,7 @@ module header_cache #(
     header_addr: rd_req_header_addr,
     depth10:     rd_req_depth10,
     budget:      rd_req_budget,
-    lane:        rd_req_lane,
+    lane:        rd_req_lane[LANE_WIDTH-1:0],
     slot:        rd_req_slot,
     entry:       rd_entry
   };
@@ -557,6 +559,10 @@ module header_cache #(
 
   // Merge base: the line being written this cycle or last cycle by an older
   // header write wins over the bank data, which was read before that write.
+  // The new header goes in with a fixed select per slot. A part-select write
+  // at a variable offset is lowered by Yosys to a shift with a negative
+  // offset, which Verilator evaluates to zero, so the header was lost when
+  // the bench ran on the Yosys netlist.
   always_comb begin
     r2_base = data_rdata[r2_way];
     if (r4_valid_q && r4_line_addr_q == r2_addr_q[39:3]) begin
@@ -566,7 +572,11 @@ module header_cache #(
       r2_base = r3_line_q;
     end
     r2_merged = r2_base;
-    r2_merged[16*r2_addr_q[2:1] +: 16] = r2_value_q;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (r2_addr_q[2:1] == 2'(slot)) begin
+        r2_merged[16*slot +: 16] = r2_value_q;
+      end
+    end
   end
 
   assign r3_write = r3_valid_q & r3_hit_q;
@@ -1115,7 +1125,7 @@ module header_cache #(
   assign pr_valid = iss_valid_q & iss_payload_q & !cmd_full[iss_q.lane] & payload_room[iss_q.lane];
   assign pr_addr = iss_q.block_addr;
   assign pr_len = iss_len_q;
-  assign pr_lane = iss_q.lane;
+  assign pr_lane = 2'(iss_q.lane);
 
   assign iss_done = iss_valid_q & !cmd_full[iss_q.lane] & (!iss_payload_q | pr_valid & pr_ready);
   assign check_stage_move = check_stage_valid_q & (!iss_valid_q | iss_done);
@@ -1163,7 +1173,7 @@ module header_cache #(
   for (genvar i = 0; i < LANES; i++) begin : gen_credit
     logic [CREDIT_WIDTH-1:0] issued;
 
-    assign issued = iss_done & iss_payload_q & iss_q.lane == 2'(i) ? CREDIT_WIDTH'(iss_len_q) + 1'b1 : '0;
+    assign issued = iss_done & iss_payload_q & iss_q.lane == LANE_WIDTH'(i) ? CREDIT_WIDTH'(iss_len_q) + 1'b1 : '0;
     assign payload_room[i] = payload_beats_q[i] + CREDIT_WIDTH'(iss_len_q) < CREDIT_WIDTH'(PAYLOAD_BEATS);
 
     always_ff @(posedge clk) begin
@@ -1186,7 +1196,7 @@ module header_cache #(
   logic [3:0] pd_head_slot [LANES];
   logic [5:0] pd_head_entry [LANES];
   logic       pd_stage_valid_q;
-  logic [1:0] pd_stage_lane_q;
+  logic [LANE_WIDTH-1:0] pd_stage_lane_q;
   logic [1:0] pd_stage_resp_q;
   logic       pd_stage_last_q;
 
@@ -1199,7 +1209,7 @@ module header_cache #(
   end
 
   always_ff @(posedge clk) begin
-    pd_stage_lane_q <= pd_lane;
+    pd_stage_lane_q <= pd_lane[LANE_WIDTH-1:0];
     pd_stage_resp_q <= pd_resp;
     pd_stage_last_q <= pd_last;
   end
@@ -1212,9 +1222,9 @@ module header_cache #(
     logic        pd_pop;
     logic [9:0]  pd_head;
 
-    assign cmd_push = iss_done & iss_q.lane == 2'(i);
+    assign cmd_push = iss_done & iss_q.lane == LANE_WIDTH'(i);
     assign pd_push = cmd_push & iss_payload_q;
-    assign pd_pop = pd_stage_valid_q & pd_stage_last_q & pd_stage_lane_q == 2'(i);
+    assign pd_pop = pd_stage_valid_q & pd_stage_last_q & pd_stage_lane_q == LANE_WIDTH'(i);
 
     fifo #(
       .WIDTH (24),
@@ -1262,7 +1272,7 @@ module header_cache #(
           else $error("header_cache: lane command FIFO overflow");
         assert (!(pd_push && pd_full[i]))
           else $error("header_cache: payload FIFO overflow");
-        assert (!(pd_stage_valid_q && pd_stage_lane_q == 2'(i) && pd_empty[i]))
+        assert (!(pd_stage_valid_q && pd_stage_lane_q == LANE_WIDTH'(i) && pd_empty[i]))
           else $error("header_cache: payload beat with no payload read issued");
       end
     end
@@ -1275,9 +1285,9 @@ module header_cache #(
   logic       pd_update_last_q;
   logic [1:0] pd_update_resp_q;
   logic [5:0] pd_update_entry_q;
-  logic [5:0] pd_slot_index_q;
-  logic [5:0] iss_slot_index;
-  logic [5:0] free_slot_index;
+  logic [LANE_WIDTH+3:0] pd_slot_index_q;
+  logic [LANE_WIDTH+3:0] iss_slot_index;
+  logic [LANE_WIDTH+3:0] free_slot_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1295,7 +1305,7 @@ module header_cache #(
   end
 
   assign iss_slot_index = {iss_q.lane, iss_q.slot};
-  assign free_slot_index = {slot_free_lane, slot_free_slot};
+  assign free_slot_index = {slot_free_lane[LANE_WIDTH-1:0], slot_free_slot};
   assign pd_slot_resp = slot_resp_q[pd_slot_index_q] > pd_update_resp_q ? slot_resp_q[pd_slot_index_q] : pd_update_resp_q;
 
   always_ff @(posedge clk) begin
@@ -1339,7 +1349,7 @@ module header_cache #(
         else $error("header_cache: two pushes into the issue queue");
       assert (!((l3_push || p_move) && queue_count == 4'(QUEUE_DEPTH)))
         else $error("header_cache: issue queue overflow");
-      assert (!(pd_stage_valid_q && 32'(pd_stage_lane_q) >= LANES))
+      assert (!(pd_valid && 32'(pd_lane) >= LANES))
         else $error("header_cache: payload beat for a lane that does not exist");
       assert (!(r3_valid_q && hw_count == 3'd4))
         else $error("header_cache: header write FIFO overflow");

@@ -220,6 +220,7 @@ module lane #(
   logic                     decoder_data_ready;
   logic [255:0]             decoder_data;
   logic                     decoder_data_last;
+  logic [256:0]             payload_head;
 
   assign payload_empty = payload_count_q == '0;
   assign payload_full = payload_count_q == COUNT_WIDTH'(PAYLOAD_BEATS);
@@ -228,9 +229,18 @@ module lane #(
   assign payload_pop = !payload_empty && decoder_data_ready;
 
   assign decoder_data_valid = !payload_empty || dec_data_valid;
-  assign {decoder_data_last, decoder_data} = payload_empty ? {dec_data_last, dec_data} : payload_entry[payload_read_q];
+  assign {decoder_data_last, decoder_data} = payload_empty ? {dec_data_last, dec_data} : payload_head;
   assign dec_data_ready = !payload_full;
   assign dec_data_used = decoder_data_valid && decoder_data_ready;
+
+  // The head is selected as an AND-OR. PAYLOAD_BEATS need not be a power of
+  // two, and synthesis cannot tell that an indexed read stays in range.
+  always_comb begin
+    payload_head = '0;
+    for (int i = 0; i < PAYLOAD_BEATS; i++) begin
+      payload_head = payload_head | payload_entry[i] & {257{payload_read_q == POINTER_WIDTH'(i)}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (payload_write) begin

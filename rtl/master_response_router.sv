@@ -80,6 +80,7 @@ module master_response_router #(
   // Tracker tags by entry, and the headers of payloads in flight in a few
   // slots that are found by entry when the payload B arrives
   localparam int HEADERS = 16;
+  localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
 
   logic [3:0]         tag_q [64];
   logic [HEADERS-1:0] slot_valid_q;
@@ -238,10 +239,12 @@ module master_response_router #(
   // R routing
   logic [1:0] r_kind;
   logic [1:0] r_lane;
+  logic [LANE_WIDTH-1:0] payload_lane;
   logic       r_payload;
 
   assign r_kind = r_id[7:6];
   assign r_lane = r_id[1:0];
+  assign payload_lane = r_id[LANE_WIDTH-1:0];
   assign r_payload = r_valid & !absorbing & r_kind == 2'b10;
 
   assign bypass_r_valid = r_valid & !absorbing & r_kind == 2'b00;
@@ -253,7 +256,7 @@ module master_response_router #(
   always_comb begin
     dec_data_valid = '0;
     if (r_payload) begin
-      dec_data_valid[r_lane] = 1'b1;
+      dec_data_valid[payload_lane] = 1'b1;
     end
   end
 
@@ -271,13 +274,13 @@ module master_response_router #(
     end else begin
       case (r_kind)
         2'b00: r_ready = bypass_r_ready;
-        2'b10: r_ready = dec_data_ready[r_lane];
+        2'b10: r_ready = dec_data_ready[payload_lane];
         default: r_ready = 1'b1;
       endcase
     end
   end
 
-  assign pd_valid = r_payload & dec_data_ready[r_lane];
+  assign pd_valid = r_payload & dec_data_ready[payload_lane];
   assign pd_lane = r_lane;
   assign pd_resp = r_resp;
   assign pd_last = r_last;

@@ -78,10 +78,12 @@ module master_write_arbiter #(
   localparam logic [1:0] SOURCE_PAYLOAD = 2'd1;
   localparam logic [1:0] SOURCE_HEADER = 2'd2;
   localparam logic [3:0] CACHE_COMPRESSED = 4'b0011;
-  localparam int ORDER_WIDTH = 2 + 2 + 6 + 8 + 16 + 4;
+  localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
+  localparam int ORDER_WIDTH = 2 + LANE_WIDTH + 6 + 8 + 16 + 4;
 
   // Payload writer
   logic [LANES-1:0] pending_q;
+  logic [LANE_WIDTH-1:0] block_lane_index;
   logic             lane_valid;
   logic             lane_pending;
   logic             block_start;
@@ -90,18 +92,19 @@ module master_write_arbiter #(
   logic [5:0]       lane_bytes;
   logic [15:0]      lane_header;
 
-  assign lane_valid = enc_out_valid[block_lane];
-  assign lane_pending = pending_q[block_lane];
-  assign lane_bytes = enc_out_bytes[6 * block_lane +: 6];
-  assign lane_header = enc_out_header[16 * block_lane +: 16];
+  assign block_lane_index = block_lane[LANE_WIDTH-1:0];
+  assign lane_valid = enc_out_valid[block_lane_index];
+  assign lane_pending = pending_q[block_lane_index];
+  assign lane_bytes = enc_out_bytes[6 * block_lane_index +: 6];
+  assign lane_header = enc_out_header[16 * block_lane_index +: 16];
   assign block_start = block_valid & lane_valid & !lane_pending;
   assign payload_request = block_start & !block_drop & header_slot_free;
 
   // A dropped block is drained from its lane here. Its last beat waits for
   // a cycle in which the response router does not retire an entry, because
   // both share the header cache's retire port.
-  assign drop_beat = block_start & block_drop & !(enc_out_last[block_lane] & retire_busy);
-  assign drop_done_valid = drop_beat & enc_out_last[block_lane];
+  assign drop_beat = block_start & block_drop & !(enc_out_last[block_lane_index] & retire_busy);
+  assign drop_done_valid = drop_beat & enc_out_last[block_lane_index];
   assign drop_done_tag = block_tag;
   assign drop_done_entry = block_entry;
 
@@ -169,7 +172,7 @@ module master_write_arbiter #(
   logic                   order_pop;
   logic [3:0]             order_count;
   logic [1:0]             head_source;
-  logic [1:0]             head_lane;
+  logic [LANE_WIDTH-1:0]  head_lane;
   logic [5:0]             head_bytes;
   logic [7:0]             head_len;
   logic [15:0]            head_value;
@@ -188,7 +191,7 @@ module master_write_arbiter #(
   end
 
   assign order_push = granted;
-  assign order_push_data = {grant[1] ? SOURCE_PAYLOAD : grant[2] ? SOURCE_HEADER : SOURCE_BYPASS, block_lane, lane_bytes, order_len, hw_value, hw_addr[4:1]};
+  assign order_push_data = {grant[1] ? SOURCE_PAYLOAD : grant[2] ? SOURCE_HEADER : SOURCE_BYPASS, block_lane_index, lane_bytes, order_len, hw_value, hw_addr[4:1]};
 
   fifo #(
     .WIDTH (ORDER_WIDTH),
@@ -264,7 +267,7 @@ module master_write_arbiter #(
   always_comb begin
     enc_out_ready = '0;
     if (drop_beat) begin
-      enc_out_ready[block_lane] = 1'b1;
+      enc_out_ready[block_lane_index] = 1'b1;
     end
     if (!order_empty_raw && !absorbing && head_source == SOURCE_PAYLOAD && w_ready) begin
       enc_out_ready[head_lane] = 1'b1;
@@ -277,9 +280,9 @@ module master_write_arbiter #(
       pending_q <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        if (grant[1] && block_lane == 2'(l)) begin
+        if (grant[1] && block_lane_index == LANE_WIDTH'(l)) begin
           pending_q[l] <= 1'b1;
-        end else if (w_take && head_last && !absorbing && head_source == SOURCE_PAYLOAD && head_lane == 2'(l)) begin
+        end else if (w_take && head_last && !absorbing && head_source == SOURCE_PAYLOAD && head_lane == LANE_WIDTH'(l)) begin
           pending_q[l] <= 1'b0;
         end
       end
@@ -293,7 +296,7 @@ module master_write_arbiter #(
         else $error("master_write_arbiter: bypass WLAST does not match its AW");
       assert (!(w_take && head_source == SOURCE_PAYLOAD && enc_out_last[head_lane] != head_last))
         else $error("master_write_arbiter: payload beat count does not match its AW");
-      assert (!(drop_beat && pending_q[block_lane]))
+      assert (!(drop_beat && pending_q[block_lane_index]))
         else $error("master_write_arbiter: drop drained from a lane with payload beats pending");
     end
   end

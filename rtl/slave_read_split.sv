@@ -53,6 +53,7 @@ module slave_read_split #(
 
   localparam logic [1:0] KIND_BYPASS = 2'd0;
   localparam logic [1:0] KIND_COMPRESSED = 2'd1;
+  localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
 
   logic        active_q;
   logic [39:7] block_addr_q;
@@ -60,7 +61,7 @@ module slave_read_split #(
   logic [6:0]  blocks_left_q;
   logic        depth10_q;
   logic [1:0]  budget_q;
-  logic [1:0]  lane_q;
+  logic [LANE_WIDTH-1:0] lane_q;
   logic [3:0]  reserve_q [LANES];
   logic [4:0]  used_q [LANES];
   logic        request;
@@ -173,14 +174,14 @@ module slave_read_split #(
   assign rd_req_header_addr = header_addr_q;
   assign rd_req_depth10 = depth10_q;
   assign rd_req_budget = budget_q;
-  assign rd_req_lane = lane_q;
+  assign rd_req_lane = 2'(lane_q);
   assign rd_req_slot = reserve_q[lane_q];
   assign request = rd_req_valid & rd_req_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active_q <= 1'b0;
-      lane_q <= 2'd0;
+      lane_q <= '0;
     end else begin
       if (take && ar_kind == KIND_COMPRESSED) begin
         active_q <= 1'b1;
@@ -188,7 +189,7 @@ module slave_read_split #(
         active_q <= 1'b0;
       end
       if (request) begin
-        lane_q <= lane_q == 2'(LANES - 1) ? 2'd0 : lane_q + 1'b1;
+        lane_q <= lane_q == LANE_WIDTH'(LANES - 1) ? '0 : lane_q + 1'b1;
       end
     end
   end
@@ -219,7 +220,7 @@ module slave_read_split #(
       for (int l = 0; l < LANES; l++) begin
         logic up;
         logic down;
-        up = request && lane_q == 2'(l);
+        up = request && lane_q == LANE_WIDTH'(l);
         down = release_valid && release_lane == 2'(l);
         if (up) begin
           reserve_q[l] <= reserve_q[l] + 1'b1;

@@ -51,6 +51,7 @@ module slave_sequencer #(
 );
 
   localparam int BEAT_DEPTH = 3;
+  localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
   localparam int BEAT_WIDTH = 6 + 256 + 2 + 1 + 1 + 4;
 
   logic        head_valid;
@@ -103,7 +104,7 @@ module slave_sequencer #(
   // Position in the burst
   logic [7:0] count_q;
   logic [1:0] beat_q;
-  logic [1:0] lane_q;
+  logic [LANE_WIDTH-1:0] lane_q;
   logic [3:0] free_q [LANES];
   logic [3:0] slot;
   logic       done_bit;
@@ -148,7 +149,7 @@ module slave_sequencer #(
     if (rst) begin
       count_q <= 8'd0;
       beat_q <= 2'd0;
-      lane_q <= 2'd0;
+      lane_q <= '0;
       for (int l = 0; l < LANES; l++) begin
         free_q[l] <= 4'd0;
       end
@@ -159,14 +160,14 @@ module slave_sequencer #(
       end
       if (block_end) begin
         free_q[lane_q] <= free_q[lane_q] + 1'b1;
-        lane_q <= lane_q == 2'(LANES - 1) ? 2'd0 : lane_q + 1'b1;
+        lane_q <= lane_q == LANE_WIDTH'(LANES - 1) ? '0 : lane_q + 1'b1;
       end
     end
   end
 
   // Slot free, one cycle after the fourth beat is read
   logic       free_valid_q;
-  logic [1:0] free_lane_q;
+  logic [LANE_WIDTH-1:0] free_lane_q;
   logic [3:0] free_slot_q;
 
   always_ff @(posedge clk) begin
@@ -189,20 +190,20 @@ module slave_sequencer #(
 
   assign rs_free_slot = free_slot_q;
   assign slot_free_valid = free_valid_q;
-  assign slot_free_lane = free_lane_q;
+  assign slot_free_lane = 2'(free_lane_q);
   assign slot_free_slot = free_slot_q;
   assign release_valid = free_valid_q;
-  assign release_lane = free_lane_q;
+  assign release_lane = 2'(free_lane_q);
 
   // Beat response: worst of the slot response and a malformed header
   logic [1:0] slot_resp_now;
   logic [1:0] resp_now;
 
-  assign slot_resp_now = slot_resp[2 * (16 * lane_q + slot) +: 2];
+  assign slot_resp_now = slot_resp[{lane_q, slot, 1'b0} +: 2];
 
   always_comb begin
     resp_now = slot_resp_now;
-    if (head_refused || (rs_error[16 * lane_q + slot] && slot_resp_now != 2'b11)) begin
+    if (head_refused || (rs_error[{lane_q, slot}] && slot_resp_now != 2'b11)) begin
       resp_now = 2'b10;
     end
   end
@@ -210,11 +211,11 @@ module slave_sequencer #(
   // Read data pipeline, two cycles
   logic        valid1_q;
   logic        refused1_q;
-  logic [1:0]  lane1_q;
+  logic [LANE_WIDTH-1:0] lane1_q;
   logic [13:0] meta1_q;
   logic        valid2_q;
   logic        refused2_q;
-  logic [1:0]  lane2_q;
+  logic [LANE_WIDTH-1:0] lane2_q;
   logic [13:0] meta2_q;
   logic [5:0]  push_id;
   logic [1:0]  push_resp;

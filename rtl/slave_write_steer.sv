@@ -60,19 +60,20 @@ module slave_write_steer #(
   // The block queue covers the encoder latency at full rate, about 60
   // cycles at one block every four, so the W channel does not wait on it.
   localparam int BLOCK_DEPTH = 24;
-  localparam int BLOCK_WIDTH = 6 + 33 + 2 + 1 + 4;
+  localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
+  localparam int BLOCK_WIDTH = 6 + 33 + LANE_WIDTH + 1 + 4;
 
   logic [1:0]  item_kind;
   logic [3:0]  item_tag;
   logic [70:0] item_body;
   logic [5:0]  item_entry;
   logic [39:7] item_block_addr;
-  logic [1:0]  item_lane;
+  logic [LANE_WIDTH-1:0] item_lane;
 
   assign {item_kind, item_tag, item_body} = item;
   assign item_entry = item_body[43:38];
   assign item_block_addr = item_body[37:5];
-  assign item_lane = item_body[4:3];
+  assign item_lane = item_body[3 +: LANE_WIDTH];
 
   logic       aw_sent_q;
   logic [1:0] beat_q;
@@ -83,6 +84,7 @@ module slave_write_steer #(
   logic       block_full;
   logic       block_empty;
   logic [4:0] block_count;
+  logic [LANE_WIDTH-1:0] block_lane_index;
   logic       block_strobes_full;
 
   // Bypass AW release
@@ -167,13 +169,14 @@ module slave_write_steer #(
     .push      (block_push),
     .push_data ({item_entry, item_block_addr, item_lane, !block_strobes_full, item_tag}),
     .pop       (block_valid & block_ready),
-    .pop_data  ({block_entry, block_addr, block_lane, block_drop, block_tag}),
+    .pop_data  ({block_entry, block_addr, block_lane_index, block_drop, block_tag}),
     .full      (block_full),
     .empty     (block_empty),
     .count     (block_count)
   );
 
   assign block_valid = !block_empty;
+  assign block_lane = 2'(block_lane_index);
 
   // Bypass beats only after their AW, block FIFO never overflows
   always_ff @(posedge clk) begin
