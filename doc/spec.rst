@@ -544,9 +544,9 @@ and compressed data leaves to the south. Lanes 0 and 1 stand west of a
 center column and lanes 2 and 3 east of it, mirrored. The center column
 holds the header cache as two rows of two ways, each way a data bank and a
 tag bank facing one pin channel, with the range table and the codec
-distribution above it. With two lanes, lane 0 takes the westmost slot in N
-orientation and lane 1 the eastmost in FN, so each lane sits beside its own
-edge and the center column keeps the header cache.
+distribution above it. With two lanes, lane 0's stack stands west of the center
+column in N orientation and lane 1's east of it in FN, each with its logic
+on its outer side, and the center column keeps the header cache.
 
 Every fakeram pin is on M4 along the macro's west edge, so a macro is placed
 in N orientation where its logic lies to the west and in FN (mirrored) where
