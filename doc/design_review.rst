@@ -125,3 +125,66 @@ Second reading
      - serious
      - A write block takes its conflict-table entry in request order before its data goes to a lane, and waits for any older entry of the block.
      - run ``hazards`` (two writes of one block)
+
+Review of later changes
+=======================
+
+The changes made after the first synthesis (two lanes, the lanes' payload
+buffers and credits, the set clear after a failed header write, the
+encoder's streaming passes, the ring's reset behaviour and the reset of the
+LAST outputs) were reviewed against the requirements and the specification
+alone, by a reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - At 320 and 384 bits nearly every block is two beats, so six buffered beats cover a credit loop of 48 cycles. If the loop is the NoC's 46 cycles plus the block's own five stages, a lane idles 3 cycles in 51 and decodes 3.76 samples a cycle.
+     - serious
+     - Open. The workload run measures 3.932 on its mix of budgets; a run at 384 bits alone, and an eight-beat buffer (3.988 in a trial), are the next step.
+     - open item ``decode_buffer_margin``
+   * - Q2
+     - The credit return was specified as a beat leaving the buffer, so a beat that bypasses the empty buffer would never return its credit and a lane would hang after six.
+     - serious as written
+     - The specification was wrong, not the design: ``dec_data_used`` counts every beat the decoder takes, from the buffer or straight. The port table now says so.
+     - run ``workload`` (thousands of direct beats without a hang)
+   * - Q3
+     - A set clear after a failed header write runs over four cycles and can interleave with an install of another group into the same sets, leaving that group's lines partly present, so a later miss installs a second copy.
+     - serious
+     - Open. The clear and an install of the same sets must exclude each other as whole operations, and the pipeline model needs a second group and an error B.
+     - open item ``clear_install_race``
+   * - Q4
+     - With four core periods allowed on reset paths, a far flop could leave reset after the port has accepted a transfer.
+     - none
+     - Holds: the four periods bound only the assertion paths from the reset pins through the synchronizers' set pins. The release comes from the synchronizer's clocked output and is timed in one cycle like any path.
+     - placed timing at SS in ``runs/``
+   * - Q5
+     - A ring frame in the first cycle after the release meets a node still held by its synchronized reset.
+     - serious
+     - Already handled: the node's input register has no reset, so the word taken at the release edge reaches the served stage as the reset ends. The interface now says how.
+     - run ``ring_reset``; ring unit bench
+   * - Q6
+     - A ring reset between the two words of a frame that a node forwards sends word 0 alone to the next node.
+     - minor
+     - Open. A lone word 0 must be dropped by the next node, and the reset-alone runs should show it.
+     - open item ``ring_lone_word``
+   * - Q7
+     - At power-up with only the core reset pulsed, the NoC side stays unknown.
+     - minor
+     - The interface now requires both resets together for four cycles at power-up, as the reset check assumes.
+     - ``make xcheck``
+   * - Q8
+     - At two lanes the block is 170,000 cells, above the 110,000 at which one level fits a whole sign-off run, so the first exit criterion cannot be run yet.
+     - serious
+     - Open. The control units' storage must be cut (or the lanes go below their range), with a budget per unit.
+     - open items ``placed_instances`` and ``one_level_fit``
+   * - Q9
+     - The sizing section and the floorplan placed the two lanes differently.
+     - minor
+     - Fixed in the specification.
+     - floorplan check

@@ -234,14 +234,18 @@ Ring reset (``ring_rst_n`` alone): every descriptor is disabled and every
 register cleared. ``ring_out_valid`` stays low during the reset, and a frame
 that arrives while ``ring_rst_n`` is low, or whose first word does, is
 dropped whole. A frame whose first word arrives in the first ``ring_clk``
-cycle after the release is served, since the ring has no READY; a release
-that lands on a clock edge can move that cycle one later. Traffic already in the core completes, and later accesses
+cycle after the release is served, since the ring has no READY: the node's
+input register is not reset, so the word taken at the release edge reaches
+the served stage just as the synchronized reset ends. A release that lands
+on a clock edge can move that cycle one later. Traffic already in the core completes, and later accesses
 pass through, so firmware must stop the codec engines first.
 
 Both resets: everything is reset, the NoC side included, and every VALID
 output is low.
 
-Each reset must be held asserted for at least four cycles of its clock
+At power-up both resets must be asserted together for at least four
+``clk`` cycles, because the NoC side is reset only when both are. Each reset
+must be held asserted for at least four cycles of its clock
 (``clk`` for ``rst_n``, ``ring_clk`` for ``ring_rst_n``), because the
 constraints give the reset's paths into the core flops four core periods.
 

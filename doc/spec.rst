@@ -240,7 +240,8 @@ Port                   Dir    Meaning
 ``dec_data_ready``     out    waits for one
 ``dec_data``           in     256 bits
 ``dec_data_last``      in     the payload's last beat
-``dec_data_used``      out    a beat left the lane's payload buffer
+``dec_data_used``      out    the decoder took a payload beat, from the
+                              buffer or straight from ``dec_data``
 ``rs_done``            out    64 bits: bit ``4*slot+b`` set once expanded
                               beat ``b`` of ``slot`` is in read staging
 ``rs_error``           out    16 bits: the slot's header was malformed
@@ -642,9 +643,9 @@ The first synthesis at full size gave about 37,800 cells a lane and about
 ``LANES`` = 4 that is 245,620 synthesized cells, at 2 it is 170,103, and
 placement adds about 8%. Of the allowed values, 2 comes nearest the planned
 80,000 placed instances, so ``LANES`` is 2, and the block carries 8 samples a
-cycle in each direction. The floorplan keeps the west half of the plan (lanes
-0 and 1 beside the center column) and the macros come to 12: four tile
-buffers and the eight header-cache banks. The block is still above the
+cycle in each direction. Lane 0 stands west of the center column and lane 1 east
+of it (see *Floorplan*), and the macros come to 12: four tile buffers and
+the eight header-cache banks. The block is still above the
 110,000 synthesized cells at which one level fits a whole sign-off run on
 the machine, and the storage of the control units is the next place to cut.
 
