@@ -26,9 +26,9 @@ unit:
 	$(MAKE) -f tb/unit/Makefile.ring
 	$(MAKE) -f tb/unit/Makefile.ctrl run
 
-# Sign-off checks of the sources: lock, design.json and the bench
+# Sign-off checks of the sources: lock, design.json, the bench and its mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/place.odb
