@@ -106,8 +106,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/pepino_rfc_func.sdc",
-      "constraints/pepino_rfc_shift.sdc"
+      "constraints/pepino_rfc_func.sdc"
     ]
   },
   "goal": {

@@ -22,6 +22,8 @@ L4e  4      placement  -149.1    -166,296    \-    \-    \-   7.8%  269,698  83,
 4    2      placement  +9.7      0.0         \-    \-    \-   8.3%  187,094  n/r         placement.rst
 5    2      placement  -1.1      -1.1        \-    \-    \-   8.8%  201,906  n/r         placement.rst
 6    2      placement  +6.6      0.0         \-    \-    \-   9.4%  203,151  60,303      placement.rst
+7    2      placement  +9.0      0.0         \-    \-    \-   9.2%  200,461  59,369      placement.rst
+8    2      placement  -17.0     -200.0      \-    \-    \-   8.4%  201,114  59,411      placement.rst
 ===  =====  =========  ========  ==========  ====  ====  ===  ====  =======  ==========  =============
 
 Cells are placed instances without taps and macros. Core is the core

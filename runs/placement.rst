@@ -236,3 +236,34 @@ analyzed. The first repair still places buffers inside the slice fences,
 which legalization moves by up to 115 um before the second repair mends
 their paths. The decoders' and encoders' paths of run 1 met in run 6 by
 placement and repair alone, some with under 12 ps to spare.
+
+CI runs at two lanes
+====================
+
+Runs 7 and 8 are the CI flow on clean clones of commits 7685e89 and
+bae4a64, with nothing carried over. Run 7 took the payload buffers of the
+lanes; run 8 added the fixed header merge, the lane indexes sized to
+``LANES`` and the reset of the LAST bits.
+
+============  ========  ==========  =======  ======  =========================
+Run (commit)  WNS (ps)  TNS (ps)    Cells    SLVT    Core (um)
+============  ========  ==========  =======  ======  =========================
+7 (7685e89)   +9.0      0.0         200,461  9.2%    307.96 x 192.78, 61.9%
+8 (bae4a64)   -17.0     -200.0      201,114  8.4%    308.18 x 192.78, 61.9%
+============  ========  ==========  =======  ======  =========================
+
+Run 8 misses by 17.0 ps, within the 36 ps (5% of the period) that we allow
+at placement. Its worst path is the read classifier's offset add, from
+``block2_q`` to ``offset_high3_q``, a carry chain of six AO22 cells that
+synthesis built as a ripple::
+
+    Startpoint: u_axi_slave.u_ar_classify.block2_q[24]$_DFF_P_
+    Endpoint: u_axi_slave.u_ar_classify.offset_high3_q[15]$_DFF_P_
+            668.12   data arrival time
+            651.07   data required time
+            -17.05   slack (VIOLATED)
+
+The next one runs from ``rst_n`` through the reset gating to
+``m_axi_awvalid`` (-7.4 ps). The offset add wants the same split into two
+stages that closed the write classifier's header-address add in run 6. The
+clock tree and hold repair are not run yet.

@@ -17,26 +17,26 @@ full size; the clock tree, routing and the sign-off run are not done yet.
 
 ## Targets
 
-Figures from commit 7685e89 (the CI run of that commit) unless a row says otherwise.
+Figures from commit bae4a64 (run 8 of `runs/README.rst`, the CI flow on a clean clone) unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 714 ps, slack >= 0 | +9.0 ps worst slack, TNS 0, at placement with ideal clocks and 5% OCV; not routed, not signed off | `make place` in CI |
+| Core clock, setup at SS | 714 ps, slack >= 0 | -17.0 ps worst slack, TNS -200 ps, at placement with ideal clocks and 5% OCV (within the 36 ps allowed at placement); not routed, not signed off | `make place` in CI |
 | Hold at SS and FF | slack >= 0 | not measured (no clock tree yet) | |
 | Ring clock | 10 ns, asynchronous | constrained; crossings bounded by `set_max_delay` | early sign-off in CI |
 | Uncertainty, derates, port budgets, driver and load | as the limits | sdc, constrained and exceptions pass in both modes | early sign-off in CI |
 | Modes | `func`, `shift` | both constrained | early sign-off in CI |
-| Outline | near 1.6:1, 62% | core 307.96 x 192.78 um (1.597:1), 61.9% at the floorplan | `make floorplan` in CI |
+| Outline | near 1.6:1, 62% | core 308.18 x 192.78 um (1.599:1), 61.9% at the floorplan | `make floorplan` in CI |
 | Layers | signals M1 to M7 | no signal shape above M7 (placed design only) | `make check-floorplan` in CI |
 | Static IR drop | 3% per rail | not measured | |
 | Decode latency | at most 18 cycles | 18 cycles (17 for a 16-block burst) | bench run `latency` |
 | Encode throughput | at least 3.8 samples a lane cycle | 4.000 | bench run `workload` |
 | Decode throughput | at least 3.8 samples a lane cycle | 3.932 | bench run `workload` |
-| SLVT share | at most 32% | 9.2% of placed instances (the routed-netlist audit is not written yet) | `make place` in CI |
+| SLVT share | at most 32% | 8.4% of placed instances (the routed-netlist audit is not written yet) | `make place` in CI |
 | Off-list instances | 0 in the routed netlist | not audited; synthesis and placement read only the restricted library | |
-| Size | about 80,000 placed instances | 200,461 placed, 183,349 synthesized, at `LANES` = 2 | `make place` in CI |
+| Size | about 80,000 placed instances | 201,114 placed, 184,629 synthesized, at `LANES` = 2 | `make place` in CI |
 | Equivalence | placed netlist equal to the RTL | proved (exit 0) | `make equivalence` in CI |
-| Scan | 16 chains, `ring_clk` alone on chain 15 | 16 chains, 39,708 scan flops; shift simulation passes | `make check-floorplan`, `make scan-shift` |
+| Scan | 16 chains, `ring_clk` alone on chain 15 | 16 chains, 39,635 scan flops; the shift simulation passed on an earlier netlist of the same flow | `make check-floorplan`, `make scan-shift` |
 | Reset | no control output unknown | passes in both input variants | `make xcheck` |
 
 ## Open and closed items
@@ -56,14 +56,15 @@ Closed:
 
 Open (each also in `signoff/pending`):
 
-- Size: 200,461 placed instances against the planned 80,000, and 183,349
+- Size: 201,114 placed instances against the planned 80,000, and 184,629
   synthesized cells against the 110,000 at which one level is known to fit
   a whole sign-off run on this machine. Most of the excess is the control
   units' storage.
 - Clock tree, hold repair, routing, GDS, hand-off views and the whole
   sign-off run: not done, so hold, IR drop, DRC, LVS and the routed-netlist
   audit are unmeasured.
-- Mutants and coverage are not yet part of CI.
+- Mutants run in CI and catch 24 of 30 (26 needed); coverage is not yet
+  part of CI.
 - Flat timing across a hierarchy does not apply, since the block is one
   level.
 
@@ -96,7 +97,7 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It checks the cell list and the model vectors, runs
-`signoff run signoff/pepino_rfc.toml --only lock,design,bench`, builds the
+`signoff run signoff/pepino_rfc.toml --only lock,design,bench,mutants`, builds the
 layout at full size as far as the flow goes (placement), holds it to the
 floorplan and scan targets (`make check-floorplan`), runs
 `signoff run --early` on the placed design, and proves the placed netlist
