@@ -490,6 +490,8 @@ module pepino_rfc_tb;
   longint payload_writes;
   int guard_aw_limit = -1;
   bit guard_beat_held;
+  bit guard_window;
+  bit guard_ar_held;
   int noc_w_bursts;
 
   function automatic void check_compressed_attributes(string channel, bit [7:0] id, bit [2:0] size,
@@ -594,6 +596,15 @@ module pepino_rfc_tb;
         end
         default: fail($sformatf("NoC AR with id %h of no traffic kind", m_axi_arid));
       endcase
+    end
+
+    // While the core is held in reset, only an AR already offered at the
+    // assertion may be accepted
+    if (guard_window && m_axi_arvalid && m_axi_arready) begin
+      if (guard_ar_held)
+        guard_ar_held = 1'b0;
+      else
+        fail($sformatf("NoC AR id %h addr %h issued while the core was in reset", m_axi_arid, m_axi_araddr));
     end
 
     if (m_axi_rvalid && m_axi_rready && m_axi_rid[7:6] == 2'b10)
@@ -1641,10 +1652,20 @@ module pepino_rfc_tb;
     if (noc.reads.size() == 0)
       fail("no NoC read outstanding at the core reset");
 
+    // Bypass reads still on their way to the NoC at the assertion
+    for (int k = 0; k < 8; k++)
+      codec.send_read(bypass_read(6'd4, BYPASS_BASE + 40'h9000 + 40'(32 * k), 1, "queued at the reset"));
+    for (int i = 0; i < 400 && !(m_axi_arvalid && m_axi_arid[7:6] == 2'b00 && m_axi_araddr == BYPASS_BASE + 40'h9020); i++)
+      @(posedge clk);
+    if (!(m_axi_arvalid && m_axi_araddr == BYPASS_BASE + 40'h9020))
+      fail("queued bypass reads never reached the NoC before the core reset");
+
     // Assert between edges
     #(period_ns * 0.3 * 1ns);
     guard_aw_limit = noc.aw_log.size() + (m_axi_awvalid ? 1 : 0);
     guard_beat_held = m_axi_wvalid;
+    guard_ar_held = m_axi_arvalid;
+    guard_window = 1'b1;
     $display("core reset at cycle %0d: %0d NoC AWs to finish, %0d reads out, AW waiting %0d, W offered %0d",
              cycle, guard_aw_limit - noc_w_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid);
     rst_n = 1'b0;
@@ -1657,6 +1678,7 @@ module pepino_rfc_tb;
     first_write = bypass_write(6'd7, BYPASS_BASE + 40'h2000, 2, "first cycle after the core reset");
     first_read = compressed_read(6'd8, block_address(0, 1), 1, "first cycle after the core reset");
     #(period_ns * 0.6 * 1ns);
+    guard_window = 1'b0;
     rst_n = 1'b1;
     codec.send_write(first_write);
     codec.send_read(first_read);
@@ -1990,6 +2012,55 @@ module pepino_rfc_tb;
     read = compressed_read(6'd13, buffer_base(3) + 40'h1000, 1, "overlap read, descriptor 3");
     codec.send_read(read);
     wait_all();
+
+    test_tag_compare();
+  endtask
+
+  // Header lines of one cache set whose tags differ in a single bit. Block
+  // 2048 of a buffer has its header 4 KB above that of block 0, so the two
+  // share a set and their tags differ in bit 12 of the header address only.
+  // Four buffers give four such pairs, and four fills of the upper lines
+  // take all four ways whatever the round-robin state.
+  task automatic test_tag_compare();
+    int cases[$];
+    codec_write write;
+    codec_read read;
+    int fills;
+
+    for (int n = 4; n < 8; n++)
+      setup_buffer(n, 3'b101);
+    wait_configured();
+    cases_of(3'b101, cases);
+
+    for (int n = 4; n < 8; n++) begin
+      write = compressed_write(6'd1, block_address(n, 0), '{cases[(2 * n) % cases.size()]}, "lower line");
+      codec.send_write(write);
+      write = compressed_write(6'd2, block_address(n, 2048), '{cases[(2 * n + 1) % cases.size()]}, "upper line");
+      codec.send_write(write);
+      wait_all();
+      expect_written(block_address(n, 0), '{cases[(2 * n) % cases.size()]});
+      expect_written(block_address(n, 2048), '{cases[(2 * n + 1) % cases.size()]});
+    end
+
+    // Upper lines into the four ways
+    for (int n = 4; n < 8; n++) begin
+      fills = noc.ar_log.size();
+      read = compressed_read(6'd3, block_address(n, 2048), 1, "upper line fill");
+      codec.send_read(read);
+      wait_all();
+      if (reads_from(header_base(n), header_base(n) + HEADER_STRIDE, fills) != 1)
+        fail($sformatf("upper header line of buffer %0d not fetched exactly once", n));
+    end
+
+    // Lower lines miss, and none may match an upper line's tag
+    for (int n = 4; n < 8; n++) begin
+      fills = noc.ar_log.size();
+      read = compressed_read(6'd4, block_address(n, 0), 1, "lower line after the upper");
+      codec.send_read(read);
+      wait_all();
+      if (reads_from(header_base(n), header_base(n) + HEADER_STRIDE, fills) != 1)
+        fail($sformatf("lower header line of buffer %0d hit on the upper line's tag", n));
+    end
   endtask
 
   // Run 9: malformed and partial accesses
@@ -2138,6 +2209,9 @@ module pepino_rfc_tb;
     bit [9:0] addrs[$];
     bit [15:0] values[$];
     frame_t frame;
+    int first;
+    codec_read read;
+    bit busy_seen;
 
     // Every register written with random data, enable clear, and read back
     for (int n = 0; n < 16; n++)
@@ -2154,6 +2228,29 @@ module pepino_rfc_tb;
       for (int r = 0; r < 10; r++)
         if (values[10 * n + r] != written[n][r])
           fail($sformatf("register %0d reads %h, want %h", 16 * n + r, values[10 * n + r], written[n][r]));
+
+    // Each register read back right behind its own write, last field first,
+    // so that no later write to the descriptor can hide a wrong one
+    ring_wait();
+    first = ring_returned.size();
+    for (int n = 0; n < 16; n++)
+      for (int r = 9; r >= 0; r--) begin
+        written[n][r] = 16'($urandom()) & mask[r];
+        ring_send(1'b0, 4'd0, 1'b1, 10'(16 * n + r), written[n][r]);
+        ring_send(1'b0, 4'd0, 1'b0, 10'(16 * n + r), 16'h0);
+      end
+    ring_wait();
+    for (int n = 0; n < 16; n++)
+      for (int r = 9; r >= 0; r--) begin
+        frame = ring_returned[first + 1];
+        if (frame.word0 != served_word0(1'b0, 10'(16 * n + r)))
+          fail($sformatf("ring read of %0d came back with word 0 %h", 16 * n + r, frame.word0));
+        else if (frame.word1 != written[n][r])
+          fail($sformatf("register %0d reads %h right after its write, want %h", 16 * n + r, frame.word1,
+                         written[n][r]));
+        first += 2;
+      end
+    ring_returned.delete();
 
     // Read-only registers
     ring_write(10'd256, 16'hFFFF);
@@ -2218,6 +2315,34 @@ module pepino_rfc_tb;
     ring_read(10'(16 * 3 + 1), value);
     if (value != 16'h1234)
       fail($sformatf("a frame for another node wrote the register (%h)", value));
+
+    // Busy set while exactly one compressed read of descriptor 11 is in flight
+    setup_buffer(11, 3'b010);
+    wait_configured();
+    noc.latency = 1000;
+    read = compressed_read(6'd1, block_address(11, 0), 1, "only read of its descriptor");
+    codec.send_read(read);
+    while (codec.ar_queue.size() > 0)
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+    busy_seen = 1'b0;
+    for (int attempt = 0; attempt < 8 && !busy_seen && !read.done; attempt++) begin
+      ring_read(10'd256, value);
+      busy_seen = value[11];
+      if (value & ~16'h0800)
+        fail($sformatf("busy flags read %h with one read of descriptor 11 in flight", value));
+    end
+    if (!busy_seen)
+      fail("busy flag of descriptor 11 never read as set with one read in flight");
+    wait_all();
+    noc.latency = 40;
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      ring_read(10'd256, value);
+      if (value == 0)
+        break;
+    end
+    if (value != 0)
+      fail($sformatf("busy flags read %h after the read completed", value));
 
     // The link has run with random data since power-on
     repeat (200) @(posedge clk);

@@ -49,7 +49,7 @@ Closed:
   header cache's unit bench).
 - Reference model and vectors; full RTL at `LANES` = 2, chosen from the
   first synthesis (`runs/sizing.rst`); self-checking testbench, all twelve
-  runs passing; restricted library; constraints by mode; flow through
+  runs passing, catching 28 of 30 mutants; restricted library; constraints by mode; flow through
   placement with timing met at placement; equivalence of the placed netlist.
 - Own checks: cell list, model vectors, floorplan and scan targets, scan
   shift through every chain, four-state reset.
@@ -63,8 +63,10 @@ Open (each also in `signoff/pending`):
 - Clock tree, hold repair, routing, GDS, hand-off views and the whole
   sign-off run: not done, so hold, IR drop, DRC, LVS and the routed-netlist
   audit are unmeasured.
-- Mutants run in CI and catch 24 of 30 (26 needed); coverage is not yet
-  part of CI.
+- Coverage is not yet part of CI (mutants are: 28 of 30 caught over all
+  modules, 14 of 20 in control logic, against bars of 26 and 14).
+- The bypass run with seed 2 fails when every register starts at random,
+  so some register it depends on has no reset (`random_start_bypass`).
 - Flat timing across a hierarchy does not apply, since the block is one
   level.
 
