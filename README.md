@@ -49,8 +49,9 @@ Closed:
   header cache's unit bench).
 - Reference model and vectors; full RTL at `LANES` = 2, chosen from the
   first synthesis (`runs/sizing.rst`); self-checking testbench, all twelve
-  runs passing, catching 28 of 30 mutants; restricted library; constraints by mode; flow through
-  placement with timing met at placement; equivalence of the placed netlist.
+  runs passing, catching 28 of 30 mutants; restricted library; constraints
+  by mode; flow through placement, with placed timing within 5% of the
+  period; equivalence of the placed netlist.
 - Own checks: cell list, model vectors, floorplan and scan targets, scan
   shift through every chain, four-state reset.
 
@@ -63,10 +64,17 @@ Open (each also in `signoff/pending`):
 - Clock tree, hold repair, routing, GDS, hand-off views and the whole
   sign-off run: not done, so hold, IR drop, DRC, LVS and the routed-netlist
   audit are unmeasured.
-- Coverage is not yet part of CI (mutants are: 28 of 30 caught over all
-  modules, 14 of 20 in control logic, against bars of 26 and 14).
+- Review of the later changes (`doc/design_review.rst`): the payload
+  buffer's margin at 384 bits (Q1), a set clear racing an install (Q3) and
+  a lone ring word after a mid-frame ring reset (Q6).
 - The bypass run with seed 2 fails when every register starts at random,
-  so some register it depends on has no reset (`random_start_bypass`).
+  so some register it depends on has no reset.
+
+Notes:
+
+- Decode latency sits exactly at its limit of 18 cycles.
+- Mutants run in CI (28 of 30 caught over all modules, 14 of 20 in control
+  logic, against bars of 26 and 14); coverage is not yet part of CI.
 - Flat timing across a hierarchy does not apply, since the block is one
   level.
 
