@@ -24,9 +24,13 @@ L4e  4      placement  -149.1    -166,296    \-    \-    \-   7.8%  269,698  83,
 6    2      placement  +6.6      0.0         \-    \-    \-   9.4%  203,151  60,303      placement.rst
 7    2      placement  +9.0      0.0         \-    \-    \-   9.2%  200,461  59,369      placement.rst
 8    2      placement  -17.0     -200.0      \-    \-    \-   8.4%  201,114  59,411      placement.rst
+9    2      placement  -17.0     -200.0      \-    \-    \-   8.4%  201,114  59,411      placement.rst
 ===  =====  =========  ========  ==========  ====  ====  ===  ====  =======  ==========  =============
 
-Cells are placed instances without taps and macros. Core is the core
+Run 9 is the CI flow on a clean clone of d6217bc, whose RTL and flow equal
+run 8's; it repeats run 8 exactly, and the committed picture
+(``pepino_rfc_placed.png``) is of it. Cells are placed instances without
+taps and macros. Core is the core
 area of the run's floorplan, where it was recorded (n/r where it was not). The synthesis counts
 behind the choice of ``LANES`` are in ``sizing.rst``, and the own checks of
 scan and reset in ``dft_checks.rst``.

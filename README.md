@@ -10,7 +10,7 @@ The 288-bit NoC link between two routers crosses the block through two
 register stages. The block is implemented flat on ASAP7 with a restricted
 cell list, at 1.4 GHz, with `LANES` = 2 encode/decode lanes.
 
-![Placed layout](runs/pepino_rfc_placed.png)
+![Placed layout, run 9](runs/pepino_rfc_placed.png)
 
 **Status: not signed off.** The design has been synthesized and placed at
 full size; the clock tree, routing and the sign-off run are not done yet.
