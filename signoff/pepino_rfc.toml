@@ -3,9 +3,13 @@ include = "signoff/pepino_rfc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout that is judged; -D layout=place judges the placed design
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/pepino_rfc/1_synth.v"
-def = "build/pepino_rfc/6_final.def"
+def = "build/pepino_rfc/$layout.def"
 gds = "build/pepino_rfc/6_final.gds"
 
 # Restricted library, built by library/make_library.tcl
@@ -47,3 +51,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Clock-domain crossings and asynchronous inputs
+# Chain 15 ends on a ring-domain flop at scan_out, which only scan shift reads.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of the ring_clk chain, and only scan shift reads it, with both clocks at 100 MHz"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.sync_q0", "u_core_reset_sync.sync_q1", "u_ring_reset_sync.sync_q0", "u_ring_reset_sync.sync_q1", "u_guard_reset_sync.sync_q0", "u_guard_reset_sync.sync_q1"]
+reason = "each reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the core reset is asserted at once through the synchronizer's set, so every register with a synchronous reset samples the assertion within a cycle, and the interface holds the reset for at least four cycles; the release comes from the synchronizer's clocked output"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.enable_q", "u_ring_node.request_q", "u_status_snapshot.acknowledge_q"]
+reason = "each descriptor enable and both halves of the snapshot handshake pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_snapshot.busy_hold_q", "u_status_snapshot.enable_hold_q"]
+reason = "the snapshot words hold still from the request to the acknowledge, and the ring side loads them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.base_q", "u_ring_node.limit_q", "u_ring_node.header_base_q", "u_ring_node.budget_q", "u_ring_node.depth10_q"]
+reason = "a descriptor's fields can change only while it is disabled, and the range table uses them only behind that descriptor's synchronized enable"
