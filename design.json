@@ -81,18 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +lanes=2",
-      "+test=latency +lanes=2",
-      "+test=vectors +lanes=2",
-      "+test=bypass +lanes=2",
-      "+test=errors +lanes=2",
-      "+test=core_reset +lanes=2",
-      "+test=ring_reset +lanes=2",
-      "+test=hazards +lanes=2",
-      "+test=malformed +lanes=2",
-      "+test=ring_link +lanes=2",
-      "+test=bypass +seed=2 +lanes=2",
-      "+test=core_reset +seed=2 +lanes=2"
+      "+test=workload +lanes=1",
+      "+test=latency +lanes=1",
+      "+test=vectors +lanes=1",
+      "+test=bypass +lanes=1",
+      "+test=errors +lanes=1",
+      "+test=core_reset +lanes=1",
+      "+test=ring_reset +lanes=1",
+      "+test=hazards +lanes=1",
+      "+test=malformed +lanes=1",
+      "+test=ring_link +lanes=1",
+      "+test=bypass +seed=2 +lanes=1",
+      "+test=core_reset +seed=2 +lanes=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -133,7 +133,9 @@ The changes made after the first synthesis (two lanes, the lanes' payload
 buffers and credits, the set clear after a failed header write, the
 encoder's streaming passes, the ring's reset behaviour and the reset of the
 LAST outputs) were reviewed against the requirements and the specification
-alone, by a reviewer who had no part in them.
+alone, by a reviewer who had no part in them. Rows Q10 to Q16 record the
+move to one lane and the storage sized for it, with the failing cases found
+in the runs while it was made. They have not had that review yet.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +183,45 @@ alone, by a reviewer who had no part in them.
    * - Q8
      - At two lanes the block is 170,000 cells, above the 110,000 at which one level fits a whole sign-off run, so the first exit criterion cannot be run yet.
      - serious
-     - Open. The control units' storage must be cut (or the lanes go below their range), with a budget per unit.
-     - open items ``placed_instances`` and ``one_level_fit``
+     - ``LANES`` is 1 and the control units' storage is sized for one lane (Q10 to Q16), 103,963 synthesized cells.
+     - synthesis; open items ``placed_instances`` and ``one_level_fit`` until a placed run confirms it
    * - Q9
      - The sizing section and the floorplan placed the two lanes differently.
      - minor
      - Fixed in the specification.
      - floorplan check
+   * - Q10
+     - At one lane the output sequencer comes back to the same lane right after a block's fourth beat, while its pick of that lane's done bits still shows the old slot. It read beat 0 of the next block before the lane had expanded it, so 10 of the 12 runs failed with one wrong beat, and a malformed block read OKAY.
+     - serious
+     - The sequencer skips the cycle after it frees a slot when it stays on the same lane.
+     - every run at one lane (``vectors``, ``latency``, ``bypass``, ``hazards``)
+   * - Q11
+     - With 16 conflict-table entries at one lane, the write blocks, with those that wait for the lane, took each entry as it was freed. A read never takes the last free entry, so no read entered the table during the workload run's measuring window.
+     - serious
+     - 24 entries, with two write items and six write blocks a lane, so writes hold at most 15 entries and reads keep nine. The table grows by 24 a lane up to 64.
+     - run ``workload`` (both figures)
+   * - Q12
+     - With four places in the write-block queue the workload encoded only 3.2 samples a cycle. The blocks in the encoder's three passes fill the queue, so the next block reaches the lane late.
+     - serious
+     - Six places a lane.
+     - run ``workload`` (``encode_samples_per_lane_cycle``)
+   * - Q13
+     - With one payload-read FIFO place for each of the six credits, a credit returned in a beat's arrival cycle issued a read in the cycle in which the FIFO, still full, popped that beat's read, and the push was lost.
+     - serious
+     - Seven places, one more than the credits.
+     - run ``workload`` (assertion ``payload FIFO overflow``)
+   * - Q14
+     - Two fill slots instead of the four of R4. Reads that miss a new header group on every block are held to two blocks in about 45 cycles, 2.8 samples a cycle.
+     - minor
+     - Accepted. Reads of a frame miss once in 16 blocks and look up to 16 blocks ahead, so one fill hides behind the group before it; the workload run decodes 3.99 samples a cycle.
+     - run ``workload``; run ``hazards`` (both slots busy)
+   * - Q15
+     - With four header slots a lane, a slot is held for the NoC latency plus 7 cycles, so with a NoC of 56 cycles payload writes waited for a slot and the workload encoded 3.97 samples a cycle, and with 70 cycles 3.26, where 16 slots kept 4.0.
+     - minor
+     - Six slots a lane, which keep 4.0 at 56 and 70 cycles. Decoding falls at those latencies with the first sizes too, because of the payload buffer (Q1): 3.42 and 3.02 there, 3.42 and 2.91 here.
+     - run ``workload`` with the NoC latency changed by hand; runs ``core_reset``, ``ring_reset``, ``hazards`` and ``ring_link`` at 200 to 1,000 cycles (function only)
+   * - Q16
+     - Smaller queues with no failing case found: 2 parked blocks instead of 16, an issue queue of 4 instead of 8, lookup and header-write FIFOs of 2 instead of 4, 4 lane commands instead of 16 and 2 sequencer beat places instead of 3.
+     - none
+     - Each covers one lane's 43-cycle fill or payload round trip, or a few cycles of arbitration, as the specification derives.
+     - every run; header-cache and control unit benches

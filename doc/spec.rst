@@ -14,8 +14,8 @@ has two instances, and the 288-bit NoC link between two routers crosses our
 slot through two register stages that we own.
 
 The block is implemented flat as one level, ``pepino_rfc``. Its sizing
-parameter ``LANES`` (2 to 4) is set to 2, from the first synthesis (see
-*Sizing* below). This document is
+parameter ``LANES`` (1 to 4) is set to 1, so that the level fits a whole
+sign-off run (see *Sizing* below). This document is
 the specification: the bit-exact block format, the pipelines, the transaction
 rules, the floorplan, the clocking and the test plan. What is seen at the
 ports and registers is in *Pepino-RFC interface*.
@@ -181,8 +181,8 @@ Unit               Contents
                    busy counters
 ``lane``           encoder, decoder, write-staging and read-staging buffers
                    (``LANES`` copies)
-``header_cache``   four ways of 256 sets, tag and data banks, four fills,
-                   the conflict table
+``header_cache``   four ways of 256 sets, tag and data banks, two fills a
+                   lane, the conflict table
 ``axi_master``     NoC-side channel slices, AW/W and AR arbitration, ID map,
                    response routing, the port guard
 ``link_pipe``      288 bits, two register stages, no reset, no logic
@@ -264,10 +264,11 @@ followed by its payload beats. Each lane buffers six payload beats in front
 of its decoder (a beat that finds the buffer empty goes straight to the
 decoder), and the header cache issues a payload read only when its beats fit
 in the lane's buffer, counted by credits that ``dec_data_used`` returns. So a
-lane never holds back the NoC R channel, which the other lane's payloads and
-the header fills share. Six beats cover the round trip of about 46 cycles
-at two beats every 16 cycles. The control reserves read-staging slots in order and frees a slot
-after its fourth beat has been read.
+lane never holds back the NoC R channel, which the other lanes' payloads,
+bypass reads and the header fills share. Six beats cover the round trip of
+about 46 cycles at two beats every 16 cycles. The control reserves
+read-staging slots in order and frees a slot after its fourth beat has been
+read.
 
 Encoder pipeline
 ----------------
@@ -349,7 +350,7 @@ header write       ``{2'b11, entry}``
 payload read       ``{2'b10, 4'b0, lane}``     one ID per lane, so payloads of
                                                a lane return in issue order
                                                and never interleave
-header fill        ``{2'b11, 4'b0, fill}``     fill index 0 to 3
+header fill        ``{2'b11, 4'b0, fill}``     fill slot, 0 or 1 at one lane
 =================  ==========================  ==============================
 
 Write path
@@ -371,7 +372,8 @@ Write path
    its tracker entry gets SLVERR.
 4. The payload writer takes encoded blocks from the lanes in the same turn
    and writes each one (1 or 2 beats, strobes over ``used_bytes``) with ID
-   ``{2'b10, entry}``.
+   ``{2'b10, entry}``. Its header value waits for the payload's B in a
+   header slot.
 5. After an OKAY B the header cache writes the header: it waits while a fill
    that covers the header's line is in flight, updates a cached line by
    read-modify-write, and sends the 2-byte write with ID ``{2'b11, entry}``.
@@ -397,20 +399,58 @@ Read path
    lane the command at the same time, once the payload's beats fit in the
    lane's payload buffer. The entry retires with the payload's last beat.
 6. On a miss, the block joins the fill of its 32-byte header group if one is
-   in flight, else starts a fill (at most four in flight), and parks. When
-   the fill returns, its four lines are installed and the parked blocks take
-   their headers from the fill beat. A lookup that misses in the cycle of
-   its group's fill beat takes its header from that beat. A fill slot stays
-   allocated, and a miss joins it and takes its header from the fill's
-   data, until two cycles after its last line is installed. A fill with an
-   error response is not installed, and its blocks read as zero with that
-   error.
+   in flight, else starts a fill (at most two in flight at one lane), and
+   parks. When the fill returns, its four lines are installed and the parked
+   blocks take their headers from the fill beat. A lookup that misses in the
+   cycle of its group's fill beat takes its header from that beat. A fill
+   slot stays allocated, and a miss joins it and takes its header from the
+   fill's data, until two cycles after its last line is installed. A fill
+   with an error response is not installed, and its blocks read as zero with
+   that error.
 7. The output sequencer sends compressed bursts in request order. A burst
    starts as soon as its first expanded beat is in read staging, and a slot
    is freed after its fourth beat has been read. ``s_axi_r`` is granted beat
    by beat between bypass data and the current compressed burst, so bypass
    bursts of other IDs can interleave with a compressed burst that waits for
    a later block, and the NoC R channel keeps draining.
+
+Queue sizes
+-----------
+
+The queues between the codec side, the lanes and the NoC side are sized for
+one lane, which encodes and decodes one block every 16 cycles, and grow with
+the lanes. The figures come from the testbench's NoC, which answers 40
+cycles after a request.
+
+=================  ==============  ===========  ===============================
+Queue              Unit            Entries      Reason
+=================  ==============  ===========  ===============================
+write items        ``axi_slave``   2            a block takes four W beats and
+                                                its table insert two cycles
+write blocks       ``axi_slave``   6            a block waits here through the
+                                                encoder's three passes, three
+                                                or four blocks; with four
+                                                places the lane idled and
+                                                encoded 3.2 samples a cycle
+header slots       ``axi_master``  6            a slot is held from the
+                                                payload AW to the header
+                                                update, 7 cycles more than the
+                                                NoC latency, so six cover one
+                                                payload every 16 cycles up to
+                                                89 cycles; with four, a NoC of
+                                                56 cycles cut encoding to 3.97
+                                                samples a cycle
+sequencer beats    ``axi_slave``   2            a staging read answers after
+                                                two cycles, so two places send
+                                                two beats in three cycles
+                                                against one expanded beat in
+                                                four
+=================  ==============  ===========  ===============================
+
+The write blocks and header slots grow with the lanes, and with more lanes
+the sequencer has three beat places. Write items and write blocks hold
+conflict-table entries, so they are kept no deeper than the lane needs (see
+*Conflict table*).
 
 Header cache
 ------------
@@ -442,16 +482,61 @@ The cache is cleared after a core reset and whenever any descriptor is
 enabled, by walking the 256 sets and clearing every valid bit. Lookups wait
 during the walk, which takes 256 cycles.
 
+At one lane the cache has two fill slots, and two more for each further lane
+up to four. A fill takes 43 cycles from its issue to its beat, and the lane
+decodes a block in 16 cycles, so fewer than three blocks are decoded while a
+fill is out. Reads of a frame miss once in 16 blocks, and a block is looked
+up as soon as its read-staging slot is reserved, up to 16 blocks ahead of
+the decoder, so one fill hides behind the decoding of the group before it.
+The second slot serves a second stream, or a block that misses while the
+first fill is out. Reads that miss a new group on every block are held to
+two blocks in about 45 cycles by the fills, 2.8 samples a cycle. The queues
+around the lookup follow from the same figures:
+
+=================  ===========  ==============================================
+Queue              Entries      Reason
+=================  ===========  ==============================================
+lookup FIFO        2            covers the bank port's arbitration
+parked blocks      2            with the issue queue, more than the three
+                                blocks decoded while a fill is out
+issue queue        4            a lookup starts only while the queue can take
+                                its result
+lane commands      4            a command waits for its payload, 43 cycles or
+                                more, under three blocks of 16 cycles
+payload reads      7            one more than the payload credits
+header writes      2            covers the NoC AW arbitration
+=================  ===========  ==============================================
+
+The parked blocks and issue-queue places grow with the lanes, and each lane
+has its own command and payload-read FIFOs. The payload-read FIFO needs one
+entry more than the six credits. A read
+leaves it one cycle after its last beat arrives, but the decoder can take
+that beat and return its credit in the arrival cycle, and a read issued on
+that credit is pushed in the cycle of the pop.
+
 Conflict table
 --------------
 
-The table holds up to 64 blocks in flight. A write block is entered when it
-is dispatched to a lane and leaves when its header write's B arrives (or its
-payload write fails or is dropped). A read block is entered before its
-header lookup and leaves when its payload's last beat arrives (at once for a
-zero, malformed or failed block). A block whose address matches any entry
-waits, whatever the kinds. The comparison uses block address bits 22:7, so
-two blocks 8 MB apart can also wait on each other. That costs time only.
+A write block is entered when it is dispatched to a lane and leaves when its
+header write's B arrives (or its payload write fails or is dropped). A read
+block is entered before its header lookup and leaves when its payload's last
+beat arrives (at once for a zero, malformed or failed block). A block whose
+address matches any entry waits, whatever the kinds. The comparison uses
+block address bits 22:7, so two blocks 8 MB apart can also wait on each
+other. That costs time only. Writes take the lowest free entry and reads the
+highest, and a read never takes the last free entry.
+
+The table holds 24 blocks at one lane, and 24 more for each further lane up
+to 64. A write block holds its entry for at least 178 cycles: its four
+beats, the three encoder passes, the payload write and its B, and the header
+write and its B. That is eleven blocks at one every 16 cycles. When the
+codec writes faster than the lane encodes, the blocks that wait for the lane
+hold entries too, two write items, one block on its way into the lane and
+six in the block queue, so writes hold up to 15 entries. A read block holds
+its entry for 52 cycles on a hit and about 100 on a miss, four to seven
+blocks, which the nine remaining entries cover. With 16 entries the writes
+took each entry as it was freed, and no read entered the table during the
+workload run's measuring window.
 
 A header write is counted from the start of its read-modify-write until
 its B. A fill is not issued while a header write of its group is counted,
@@ -640,12 +725,40 @@ Sizing
 
 The first synthesis at full size gave about 37,800 cells a lane and about
 94,600 for the rest of the block, against the plan's 15,000 and 25,000. At
-``LANES`` = 4 that is 245,620 synthesized cells, at 2 it is 170,103, and
-placement adds about 8%. Of the allowed values, 2 comes nearest the planned
-80,000 placed instances, so ``LANES`` is 2, and the block carries 8 samples a
-cycle in each direction. Lane 0 stands west of the center column and lane 1 east
-of it (see *Floorplan*), and the macros come to 12: four tile buffers and
-the eight header-cache banks. The block is still above the
-110,000 synthesized cells at which one level fits a whole sign-off run on
-the machine, and the storage of the control units is the next place to cut.
+``LANES`` = 4 that is 245,620 synthesized cells and at 2 it is 170,103, and
+placement adds about 8%. ``LANES`` was first set to 2, which came nearest the
+planned 80,000 placed instances, but the two-lane block grew to 184,629
+synthesized cells, well above the 110,000 at which one level fits a whole
+sign-off run on the machine. ``LANES`` is therefore 1, and the block carries
+4 samples a cycle in each direction. The throughput targets are per lane
+cycle, so they are unchanged.
 
+At one lane the block first synthesized to 137,379 cells, 30,676 of them
+registers. Most of that was the control units' storage, which had been
+sized for up to four lanes. It is now sized for one lane, as the sections on
+the queues, the header cache and the conflict table derive, and the block
+synthesizes to 103,963 cells, 23,702 of them registers:
+
+==============================  =========  =======  ========================
+Unit                            One lane,  Now      Storage cut
+                                first
+==============================  =========  =======  ========================
+``header_cache`` in all         45,022     18,757   fills, parking and
+                                                    queues, below
+its ``conflict_table``          20,047     7,614    64 entries to 24
+``lane``                        41,673     41,673   none
+``axi_slave``                   25,034     20,806   write blocks 24 to 6,
+                                                    write items 4 to 2,
+                                                    sequencer beats 3 to 2
+``axi_master``                  10,527     8,595    header slots 16 to 6,
+                                                    entry tags 64 to 24
+``range_table``                 7,601      7,601    none
+``ring_node``                   7,101      7,101    none
+whole block                     137,379    103,963
+==============================  =========  =======  ========================
+
+In the header cache, the fill slots went from four to two, the parked blocks
+from 16 to 2, the issue queue from 8 to 4, the lookup FIFO and the
+header-write FIFO from 4 to 2, and the lane's command FIFO from 16 to 4 and
+its payload-read FIFO from 16 to 7. Unit counts come from synthesizing the
+unit alone. The floorplan above still describes two lanes.

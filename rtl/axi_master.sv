@@ -6,7 +6,8 @@
 // side, the payload writer and the header cache are arbitrated onto the NoC
 // with their own ID ranges, and the responses are routed back by ID.
 module axi_master #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int TABLE_ENTRIES = 24 * LANES > 64 ? 64 : 24 * LANES
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -333,9 +334,13 @@ module axi_master #(
     .ar_request        (ar_request)
   );
 
-  // Responses
+  // Responses. A header slot is held from the payload AW until the header
+  // cache takes the update, the NoC latency and 7 cycles, against one payload
+  // every 16 cycles a lane. Six a lane cover a NoC of up to 89 cycles.
   master_response_router #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .ENTRIES (TABLE_ENTRIES),
+    .HEADERS (6 * LANES)
   ) u_response_router (
     .clk              (clk),
     .rst              (rst),

@@ -1,13 +1,17 @@
-// Conflict table of 64 blocks in flight
+// Conflict table of the blocks in flight
 //
 // Every compressed block holds an entry from its insert until it retires,
 // and a block whose address bits 22:7 match any entry waits at the insert.
-// The 64-entry compare takes two cycles, so an insert port raises ready one
-// cycle after its request first appears, and the other port's insert of that
-// cycle is compared separately. Write entries also keep their header address
-// and a flag that counts a header write from its read-modify-write to its B,
-// which the fill check compares against a fill's header group.
-module conflict_table (
+// The compare over all entries takes two cycles, so an insert port raises
+// ready one cycle after its request first appears, and the other port's
+// insert of that cycle is compared separately. Write entries also keep their
+// header address and a flag that counts a header write from its
+// read-modify-write to its B, which the fill check compares against a fill's
+// header group. ENTRIES is a multiple of eight from 16 to 64. Entry numbers
+// stay six bits wide at the ports, because they travel in NoC IDs.
+module conflict_table #(
+  parameter int ENTRIES = 64
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -47,12 +51,14 @@ module conflict_table (
   output logic         check_blocked
 );
 
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
+
   // Entry state
-  logic [63:0] valid_q;
-  logic [63:0] write_q;
-  logic [63:0] counted_q;
-  logic [15:0] block_tag_q [64];
-  logic [39:1] header_addr_q [64];
+  logic [ENTRIES-1:0] valid_q;
+  logic [ENTRIES-1:0] write_q;
+  logic [ENTRIES-1:0] counted_q;
+  logic [15:0]        block_tag_q [ENTRIES];
+  logic [39:1]        header_addr_q [ENTRIES];
 
   logic        wr_take;
   logic        rd_take;
@@ -61,19 +67,23 @@ module conflict_table (
   assign rd_take = rd_valid & rd_ready;
 
   // Free entries: writes take the lowest, reads the highest
-  logic [5:0] low_free;
-  logic [5:0] high_free;
-  logic       any_free;
-  logic [5:0] low_free_q;
-  logic [5:0] high_free_q;
-  logic       any_free_q;
+  localparam int GROUPS = ENTRIES / 8;
+  localparam int GROUP_WIDTH = INDEX_WIDTH - 3;
 
-  // Lowest set bit in two levels of eight, to keep the encoder shallow
-  function automatic logic [5:0] lowest_set(logic [63:0] bits);
-    logic [7:0] group_any;
-    logic [2:0] group_low [8];
-    logic [2:0] group;
-    for (int g = 0; g < 8; g++) begin
+  logic [INDEX_WIDTH-1:0] low_free;
+  logic [INDEX_WIDTH-1:0] high_free;
+  logic                   any_free;
+  logic [INDEX_WIDTH-1:0] low_free_q;
+  logic [INDEX_WIDTH-1:0] high_free_q;
+  logic                   any_free_q;
+
+  // Lowest set bit in two levels, groups of eight first, to keep the
+  // encoder shallow
+  function automatic logic [INDEX_WIDTH-1:0] lowest_set(logic [ENTRIES-1:0] bits);
+    logic [GROUPS-1:0]      group_any;
+    logic [2:0]             group_low [GROUPS];
+    logic [GROUP_WIDTH-1:0] group;
+    for (int g = 0; g < GROUPS; g++) begin
       group_any[g] = |bits[8*g +: 8];
       group_low[g] = '0;
       for (int b = 7; b >= 0; b--) begin
@@ -83,24 +93,24 @@ module conflict_table (
       end
     end
     group = '0;
-    for (int g = 7; g >= 0; g--) begin
+    for (int g = GROUPS - 1; g >= 0; g--) begin
       if (group_any[g]) begin
-        group = 3'(g);
+        group = GROUP_WIDTH'(g);
       end
     end
     return {group, group_low[group]};
   endfunction
 
-  logic [63:0] free_reversed;
+  logic [ENTRIES-1:0] free_reversed;
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      free_reversed[i] = !valid_q[63-i];
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_reversed[i] = !valid_q[ENTRIES-1-i];
     end
   end
 
   assign low_free = lowest_set(~valid_q);
-  assign high_free = 6'd63 - lowest_set(free_reversed);
+  assign high_free = INDEX_WIDTH'(ENTRIES - 1) - lowest_set(free_reversed);
 
   assign any_free = !(&valid_q);
 
@@ -118,24 +128,24 @@ module conflict_table (
   end
 
   // Compare stage 1
-  logic [63:0] wr_match_q;
-  logic [63:0] rd_match_q;
-  logic        same_q;
-  logic        wr_checked_q;
-  logic        rd_checked_q;
-  logic        wr_took_q;
-  logic        rd_took_q;
-  logic [5:0]  wr_took_entry_q;
-  logic [5:0]  rd_took_entry_q;
+  logic [ENTRIES-1:0]     wr_match_q;
+  logic [ENTRIES-1:0]     rd_match_q;
+  logic                   same_q;
+  logic                   wr_checked_q;
+  logic                   rd_checked_q;
+  logic                   wr_took_q;
+  logic                   rd_took_q;
+  logic [INDEX_WIDTH-1:0] wr_took_entry_q;
+  logic [INDEX_WIDTH-1:0] rd_took_entry_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       wr_match_q[i] <= block_tag_q[i] == wr_block_tag;
       rd_match_q[i] <= block_tag_q[i] == rd_block_tag;
     end
     same_q <= wr_block_tag == rd_block_tag;
-    wr_took_entry_q <= wr_entry;
-    rd_took_entry_q <= rd_entry;
+    wr_took_entry_q <= low_free_q;
+    rd_took_entry_q <= high_free_q;
   end
 
   always_ff @(posedge clk) begin
@@ -162,20 +172,20 @@ module conflict_table (
 
   // The free entries are one cycle old, so the entry taken last cycle by the
   // other port is excluded, and a read never takes the last free entry.
-  assign wr_entry = low_free_q;
-  assign rd_entry = high_free_q;
+  assign wr_entry = 6'(low_free_q);
+  assign rd_entry = 6'(high_free_q);
   assign wr_ready = wr_checked_q & !wr_conflict & any_free_q & !(rd_took_q & rd_took_entry_q == low_free_q);
   assign rd_ready = rd_checked_q & !rd_conflict & any_free_q & rd_space & high_free_q != low_free_q
                     & !(wr_took_q & wr_took_entry_q == high_free_q);
 
   // Entry updates
-  logic [63:0] retire_mask;
+  logic [ENTRIES-1:0] retire_mask;
 
   always_comb begin
     retire_mask = '0;
     for (int r = 0; r < 4; r++) begin
       if (retire_valid[r]) begin
-        retire_mask[retire_entry[6*r +: 6]] = 1'b1;
+        retire_mask[retire_entry[6*r +: INDEX_WIDTH]] = 1'b1;
       end
     end
   end
@@ -185,44 +195,44 @@ module conflict_table (
       valid_q <= '0;
       counted_q <= '0;
     end else begin
-      for (int i = 0; i < 64; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         if (retire_mask[i]) begin
           valid_q[i] <= 1'b0;
           counted_q[i] <= 1'b0;
-        end else if (count_valid && count_entry == 6'(i)) begin
+        end else if (count_valid && count_entry[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i)) begin
           counted_q[i] <= 1'b1;
         end
       end
       if (wr_take) begin
-        valid_q[wr_entry] <= 1'b1;
+        valid_q[low_free_q] <= 1'b1;
       end
       if (rd_take) begin
-        valid_q[rd_entry] <= 1'b1;
+        valid_q[high_free_q] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (wr_take) begin
-      write_q[wr_entry] <= 1'b1;
-      block_tag_q[wr_entry] <= wr_block_tag;
-      header_addr_q[wr_entry] <= wr_header_addr;
+      write_q[low_free_q] <= 1'b1;
+      block_tag_q[low_free_q] <= wr_block_tag;
+      header_addr_q[low_free_q] <= wr_header_addr;
     end
     if (rd_take) begin
-      write_q[rd_entry] <= 1'b0;
-      block_tag_q[rd_entry] <= rd_block_tag;
+      write_q[high_free_q] <= 1'b0;
+      block_tag_q[high_free_q] <= rd_block_tag;
     end
   end
 
-  assign lookup_header_addr = header_addr_q[lookup_entry];
-  assign error_sets = header_addr_q[error_entry][10:5];
+  assign lookup_header_addr = header_addr_q[lookup_entry[INDEX_WIDTH-1:0]];
+  assign error_sets = header_addr_q[error_entry[INDEX_WIDTH-1:0]][10:5];
 
   // Fill check against counted header writes, in two stages
-  logic [63:0] group_match_q;
-  logic        check_q;
+  logic [ENTRIES-1:0] group_match_q;
+  logic               check_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       group_match_q[i] <= write_q[i] & header_addr_q[i][20:5] == check_group;
     end
   end
@@ -242,14 +252,20 @@ module conflict_table (
     if (!rst) begin
       assert ((retire_mask & ~valid_q) == '0)
         else $error("conflict_table: entry retired twice");
-      assert (!(count_valid && !(valid_q[count_entry] && write_q[count_entry])))
+      assert (!(count_valid && !(valid_q[count_entry[INDEX_WIDTH-1:0]] && write_q[count_entry[INDEX_WIDTH-1:0]])))
         else $error("conflict_table: header write counted for an entry that is not a write");
-      assert (!(wr_take && valid_q[wr_entry]))
+      assert (!(wr_take && valid_q[low_free_q]))
         else $error("conflict_table: write insert into a used entry");
-      assert (!(rd_take && valid_q[rd_entry]))
+      assert (!(rd_take && valid_q[high_free_q]))
         else $error("conflict_table: read insert into a used entry");
-      assert (!(wr_take && rd_take && wr_entry == rd_entry))
+      assert (!(wr_take && rd_take && low_free_q == high_free_q))
         else $error("conflict_table: both inserts took one entry");
+      assert (!(count_valid && 7'(count_entry) >= 7'(ENTRIES)))
+        else $error("conflict_table: entry number out of range");
+      for (int r = 0; r < 4; r++) begin
+        assert (!(retire_valid[r] && 7'(retire_entry[6*r +: 6]) >= 7'(ENTRIES)))
+          else $error("conflict_table: entry number out of range");
+      end
     end
   end
 

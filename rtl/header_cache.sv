@@ -9,9 +9,18 @@
 // buffer has room for the beats. Header writes read the line, merge in the
 // new header with forwarding from the two older writes, write the line back
 // on a hit and go to the NoC. A header write that fails clears its group.
+//
+// The sizes grow with the lanes. A header fill takes 43 cycles, under three
+// blocks of a lane, so two fills, two parked blocks and four issue-queue
+// places a lane keep the decoders fed.
 module header_cache #(
   parameter int LANES = 4,
-  parameter int PAYLOAD_BEATS = 6
+  parameter int PAYLOAD_BEATS = 6,
+  parameter int TABLE_ENTRIES = 24 * LANES > 64 ? 64 : 24 * LANES,
+  parameter int FILLS = 2 * LANES > 4 ? 4 : 2 * LANES,
+  parameter int PARK_DEPTH = 2 * LANES,
+  parameter int QUEUE_DEPTH = 4 * LANES,
+  parameter int COMMAND_DEPTH = 4
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -101,6 +110,7 @@ module header_cache #(
 );
 
   localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
+  localparam int FILL_WIDTH = FILLS > 1 ? $clog2(FILLS) : 1;
 
   typedef struct packed {
     logic [39:7] block_addr;
@@ -114,7 +124,7 @@ module header_cache #(
 
   typedef struct packed {
     logic        orphan;
-    logic [1:0]  fill;
+    logic [FILL_WIDTH-1:0] fill;
     logic [39:1] header_addr;
     logic        depth10;
     logic [1:0]  budget;
@@ -135,8 +145,13 @@ module header_cache #(
     logic [39:7] block_addr;
   } ready_t;
 
-  localparam int QUEUE_DEPTH = 8;
-  localparam int PARK_DEPTH = 16;
+  localparam int PARK_WIDTH = $clog2(PARK_DEPTH);
+
+  // Reads wait for their lookup in a short FIFO, and header writes for the
+  // NoC AW in another. Both only need to cover a few cycles of arbitration,
+  // against one block every 16 cycles a lane.
+  localparam int LOOKUP_DEPTH = 2;
+  localparam int HW_DEPTH = 2;
 
   localparam logic [2:0] FILL_IDLE = 3'd0;
   localparam logic [2:0] FILL_WAIT = 3'd1;
@@ -158,9 +173,9 @@ module header_cache #(
   logic        r3_hit_q;
   logic [3:0]  retire_valid;
   logic [23:0] retire_entry;
-  logic [2:0]  fill_state_q [4];
-  logic [39:5] fill_group_q [4];
-  logic [3:0]  fill_stale_q;
+  logic [2:0]       fill_state_q [FILLS];
+  logic [39:5]      fill_group_q [FILLS];
+  logic [FILLS-1:0] fill_stale_q;
   logic        clear_active_q;
   logic        clear_waiting;
   logic        clear_start;
@@ -179,7 +194,9 @@ module header_cache #(
   logic [5:0]  h1_entry_q;
   logic [5:0]  h2_entry_q;
 
-  conflict_table u_table (
+  conflict_table #(
+    .ENTRIES (TABLE_ENTRIES)
+  ) u_table (
     .clk                (clk),
     .rst                (rst),
     .wr_valid           (wr_ins_valid),
@@ -228,7 +245,7 @@ module header_cache #(
 
   fifo #(
     .WIDTH ($bits(lookup_t)),
-    .DEPTH (4)
+    .DEPTH (LOOKUP_DEPTH)
   ) u_lookup_fifo (
     .clk       (clk),
     .rst       (rst),
@@ -357,23 +374,23 @@ module header_cache #(
   assign walking = walk_pending_q | walk_active_q;
 
   // Install engine: four lines of one fill into one way, four cycles
-  logic [1:0]  install_fill_q;
+  logic [FILL_WIDTH-1:0] install_fill_q;
   logic [1:0]  install_line_q;
   logic [1:0]  victim_q;
   logic        install_any;
-  logic [1:0]  install_pick;
-  logic [3:0]  install_due;
-  logic [1:0]  fill_resp_q [4];
-  logic [255:0] fill_data_q [4];
+  logic [FILL_WIDTH-1:0] install_pick;
+  logic [FILLS-1:0] install_due;
+  logic [1:0]       fill_resp_q [FILLS];
+  logic [255:0]     fill_data_q [FILLS];
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < FILLS; i++) begin
       install_due[i] = fill_state_q[i] == FILL_BACK & fill_resp_q[i] == 2'b00 & !fill_stale_q[i];
     end
     install_pick = '0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = FILLS - 1; i >= 0; i--) begin
       if (install_due[i]) begin
-        install_pick = 2'(i);
+        install_pick = FILL_WIDTH'(i);
       end
     end
   end
@@ -425,7 +442,7 @@ module header_cache #(
   logic [39:5] check_addr;
   logic        group_filling;
   logic        h2_filling_q;
-  logic [2:0]  hw_count;
+  logic [$clog2(HW_DEPTH+1)-1:0] hw_count;
   logic        hw_full;
   logic        r3_write;
 
@@ -478,7 +495,7 @@ module header_cache #(
 
   always_comb begin
     group_filling = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < FILLS; i++) begin
       if ((fill_state_q[i] == FILL_WAIT || fill_state_q[i] == FILL_FLIGHT || fill_state_q[i] == FILL_BACK)
           && fill_group_q[i] == check_addr) begin
         group_filling = 1'b1;
@@ -490,7 +507,7 @@ module header_cache #(
     h2_filling_q <= group_filling;
   end
 
-  assign hw_full = 3'(hw_count) + 3'(r1_valid_q) + 3'(r2_valid_q) + 3'(r3_valid_q) >= 3'd4;
+  assign hw_full = 3'(hw_count) + 3'(r1_valid_q) + 3'(r2_valid_q) + 3'(r3_valid_q) >= 3'(HW_DEPTH);
   assign rmw_start = h2_valid_q & !h2_filling_q & !hw_full & !walk_pending_q & !walk_active_q
                      & !install_active_q & !install_start & !clear_waiting & !r3_valid_q;
 
@@ -596,7 +613,7 @@ module header_cache #(
 
   fifo #(
     .WIDTH ($bits(header_write_t)),
-    .DEPTH (4)
+    .DEPTH (HW_DEPTH)
   ) u_hw_fifo (
     .clk       (clk),
     .rst       (rst),
@@ -622,8 +639,8 @@ module header_cache #(
   logic        l2_valid_q;
   logic        l3_valid_q;
   logic [1:0]  lookups_ahead;
-  logic [3:0]  queue_count;
-  logic [4:0]  park_count_q;
+  logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
+  logic [PARK_WIDTH:0] park_count_q;
   logic [2:0]  free_fills;
   logic        p_valid_q;
   logic [4:0]  queue_reserved;
@@ -635,7 +652,7 @@ module header_cache #(
 
   always_comb begin
     free_fills = '0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < FILLS; i++) begin
       free_fills = free_fills + 3'(fill_state_q[i] == FILL_IDLE);
     end
   end
@@ -686,17 +703,17 @@ module header_cache #(
   lookup_t     l3_q;
   logic [3:0]  l2_hit;
   logic [15:0] l2_header;
-  logic [3:0]  l2_join;
+  logic [FILLS-1:0] l2_join;
   logic        l2_same_ahead;
   logic        l3_hit_q;
   logic [15:0] l3_header_q;
   logic        l2_join_any;
-  logic [1:0]  l2_join_fill;
+  logic [FILL_WIDTH-1:0] l2_join_fill;
   logic        l3_join_any_q;
-  logic [1:0]  l3_join_fill_q;
+  logic [FILL_WIDTH-1:0] l3_join_fill_q;
   logic        l3_same_ahead_q;
   logic        ahead_fill_valid_q;
-  logic [1:0]  ahead_fill_q;
+  logic [FILL_WIDTH-1:0] ahead_fill_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -720,14 +737,14 @@ module header_cache #(
         l2_header = l2_header | data_rdata[w][16*l2_q.header_addr[2:1] +: 16];
       end
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < FILLS; i++) begin
       l2_join[i] = fill_state_q[i] != FILL_IDLE & !fill_stale_q[i] & fill_group_q[i] == l2_q.header_addr[39:5];
     end
     l2_join_any = |l2_join;
     l2_join_fill = '0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = FILLS - 1; i >= 0; i--) begin
       if (l2_join[i]) begin
-        l2_join_fill = 2'(i);
+        l2_join_fill = FILL_WIDTH'(i);
       end
     end
   end
@@ -753,9 +770,9 @@ module header_cache #(
   logic        l3_orphan;
   logic        alloc_any;
   logic        l3_joins;
-  logic [1:0]  l3_fill;
+  logic [FILL_WIDTH-1:0] l3_fill;
   logic        l3_fill_back;
-  logic [1:0]  alloc_fill;
+  logic [FILL_WIDTH-1:0] alloc_fill;
   logic [15:0] l3_fill_header;
   ready_t      l3_ready;
 
@@ -768,9 +785,9 @@ module header_cache #(
     end
     alloc_fill = '0;
     alloc_any = 1'b0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = FILLS - 1; i >= 0; i--) begin
       if (fill_state_q[i] == FILL_IDLE) begin
-        alloc_fill = 2'(i);
+        alloc_fill = FILL_WIDTH'(i);
         alloc_any = 1'b1;
       end
     end
@@ -811,25 +828,25 @@ module header_cache #(
   // Parking table
   logic [PARK_DEPTH-1:0] park_valid_q;
   parked_t               park_q [PARK_DEPTH];
-  logic [3:0]            park_free;
+  logic [PARK_WIDTH-1:0] park_free;
   logic                  park_any_free;
   logic [PARK_DEPTH-1:0] park_due;
-  logic [3:0]            pick_index;
+  logic [PARK_WIDTH-1:0] pick_index;
   logic                  pick_any;
   logic                  pick;
   logic                  p_move;
   parked_t               p_q;
   ready_t                p_ready;
-  logic [3:0]            fill_parked;
+  logic [FILLS-1:0]      fill_parked;
   logic [PARK_DEPTH-1:0] orphan_due;
-  logic [3:0]            orphan_index;
+  logic [PARK_WIDTH-1:0] orphan_index;
   logic                  relaunch_load;
 
   always_comb begin
     park_free = '0;
     for (int i = PARK_DEPTH - 1; i >= 0; i--) begin
       if (!park_valid_q[i]) begin
-        park_free = 4'(i);
+        park_free = PARK_WIDTH'(i);
       end
     end
     for (int i = 0; i < PARK_DEPTH; i++) begin
@@ -840,13 +857,13 @@ module header_cache #(
     pick_index = '0;
     for (int i = PARK_DEPTH - 1; i >= 0; i--) begin
       if (park_due[i]) begin
-        pick_index = 4'(i);
+        pick_index = PARK_WIDTH'(i);
       end
     end
     orphan_index = '0;
     for (int i = PARK_DEPTH - 1; i >= 0; i--) begin
       if (orphan_due[i]) begin
-        orphan_index = 4'(i);
+        orphan_index = PARK_WIDTH'(i);
       end
     end
     fill_parked = '0;
@@ -885,7 +902,7 @@ module header_cache #(
       if (l3_park) begin
         park_valid_q[park_free] <= 1'b1;
       end
-      park_count_q <= park_count_q + 5'(l3_park) - 5'(pick) - 5'(relaunch_load);
+      park_count_q <= park_count_q + (PARK_WIDTH+1)'(l3_park) - (PARK_WIDTH+1)'(pick) - (PARK_WIDTH+1)'(relaunch_load);
       if (!p_valid_q || p_move) begin
         p_valid_q <= pick;
       end
@@ -936,23 +953,23 @@ module header_cache #(
   end
 
   // Fill slots
-  logic [1:0] hold_count_q [4];
+  logic [1:0] hold_count_q [FILLS];
   logic       cand_valid_q;
-  logic [1:0] cand_q;
+  logic [FILL_WIDTH-1:0] cand_q;
   logic       cand2_valid_q;
-  logic [1:0] cand2_q;
+  logic [FILL_WIDTH-1:0] cand2_q;
   logic       fill_valid_q;
-  logic [1:0] fill_slot_q;
+  logic [FILL_WIDTH-1:0] fill_slot_q;
   logic       cand_any;
-  logic [1:0] cand_pick;
+  logic [FILL_WIDTH-1:0] cand_pick;
 
   always_comb begin
     cand_any = 1'b0;
     cand_pick = '0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = FILLS - 1; i >= 0; i--) begin
       if (fill_state_q[i] == FILL_WAIT) begin
         cand_any = 1'b1;
-        cand_pick = 2'(i);
+        cand_pick = FILL_WIDTH'(i);
       end
     end
   end
@@ -986,25 +1003,25 @@ module header_cache #(
 
   assign fill_valid = fill_valid_q;
   assign fill_addr = fill_group_q[fill_slot_q];
-  assign fill_index = fill_slot_q;
+  assign fill_index = 2'(fill_slot_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < FILLS; i++) begin
         fill_state_q[i] <= FILL_IDLE;
         fill_stale_q[i] <= 1'b0;
       end
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < FILLS; i++) begin
         case (fill_state_q[i])
           FILL_IDLE: begin
-            if (l3_alloc && alloc_fill == 2'(i)) begin
+            if (l3_alloc && alloc_fill == FILL_WIDTH'(i)) begin
               fill_state_q[i] <= FILL_WAIT;
               fill_stale_q[i] <= 1'b0;
             end
           end
           FILL_WAIT: begin
-            if (fill_valid_q && fill_ready && fill_slot_q == 2'(i)) begin
+            if (fill_valid_q && fill_ready && fill_slot_q == FILL_WIDTH'(i)) begin
               fill_state_q[i] <= FILL_FLIGHT;
             end
           end
@@ -1014,11 +1031,11 @@ module header_cache #(
             end
           end
           FILL_BACK: begin
-            if (install_active_q && install_fill_q == 2'(i)) begin
+            if (install_active_q && install_fill_q == FILL_WIDTH'(i)) begin
               if (install_line_q == 2'd3) begin
                 fill_state_q[i] <= FILL_HOLD;
               end
-            end else if (!install_due[i] && !(install_start && install_pick == 2'(i))) begin
+            end else if (!install_due[i] && !(install_start && install_pick == FILL_WIDTH'(i))) begin
               fill_state_q[i] <= FILL_HOLD;
             end
           end
@@ -1031,7 +1048,7 @@ module header_cache #(
         // A fill issued before an invalidation may hold an old table, so it
         // still serves its parked blocks but is neither installed nor joined
         if (invalidate && (fill_state_q[i] == FILL_FLIGHT || fill_state_q[i] == FILL_BACK || fill_state_q[i] == FILL_HOLD
-                           || fill_valid_q && fill_ready && fill_slot_q == 2'(i))) begin
+                           || fill_valid_q && fill_ready && fill_slot_q == FILL_WIDTH'(i))) begin
           fill_stale_q[i] <= 1'b1;
         end
       end
@@ -1039,8 +1056,8 @@ module header_cache #(
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (l3_alloc && alloc_fill == 2'(i)) begin
+    for (int i = 0; i < FILLS; i++) begin
+      if (l3_alloc && alloc_fill == FILL_WIDTH'(i)) begin
         fill_group_q[i] <= l3_q.header_addr[39:5];
       end
       if (fill_r_valid && fill_r_index == 2'(i)) begin
@@ -1226,9 +1243,11 @@ module header_cache #(
     assign pd_push = cmd_push & iss_payload_q;
     assign pd_pop = pd_stage_valid_q & pd_stage_last_q & pd_stage_lane_q == LANE_WIDTH'(i);
 
+    // A command waits here while its payload is on the NoC, 43 cycles or
+    // more, so four cover the round trip at one block every 16 cycles
     fifo #(
       .WIDTH (24),
-      .DEPTH (16)
+      .DEPTH (COMMAND_DEPTH)
     ) u_cmd_fifo (
       .clk       (clk),
       .rst       (rst),
@@ -1248,9 +1267,13 @@ module header_cache #(
     assign dec_cmd_slot[4*i +: 4] = cmd_head[4:1];
     assign dec_cmd_zero[i] = cmd_head[0];
 
+    // A payload read holds at least one credit from its issue until the
+    // decoder takes its last beat, and leaves this FIFO one cycle after that
+    // beat arrives. The credit can come back in the arrival cycle and issue a
+    // read in the cycle of the pop, so one entry more than the credits.
     fifo #(
       .WIDTH (10),
-      .DEPTH (16)
+      .DEPTH (PAYLOAD_BEATS + 1)
     ) u_pd_fifo (
       .clk       (clk),
       .rst       (rst),
@@ -1343,15 +1366,15 @@ module header_cache #(
         else $error("header_cache: line present in two ways");
       assert (!(l3_park && !park_any_free))
         else $error("header_cache: parking table overflow");
-      assert (!(fill_r_valid && fill_state_q[fill_r_index] != FILL_FLIGHT))
+      assert (!(fill_r_valid && (32'(fill_r_index) >= FILLS || fill_state_q[fill_r_index[FILL_WIDTH-1:0]] != FILL_FLIGHT)))
         else $error("header_cache: fill beat without a fill in flight");
       assert (!(l3_push && p_move))
         else $error("header_cache: two pushes into the issue queue");
-      assert (!((l3_push || p_move) && queue_count == 4'(QUEUE_DEPTH)))
+      assert (!((l3_push || p_move) && 32'(queue_count) == QUEUE_DEPTH))
         else $error("header_cache: issue queue overflow");
       assert (!(pd_valid && 32'(pd_lane) >= LANES))
         else $error("header_cache: payload beat for a lane that does not exist");
-      assert (!(r3_valid_q && hw_count == 3'd4))
+      assert (!(r3_valid_q && 32'(hw_count) == HW_DEPTH))
         else $error("header_cache: header write FIFO overflow");
     end
   end
@@ -1359,8 +1382,8 @@ module header_cache #(
   // No group is installed by two fill slots at once
   always_ff @(posedge clk) begin
     if (!rst) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int j = i + 1; j < 4; j++) begin
+      for (int i = 0; i < FILLS; i++) begin
+        for (int j = i + 1; j < FILLS; j++) begin
           assert (!(fill_state_q[i] != FILL_IDLE && fill_state_q[j] != FILL_IDLE && !fill_stale_q[i]
                     && !fill_stale_q[j] && fill_group_q[i] == fill_group_q[j]))
             else $error("header_cache: two fills of one group");

@@ -6,7 +6,9 @@
 // in the header cache and count toward the codec B. R beats go to the codec side, to their lane's decoder or to the
 // header cache. While the guard absorbs, every response is dropped.
 module master_response_router #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int ENTRIES = 64,
+  parameter int HEADERS = 6 * LANES
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -79,22 +81,23 @@ module master_response_router #(
 
   // Tracker tags by entry, and the headers of payloads in flight in a few
   // slots that are found by entry when the payload B arrives
-  localparam int HEADERS = 16;
   localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
+  localparam int ENTRY_WIDTH = $clog2(ENTRIES);
+  localparam int SLOT_WIDTH = $clog2(HEADERS);
 
-  logic [3:0]         tag_q [64];
-  logic [HEADERS-1:0] slot_valid_q;
-  logic [5:0]         slot_entry_q [HEADERS];
-  logic [15:0]        slot_header_q [HEADERS];
-  logic [HEADERS-1:0] slot_pick;
-  logic [HEADERS-1:0] slot_match;
-  logic [3:0]         match_slot;
-  logic               slot_release;
-  logic [3:0]         release_slot;
+  logic [3:0]            tag_q [ENTRIES];
+  logic [HEADERS-1:0]    slot_valid_q;
+  logic [5:0]            slot_entry_q [HEADERS];
+  logic [15:0]           slot_header_q [HEADERS];
+  logic [HEADERS-1:0]    slot_pick;
+  logic [HEADERS-1:0]    slot_match;
+  logic [SLOT_WIDTH-1:0] match_slot;
+  logic                  slot_release;
+  logic [SLOT_WIDTH-1:0] release_slot;
 
   always_ff @(posedge clk) begin
     if (table_write) begin
-      tag_q[table_entry] <= table_tag;
+      tag_q[table_entry[ENTRY_WIDTH-1:0]] <= table_tag;
     end
   end
 
@@ -139,11 +142,11 @@ module master_response_router #(
   assign payload_error = payload_b & b_stage_resp_q != 2'b00;
 
   always_comb begin
-    match_slot = 4'd0;
+    match_slot = '0;
     for (int h = 0; h < HEADERS; h++) begin
       slot_match[h] = slot_valid_q[h] && slot_entry_q[h] == b_stage_id_q[5:0];
       if (slot_match[h]) begin
-        match_slot = 4'(h);
+        match_slot = SLOT_WIDTH'(h);
       end
     end
   end
@@ -153,7 +156,7 @@ module master_response_router #(
   assign bypass_b_resp = b_stage_resp_q;
 
   assign block_done_valid = header_b | payload_error;
-  assign block_done_tag = tag_q[b_stage_id_q[5:0]];
+  assign block_done_tag = tag_q[b_stage_id_q[ENTRY_WIDTH-1:0]];
   assign block_done_resp = b_stage_resp_q;
   assign retire_valid = payload_error;
   assign retire_entry = b_stage_id_q[5:0];
@@ -169,7 +172,7 @@ module master_response_router #(
       for (int h = 0; h < HEADERS; h++) begin
         if (table_write && slot_pick[h]) begin
           slot_valid_q[h] <= 1'b1;
-        end else if ((payload_error && slot_match[h]) || (slot_release && release_slot == 4'(h))) begin
+        end else if ((payload_error && slot_match[h]) || (slot_release && release_slot == SLOT_WIDTH'(h))) begin
           slot_valid_q[h] <= 1'b0;
         end
       end
@@ -187,20 +190,20 @@ module master_response_router #(
 
   // Header updates wait in B order. Each slot is queued at most once, so
   // the queue never overflows.
-  logic       hdr_fifo_empty;
-  logic       hdr_fifo_full;
-  logic [4:0] hdr_fifo_count;
-  logic [3:0] hdr_fifo_head;
-  logic       hdr_out_valid_q;
-  logic [3:0] hdr_out_slot_q;
-  logic [5:0] hdr_out_entry_q;
-  logic [15:0] hdr_out_value_q;
-  logic       hdr_out_free;
+  logic                         hdr_fifo_empty;
+  logic                         hdr_fifo_full;
+  logic [$clog2(HEADERS+1)-1:0] hdr_fifo_count;
+  logic [SLOT_WIDTH-1:0]        hdr_fifo_head;
+  logic                         hdr_out_valid_q;
+  logic [SLOT_WIDTH-1:0]        hdr_out_slot_q;
+  logic [5:0]                   hdr_out_entry_q;
+  logic [15:0]                  hdr_out_value_q;
+  logic                         hdr_out_free;
 
   assign hdr_out_free = !hdr_out_valid_q | hdr_req_ready;
 
   fifo #(
-    .WIDTH (4),
+    .WIDTH (SLOT_WIDTH),
     .DEPTH (HEADERS)
   ) u_hdr_fifo (
     .clk       (clk),

@@ -1,6 +1,6 @@
 // Pepino-RFC top level
 module pepino_rfc #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -521,9 +521,15 @@ module pepino_rfc #(
   // two beats every 16 cycles, so six beats cover the round trip.
   localparam int PAYLOAD_BEATS = 6;
 
+  // Conflict-table entries. A write block holds its entry for about 180
+  // cycles plus its wait in the nine-block queue ahead of the lane, up to 15
+  // entries at one lane, and reads need the rest of 24.
+  localparam int TABLE_ENTRIES = 24 * LANES > 64 ? 64 : 24 * LANES;
+
   header_cache #(
     .LANES         (LANES),
-    .PAYLOAD_BEATS (PAYLOAD_BEATS)
+    .PAYLOAD_BEATS (PAYLOAD_BEATS),
+    .TABLE_ENTRIES (TABLE_ENTRIES)
   ) u_header_cache (
     .clk                (clk),
     .rst                (core_rst),
@@ -632,7 +638,8 @@ module pepino_rfc #(
   end
 
   axi_master #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .TABLE_ENTRIES (TABLE_ENTRIES)
   ) u_axi_master (
     .clk               (clk),
     .rst               (core_rst),

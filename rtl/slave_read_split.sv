@@ -131,9 +131,15 @@ module slave_read_split #(
 
   assign take = ar_valid & ar_ready;
 
+  // The valid flag of an entry follows its count, so the count of a free
+  // entry must be zero from reset on. A count that starts at 15 would leave
+  // a newly taken entry invalid.
   always_ff @(posedge clk) begin
     if (rst) begin
       id_valid_q <= '0;
+      for (int e = 0; e < IDS; e++) begin
+        id_count_q[e] <= 4'd0;
+      end
     end else begin
       for (int e = 0; e < IDS; e++) begin
         logic       up;
@@ -142,6 +148,7 @@ module slave_read_split #(
         count_next = id_count_q[e] + {3'd0, up} - {3'd0, done_match[e]};
         if (up || done_match[e]) begin
           id_valid_q[e] <= count_next != 4'd0;
+          id_count_q[e] <= count_next;
         end
       end
     end
@@ -149,14 +156,9 @@ module slave_read_split #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < IDS; e++) begin
-      logic up;
-      up = take && (head_found ? head_match[e] : free_pick[e]);
-      if (up && !id_valid_q[e]) begin
+      if (take && !head_found && free_pick[e]) begin
         id_q[e] <= head_id;
         id_compressed_q[e] <= head_compressed;
-        id_count_q[e] <= 4'd1;
-      end else if (up != done_match[e]) begin
-        id_count_q[e] <= up ? id_count_q[e] + 1'b1 : id_count_q[e] - 1'b1;
       end
     end
   end

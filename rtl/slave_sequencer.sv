@@ -50,7 +50,10 @@ module slave_sequencer #(
   output logic [3:0]              beat_index
 );
 
-  localparam int BEAT_DEPTH = 3;
+  // A staging read answers two cycles after its issue, so with three places
+  // a beat can leave every cycle and with two, two beats in three cycles.
+  // One lane expands a beat every four cycles, so two places are plenty.
+  localparam int BEAT_DEPTH = LANES > 1 ? 3 : 2;
   localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
   localparam int BEAT_WIDTH = 6 + 256 + 2 + 1 + 1 + 4;
 
@@ -114,9 +117,11 @@ module slave_sequencer #(
 
   // The four done bits of each lane's next slot are picked a cycle ahead,
   // to keep the wide select off the path to the staging read. A lane's pick
-  // is one cycle stale after its slot pointer moves, which is harmless
-  // because the sequencer has moved to the next lane by then.
+  // still shows the old slot in the cycle after its slot pointer moves. With
+  // two or more lanes the sequencer is on another lane by then, but a single
+  // lane comes straight back to itself, so that cycle is skipped.
   logic [3:0] lane_done_q [LANES];
+  logic       pick_stale;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -124,7 +129,7 @@ module slave_sequencer #(
     end
   end
 
-  assign done_bit = lane_done_q[lane_q][beat_q];
+  assign done_bit = lane_done_q[lane_q][beat_q] & !pick_stale;
 
   always_comb begin
     issue = 1'b0;
@@ -188,6 +193,7 @@ module slave_sequencer #(
     rs_free_valid[free_lane_q] = free_valid_q;
   end
 
+  assign pick_stale = free_valid_q & free_lane_q == lane_q;
   assign rs_free_slot = free_slot_q;
   assign slot_free_valid = free_valid_q;
   assign slot_free_lane = 2'(free_lane_q);

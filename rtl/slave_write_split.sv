@@ -63,7 +63,7 @@ module slave_write_split #(
   logic [76:0]           push_item;
   logic                  fifo_full;
   logic                  fifo_empty;
-  logic [2:0]            fifo_count;
+  logic [1:0]            fifo_count;
 
   // Taking a burst
   assign alloc_id = aw_request[5:0];
@@ -123,9 +123,12 @@ module slave_write_split #(
     end
   end
 
+  // Two items keep the W channel busy, since a block takes four beats and
+  // an insert two cycles. Each compressed item holds a conflict-table entry
+  // before its beats arrive, so the queue is kept short.
   fifo #(
     .WIDTH (77),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_item_fifo (
     .clk       (clk),
     .rst       (rst),

@@ -57,9 +57,12 @@ module slave_write_steer #(
 
   localparam logic [1:0] KIND_BYPASS = 2'd0;
   localparam logic [1:0] KIND_COMPRESSED = 2'd1;
-  // The block queue covers the encoder latency at full rate, about 60
-  // cycles at one block every four, so the W channel does not wait on it.
-  localparam int BLOCK_DEPTH = 24;
+  // A block waits here from its last beat until the payload writer takes
+  // it. That is the encoder's latency of about 50 cycles, three or four
+  // blocks of a lane that starts one every 16 cycles, so six a lane keep
+  // every lane busy. Blocks here hold conflict-table entries, so the queue
+  // is kept no deeper than that.
+  localparam int BLOCK_DEPTH = 6 * LANES;
   localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
   localparam int BLOCK_WIDTH = 6 + 33 + LANE_WIDTH + 1 + 4;
 
@@ -83,7 +86,7 @@ module slave_write_steer #(
   logic       block_push;
   logic       block_full;
   logic       block_empty;
-  logic [4:0] block_count;
+  logic [$clog2(BLOCK_DEPTH+1)-1:0] block_count;
   logic [LANE_WIDTH-1:0] block_lane_index;
   logic       block_strobes_full;
 

@@ -1,10 +1,11 @@
-# Header cache unit test: make -f tb/unit/Makefile.hc [SEED=n] [BUILD=dir], from the repository root
+# Header cache unit test: make -f tb/unit/Makefile.hc [SEED=n] [BUILD=dir] [LANES="1 4"], from the repository root
 
 ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD   ?= $(ROOT)/build/hc
 RTL_DIR ?= $(ROOT)/rtl
 THREADS ?= 4
 SEED    ?= 1
+LANES   ?= 1 4
 
 RTL = $(RTL_DIR)/fifo.sv \
       $(RTL_DIR)/sram_256x64.sv \
@@ -14,19 +15,24 @@ RTL = $(RTL_DIR)/fifo.sv \
 MODELS = $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_256x32.sv
 TB = $(ROOT)/tb/unit/header_cache_tb.sv
 
+BINARIES = $(foreach lanes,$(LANES),$(BUILD)/lanes$(lanes)/Vheader_cache_tb)
+
 .PHONY: run build clean
 
-run: $(BUILD)/Vheader_cache_tb
-	$(BUILD)/Vheader_cache_tb +verilator+seed+$(SEED) | tee $(BUILD)/header_cache_tb.log
-	grep -q '^PASS header_cache_tb' $(BUILD)/header_cache_tb.log
-	! grep -q '^FAIL\|^ERROR\|%Error' $(BUILD)/header_cache_tb.log
+run: $(BINARIES)
+	for lanes in $(LANES); do \
+	  log=$(BUILD)/lanes$$lanes/header_cache_tb.log; \
+	  $(BUILD)/lanes$$lanes/Vheader_cache_tb +verilator+seed+$(SEED) | tee $$log; \
+	  grep -q '^PASS header_cache_tb' $$log || exit 1; \
+	  ! grep -q '^FAIL\|^ERROR\|%Error' $$log || exit 1; \
+	done
 
-build: $(BUILD)/Vheader_cache_tb
+build: $(BINARIES)
 
-$(BUILD)/Vheader_cache_tb: $(RTL) $(MODELS) $(TB)
-	mkdir -p $(BUILD)
-	verilator --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) --threads 1 -Wno-fatal \
-	  --top-module header_cache_tb -Mdir $(BUILD)/obj -o $(BUILD)/Vheader_cache_tb \
+$(BUILD)/lanes%/Vheader_cache_tb: $(RTL) $(MODELS) $(TB)
+	mkdir -p $(BUILD)/lanes$*
+	verilator --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) --threads 1 -Wno-fatal -GLANES=$* \
+	  --top-module header_cache_tb -Mdir $(BUILD)/lanes$*/obj -o $(BUILD)/lanes$*/Vheader_cache_tb \
 	  $(MODELS) $(RTL) $(TB)
 
 clean:

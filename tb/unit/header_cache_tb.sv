@@ -1,10 +1,14 @@
 // Header cache and conflict table unit testbench
-module header_cache_tb;
+module header_cache_tb #(
+  parameter int LANES = 1
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 4;
+  // The sizes the cache takes for this number of lanes
+  localparam int FILLS = 2 * LANES > 4 ? 4 : 2 * LANES;
+  localparam int PARK_DEPTH = 2 * LANES;
   localparam logic [39:0] BLOCK_BASE = 40'h10_0000_0000;
   localparam logic [39:0] HEADER_BASE = 40'h20_0000_0000;
 
@@ -199,7 +203,9 @@ module header_cache_tb;
   } read_t;
 
   read_t reads [LANES][16];
-  logic [3:0] pr_order [LANES][$];
+  // Sized for four lanes whatever LANES is, because Verilator loses a
+  // pop_front from a one-element array of queues that two processes change
+  logic [3:0] pr_order [4][$];
   int reads_done = 0;
 
   // Live conflict-table entries as the testbench sees them
@@ -558,7 +564,7 @@ module header_cache_tb;
         expect_read(int'(rd_req_lane), int'(rd_req_slot), request);
         reads_accepted++;
         read_accept_cycle = cycle;
-        next_lane <= rd_req_lane + 1'b1;
+        next_lane <= 32'(rd_req_lane) + 1 == LANES ? 2'd0 : rd_req_lane + 1'b1;
         rd_req_valid <= 1'b0;
       end else if (!rd_req_valid && read_queue.size() > 0) begin
         automatic int slot = free_slot(int'(next_lane));
@@ -821,10 +827,11 @@ module header_cache_tb;
 
     // fill error: blocks read as zero with the error, nothing installed
     start_test("fill_error");
+    // As many blocks as can park join the one fill
     fill_group(3);
     fill_error[group_of(header_addr(48))] = 2'b11;
     fills_before = fills_issued;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < (PARK_DEPTH < 4 ? PARK_DEPTH : 4); i++) begin
       read_block(48 + i);
     end
     wait_idle();
@@ -833,24 +840,24 @@ module header_cache_tb;
     wait_idle();
     expect_fills(fills_before, 2, "read after a failed fill");
 
-    // four fills in flight, and a fifth group waits
-    start_test("four_fills");
+    // every fill slot in flight, and one more group waits
+    start_test("all_fills");
     clear_cache();
     fill_latency_min = 60;
     fill_latency_max = 80;
     fills_outstanding_max = 0;
-    for (int g = 4; g < 9; g++) begin
+    for (int g = 4; g < 5 + FILLS; g++) begin
       fill_group(g);
     end
-    for (int g = 4; g < 9; g++) begin
+    for (int g = 4; g < 5 + FILLS; g++) begin
       read_block(16 * g);
     end
     wait_idle();
-    if (fills_outstanding_max != 4) begin
-      fail($sformatf("%0d fills in flight at most, expected 4", fills_outstanding_max));
+    if (fills_outstanding_max != FILLS) begin
+      fail($sformatf("%0d fills in flight at most, expected %0d", fills_outstanding_max, FILLS));
     end
 
-    // parking table full: twenty misses on four slow fills
+    // parking table full: twenty misses on four slow groups
     start_test("parking_full");
     clear_cache();
     for (int i = 0; i < 5; i++) begin
@@ -1182,7 +1189,7 @@ module header_cache_tb;
       if (dut.l3_valid_q && !dut.l3_hit_q && dut.l3_same_ahead_q && dut.ahead_fill_valid_q) begin
         join_ahead++;
       end
-      if (!dut.lookup_empty && !dut.launch && !walking && 6'(dut.park_count_q) + 6'(dut.lookups_ahead) >= 6'd16) begin
+      if (!dut.lookup_empty && !dut.launch && !walking && 6'(dut.park_count_q) + 6'(dut.lookups_ahead) >= 6'(PARK_DEPTH)) begin
         full_stalls++;
       end
     end
