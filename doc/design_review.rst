@@ -173,8 +173,8 @@ in the runs while it was made. They have not had that review yet.
    * - Q6
      - A ring reset between the two words of a frame that a node forwards sends word 0 alone to the next node.
      - minor
-     - Open. A lone word 0 must be dropped by the next node, and the reset-alone runs should show it.
-     - open item ``ring_lone_word``
+     - Fixed. A node sends word 0 on only when word 1 arrives behind it, so the next node drops a lone word 0.
+     - ring unit bench, lone word 0 case (fails on the earlier node)
    * - Q7
      - At power-up with only the core reset pulsed, the NoC side stays unknown.
      - minor

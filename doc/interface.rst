@@ -75,7 +75,9 @@ it writes the register, or replaces word 1 with the register's value, and
 sends the frame on with done set. A node that receives a frame with done
 clear and a nonzero hop count sends it on with the hop count decreased by
 one. A frame with done set passes unchanged. Every frame leaves a node two
-cycles after it entered. The two instances of the chip are identical and are
+cycles after it entered. A word 0 that is not followed by a word 1 in the
+next cycle is dropped and serves nothing, so a frame cut by a reset of the
+previous node never reaches the rest of the ring. The two instances of the chip are identical and are
 told apart by their place on the ring.
 
 Registers

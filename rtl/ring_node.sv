@@ -123,12 +123,14 @@ module ring_node (
   // Output register
   // Word 1 goes out only behind its own word 0, so a frame whose word 0 was
   // dropped in reset is dropped whole rather than leaving as one word.
+  // Word 0 goes out only with its word 1 arriving behind it, so a lone word 0
+  // from a previous node that was reset between the words is dropped here.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       out_valid_q <= 1'b0;
       serve_q <= 1'b0;
     end else begin
-      out_valid_q <= in_valid_q & (in_first_q | out_valid_q);
+      out_valid_q <= in_valid_q & (in_first_q ? ring_in_valid : out_valid_q);
       serve_q <= frame_serve;
     end
   end

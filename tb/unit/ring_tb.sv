@@ -595,6 +595,24 @@ module ring_tb;
     check(burst_valid[5] && burst_data[5] == 16'd5, "third frame of a burst keeps its data");
     check(!burst_valid[6], "burst ends");
 
+    // Lone word 0, as a previous node sends it when it is reset between the
+    // words of a frame: dropped by the first node, and the next frame passes
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 4'd1, 1'b1, 10'd2};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'h0000;
+    for (int step = 0; step < 6; step++) begin
+      @(negedge ring_clk);
+      check(!ring_valid[1] && !ring_valid[2], "lone word 0 is dropped");
+    end
+    ring_expect(1, 2, 16'h0000, "lone word 0 writes nothing");
+    ring_frame({1'b0, 4'd1, 1'b1, 10'd2}, 16'h5a5a, back0, back1);
+    check(back0 == {1'b1, 4'd0, 1'b1, 10'd2} && back1 == 16'h5a5a, "frame after a lone word 0 is served");
+    ring_expect(1, 2, 16'h5a5a, "frame after a lone word 0 writes");
+    ring_write(1, 2, 16'h0000);
+
     // Every register of both nodes
     for (int i = 0; i < 2; i++) begin
       for (int address = 0; address < 1024; address++) begin
