@@ -35,3 +35,38 @@ machine. Going below the range (one lane) would still leave about 132,000
 cells, because most of the excess is outside the lanes. The next work is
 therefore on the control units' storage (the header cache's queues and
 buffers, the slave's queues), which this record lists as open.
+
+One lane
+========
+
+The two-lane block reached 184,629 synthesized cells once the review fixes
+were in, and 201,114 placed instances (run 8). A whole sign-off run is known
+to fit this machine up to about 110,000 synthesized cells in one level, so
+``LANES`` went below its range to 1, as the requirements allow when trial
+synthesis gives more. At one lane the block synthesized to 137,379 cells
+(30,676 registers), and 149,179 instances after placement (layout run R1 of
+``README.rst``).
+
+Most of the rest was control storage sized for four lanes. Sizing each queue
+from the one-lane data flow (the specification's *Queue sizes*) took the
+block to 103,963 cells, 23,702 of them registers. Each step was synthesized
+whole with ``make synth``:
+
+=====================================================  ==========
+Step                                                   Cells
+=====================================================  ==========
+one lane, queues for four                              137,379
+conflict table 16, park 8, commands 8, write blocks 8  112,569
+table 24, fills 2, park 4, issue queue 4, write
+blocks 6, sequencer beats 2, payload-read FIFO 7       107,238
+lookup 2, header writes 2, write items 2, slots 4       106,069
+park 2, commands 4                                     104,063
+header slots 6                                         103,963
+=====================================================  ==========
+
+Three of the smaller sizes failed a bench run on the way and were raised
+again: 16 table entries left no entry for reads in the workload's window
+(decode 0.000), four write blocks cut encoding to 3.2 samples a cycle, and
+four header slots to 3.97 at a NoC latency of 56 cycles. These are rows Q11,
+Q12 and Q15 of the design review. With the final sizes every bench run
+passes, with encode 4.000, decode 3.992 and a decode latency of 18.
