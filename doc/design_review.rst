@@ -135,7 +135,9 @@ encoder's streaming passes, the ring's reset behaviour and the reset of the
 LAST outputs) were reviewed against the requirements and the specification
 alone, by a reviewer who had no part in them. Rows Q10 to Q16 record the
 move to one lane and the storage sized for it, with the failing cases found
-in the runs while it was made. They have not had that review yet.
+in the runs while it was made. These rows have since had the same kind of
+review, by a reviewer who had no part in them and worked from the
+requirements and the plan alone. Its findings are rows Q17 to Q25.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +227,48 @@ in the runs while it was made. They have not had that review yet.
      - none
      - Each covers one lane's 43-cycle fill or payload round trip, or a few cycles of arbitration, as the specification derives.
      - every run; header-cache and control unit benches
+   * - Q17
+     - The floorplan still describes the two-lane core of 310.2 x 194.4 um with 12 macros. At one lane the block has 10 macros (two tile buffers and eight cache banks, 7,326 um2) and about 15,100 um2 of cells, which fill that core to 37% against the 62% required. The outline rule gives about 241 x 150 um, and no placement of the single lane beside the center column is written.
+     - serious
+     - Open. The Floorplan section is being redone with the one-lane layout.
+     - floorplan stage, the floorplan check and the layout picture
+   * - Q18
+     - The read side had no stated NoC latency, and each resized read queue has its own limit. At 320 and 384 bits six payload credits hold three two-beat blocks over a loop of L + 5 cycles, so decoding falls above L = 43 (3.76 at 46 with every block two beats). The four lane commands, with the decoder's pending command and two contexts, hold seven blocks over L + 41 cycles, enough up to 71. In mixed traffic the writes hold more table entries as L grows (19 at 70), and at 256 bits the reads' share limits decoding from about 56 cycles (3.40 at 70). At 70 cycles the workload run decodes 2.91 where the first sizes gave 3.02 (Q15), so the smaller queues of Q16 do cost throughput beyond the design latency.
+     - serious
+     - Open. The specification now states the design latency of 40 cycles, full rate up to 43, and for each read queue its rule, the latency from which it limits decoding and the decoding there. A slower NoC needs more credits first, and eight would cover 59 cycles.
+     - open item ``decode_buffer_margin``; run ``workload`` with the NoC latency and the budget changed by hand
+   * - Q19
+     - As specified, a fill waits while any header write of its group is counted and keeps its slot while it waits, but only a fill in flight stops new header writes of its group. A header write is counted for about 48 cycles and one can start every 16, so a writer that keeps rewriting blocks of group G always has one counted, and a read of G that misses never gets its fill. Compressed reads stop once the 16 read-staging slots are reserved, and the starved fill holds one of the two slots.
+     - serious (from before the move to one lane, and worse with two slots)
+     - Open. A fill that is allocated but still waits must also hold back new header writes of its group. That cannot deadlock, because the fill then waits only on header writes already started, and each ends at its own B. The message model needs a writer that repeats and a liveness check.
+     - open item ``fill_starvation``
+   * - Q20
+     - As specified, a header write's merge takes any later data-bank write to its set, fill installs included. A header write for block X (group G, way 2, set s) reads its line in cycle r, and a fill of another group G' for the same sets returns at r + 1 with way 2 as its victim. Its installs land before the header write's bank write at r + 5, the merge takes the line of G', and X's header is written into that line. A later read of that block of G' gets X's header with OKAY. The models leave this case out.
+     - serious (from before the move to one lane)
+     - Open. A header write must drop its bank write when an install lands in its way and set between its read and its write, while the write-through still updates memory. The rule goes into the specification, eviction into the pipeline model and the case into the header cache's unit bench.
+     - open item ``install_merge``
+   * - Q21
+     - The specification called the 16 scan chains balanced in length. Chain 15 holds the ``ring_clk`` domain alone, 1,750 flops, against 1,422 or 1,423 on each of chains 0 to 14, so it is 23% longer and sets the shift time.
+     - minor
+     - The specification gives the lengths from the flow's chain report. They stay unbalanced, because the library has no lockup latch and the ring domain keeps its own chain.
+     - floorplan check (chains); ``make scan-shift``
+   * - Q22
+     - Q14 and the header cache section gave 2.8 samples a cycle for reads that miss on every block, and said that lookups run up to 16 blocks ahead. A fill holds its slot about 55 cycles, from the lookup that allocates it to two cycles after its install, and the two waiting blocks take both parked places, so such reads get two blocks every 56 cycles, 2.3 samples a cycle. The lookups run only about ten blocks ahead, as far as the issue queue, the check and issue stages, the four lane commands and the decoder's pending command reach. A two-dimensional fetch that moves into a new column of header groups misses on every row.
+     - minor
+     - Accepted, and the text corrected. Ten blocks still cover one fill at one miss in 16 blocks. More fill slots and parked places would serve all-miss reads faster if they turn out to matter.
+     - run ``workload``; run ``hazards`` (both slots busy)
+   * - Q23
+     - The conflict table grows by 24 entries a lane but stops at 64, because the entry number travels in six bits of the NoC ID. At four lanes the writes can hold about 60 entries and leave reads three, which a hit holds for 52 cycles, so the whole block decodes at most 3 x 64 / 52 = 3.7 samples a cycle.
+     - minor (one lane is built)
+     - The specification states that ``LANES`` of 3 or 4 is not supported as the table stands, and that it would need a cap on the write entries of each lane or a wider entry field.
+     - none at one lane; a build above two lanes needs the workload run at its size
+   * - Q24
+     - The plan gave no size to the write tracker, the sequencer's burst queue or the per-ID read counts. The tracker holds 16 bursts, and a stream of single-block writes holds each entry about 194 cycles at the design latency, which fills it with the 15 write blocks of the conflict table and one burst waiting for its entry. The burst queue holds 8 bursts against 16 read-staging slots, so single-block reads keep only eight blocks in flight and decode 3.82 samples a cycle at the design latency (3.99 with four-block bursts) and 3.28 at 56 cycles. The per-ID counts allow 8 IDs with 15 bursts each.
+     - minor
+     - Open for the burst queue, which needs 16 places, one for each read-staging slot. The tracker keeps full rate up to a NoC of 71 cycles and the per-ID counts cover one ID's four-beat bypass bursts, so both are large enough at the design latency. All three are now in the specification's queue table with their derivation.
+     - a stream of single-block reads and writes on the testbench, added by hand (3.82 and 4.00 at 40 cycles); no bench run measures single-block reads yet
+   * - Q25
+     - The sequencer's skip of the cycle after a slot free on the same lane (Q10) was not in the specification, and the latency budget ended at cycle 17 while the ``latency`` run measures 18.
+     - minor
+     - Read-path step 7 now gives the skip rule. The budget counts from the edge at which the first beat is taken at ``m_axi_r`` to the edge at which the first expanded beat is taken at ``s_axi_r``, and reaches 18 when group 0 waits for the second payload beat.
+     - run ``latency``; every run at one lane (Q10)

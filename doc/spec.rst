@@ -265,10 +265,10 @@ of its decoder (a beat that finds the buffer empty goes straight to the
 decoder), and the header cache issues a payload read only when its beats fit
 in the lane's buffer, counted by credits that ``dec_data_used`` returns. So a
 lane never holds back the NoC R channel, which the other lanes' payloads,
-bypass reads and the header fills share. Six beats cover the round trip of
-about 46 cycles at two beats every 16 cycles. The control reserves
-read-staging slots in order and frees a slot after its fourth beat has been
-read.
+bypass reads and the header fills share. Six beats cover a credit loop of 45
+cycles at the design NoC latency, at two beats every 16 cycles (see *Queue
+sizes*). The control reserves read-staging slots in order and frees a slot
+after its fourth beat has been read.
 
 Encoder pipeline
 ----------------
@@ -309,21 +309,33 @@ header gives. An expanded beat is written to read staging as soon as its 16
 samples are known, so the first beat of a block is ready before its later
 groups are parsed.
 
-Decode latency budget, from the first compressed beat at the NoC R slice:
+Decode latency is counted in clock edges. Edge 0 is the one at which the
+first compressed beat is taken at ``m_axi_r`` (RVALID and RREADY both high),
+and the count ends at the edge at which the first expanded beat is taken at
+``s_axi_r`` with RREADY held high. The limit is 18 cycles. The worst case is
+a two-beat payload in which group 0 already needs LSBs from the second beat,
+because group 0 is then aligned only when that beat arrives:
 
-======  =======================================================
-Cycle   Step
-======  =======================================================
-0       first compressed beat captured at the NoC R slice
-1       routed to the lane's decoder
-2-10    groups 0 to 3 parsed, one every two cycles
-11      inverse DPCM and LSB merge of samples 0 to 15
-12      beat 0 written to read staging
-13-16   ``rs_done`` seen, staging read, output slice
-17      first ``s_axi_rvalid``
-======  =======================================================
+======  ==============================================================
+Edge    Step
+======  ==============================================================
+0       first compressed beat taken into the NoC R slice
+1       beat written into the decoder's stream, second beat taken at
+        ``m_axi_r``
+2       second beat written, group 0 aligned (at edge 1 when group 0
+        needs no LSB from the second beat)
+3-9     groups 0 to 3 parsed, one every two cycles
+10-12   remainders, inverse DPCM and LSB merge of samples 13 to 15
+13      beat 0 written to read staging, its ``rs_done`` bit set
+14      done bits picked up by the output sequencer
+15      staging read
+16      read data registered in the wrapper
+17      beat through the R arbiter into the codec R slice
+18      first expanded beat taken at ``s_axi_r``
+======  ==============================================================
 
-The limit is 18 cycles.
+The ``latency`` run measures 18 cycles, and 17 for its 16-block burst at 384
+bits.
 
 Transactions
 ============
@@ -412,15 +424,24 @@ Read path
    is freed after its fourth beat has been read. ``s_axi_r`` is granted beat
    by beat between bypass data and the current compressed burst, so bypass
    bursts of other IDs can interleave with a compressed burst that waits for
-   a later block, and the NoC R channel keeps draining.
+   a later block, and the NoC R channel keeps draining. The sequencer picks
+   the four done bits of each lane's next slot one cycle ahead, so in the
+   cycle after a block's fourth beat is read the pick still shows that
+   block's slot, whose bits are not yet cleared. With one lane the sequencer
+   comes straight back to the same lane, so it skips that cycle. This costs
+   at most one cycle a block, against the 16 cycles in which the lane decodes
+   one.
 
 Queue sizes
 -----------
 
 The queues between the codec side, the lanes and the NoC side are sized for
 one lane, which encodes and decodes one block every 16 cycles, and grow with
-the lanes. The figures come from the testbench's NoC, which answers 40
-cycles after a request.
+the lanes. They are sized for a NoC latency ``L`` of 40 cycles, which the
+testbench's NoC also has. ``L`` counts from the handshake of a request (an
+AR, or the last W beat of a write) to the rise of the response's VALID, so a
+read takes L + 1 cycles from its AR to its first R beat at the pins. Every
+loop through the NoC adds the block's own stages to ``L``.
 
 =================  ==============  ===========  ===============================
 Queue              Unit            Entries      Reason
@@ -434,23 +455,109 @@ write blocks       ``axi_slave``   6            a block waits here through the
                                                 encoded 3.2 samples a cycle
 header slots       ``axi_master``  6            a slot is held from the
                                                 payload AW to the header
-                                                update, 7 cycles more than the
-                                                NoC latency, so six cover one
-                                                payload every 16 cycles up to
-                                                89 cycles; with four, a NoC of
-                                                56 cycles cut encoding to 3.97
-                                                samples a cycle
+                                                update, L + 7 cycles, so six
+                                                cover one payload every 16
+                                                cycles up to L = 89; with
+                                                four, a NoC of 56 cycles cut
+                                                encoding to 3.97 samples a
+                                                cycle
+write tracker      ``axi_slave``   16           one entry for each codec write
+                                                burst from its AW to its codec
+                                                B, enough for single-block
+                                                bursts up to L = 71 (below)
+sequencer bursts   ``axi_slave``   8            one place for each compressed
+                                                or refused read burst from its
+                                                AR to its last staging read,
+                                                half of what single-block
+                                                reads need (below)
 sequencer beats    ``axi_slave``   2            a staging read answers after
                                                 two cycles, so two places send
                                                 two beats in three cycles
                                                 against one expanded beat in
                                                 four
+read IDs           ``axi_slave``   8 IDs,       an ID's read bursts are
+                                   15 bursts    counted from the AR to the
+                                   each         last codec R beat, so that an
+                                                ID never has bypass and
+                                                compressed reads out at once
 =================  ==============  ===========  ===============================
 
 The write blocks and header slots grow with the lanes, and with more lanes
 the sequencer has three beat places. Write items and write blocks hold
 conflict-table entries, so they are kept no deeper than the lane needs (see
 *Conflict table*).
+
+The write tracker counts bursts, not blocks. A single-block burst takes its
+entry before its conflict-table entry and gives it back a few cycles after
+its header write's B. At the design latency such a stream holds each entry
+for about 194 cycles and fills all 16: up to 15 blocks in the table and one
+burst waiting for its table entry. Above L = 71 it encodes
+1024 / (2L + 114) samples a cycle, below 3.8 from L = 78. Longer bursts need
+a tracker entry only once for all their blocks.
+
+The sequencer's burst places, not the 16 read-staging slots, bound the
+blocks in flight when every read is a single block. Eight places hold eight
+blocks from their AR to their last staging read, and at the design latency
+such reads decode 3.82 samples a cycle where four-block bursts decode 3.99,
+and 3.28 at L = 56. Sixteen places, one for each slot, would give them the
+look-ahead of longer bursts. This is open (*Design review*, Q24).
+
+A ninth codec ID with reads to issue waits until one of the eight has none
+outstanding. One ID's compressed reads are bounded first by the sequencer's
+burst places. A bypass burst holds its count for about L + 2 cycles and one
+more for each beat, so 15 cover one ID's four-beat bypass bursts at the
+design latency but hold one ID's single-beat bursts to about a third of the
+NoC R channel.
+
+The read side has four queues whose need grows with L:
+
+=================  ========  =========================  =========  ==============
+Queue              Entries   Rule                       Full rate  Decode beyond
+                                                        up to L
+=================  ========  =========================  =========  ==============
+payload credits    6 beats   2 ceil((L + 5) / 16)       43         192 / (L + 5)
+lane commands      4         ceil((L + 41) / 16) - 3    71         448 / (L + 41)
+payload-read FIFO  7         credits + 1                any L      none
+reads' share of    23 - W    ceil((L + 12) / 16) + 2    about 56   3.40 at 70
+the table
+=================  ========  =========================  =========  ==============
+
+A payload read takes the credits of its beats when it is issued, and each
+comes back when the decoder takes the beat. When the decoder waits for data,
+the loop is one cycle to the NoC AR, L + 1 to the first R beat, one more for
+the second beat, one to reach the decoder and one to update the count,
+L + 5 cycles or 45 at the design latency. Six credits hold three two-beat
+blocks, which the lane decodes in 48 cycles. With every block two beats
+decoding falls to 192 / (L + 5) above L = 43, below 3.8 from L = 46. One-beat
+blocks, most blocks at 256 bits, fit six in the credits and meet the lane
+commands first.
+
+A lane command leaves its FIFO when the decoder's pending register is free,
+and that register empties into one of the decoder's two contexts only when
+the context has parsed its block, 32 cycles after the block's first beat
+came in. The FIFO, the pending register and the two contexts hold seven
+blocks over a loop of about L + 41 cycles. With one-beat blocks decoding
+falls to 448 / (L + 41) above L = 71, below 3.8 from L = 77.
+
+The payload-read FIFO holds one entry for each payload read from its issue
+until one cycle after its last beat, and the credits bound those reads, so
+it is never the limit (see *Header cache*).
+
+Reads may use the conflict-table entries that the writes leave, less one.
+The writes hold W = 15 entries at the design latency, and W grows with L
+because more header slots and header writes are in flight (17 at 56 and 19
+at 70 in the workload run). A read holds its entry for L + 12 cycles on a
+hit, 52 at the design latency, and at each group edge two more blocks hold
+theirs through the fill. In the workload run at 256 bits the reads' share
+limits decoding above L = 56, to 3.76 at 60 and 3.40 at 70, where the lane
+commands alone would keep full rate. At 320 and 384 bits the credits limit
+first.
+
+Apart from the sequencer's burst places under single-block reads, every
+queue keeps full rate up to L = 43, so the block is sized for a NoC of 40 to
+43 cycles. Above that the credits limit decoding first. The workload run at
+320 bits decodes 3.99 at 40, 3.86 at 46, 3.42 at 56 and 2.91 at 70 cycles.
+Eight credits would cover 59 cycles (see *Design review*, Q1 and Q18).
 
 Header cache
 ------------
@@ -483,14 +590,24 @@ enabled, by walking the 256 sets and clearing every valid bit. Lookups wait
 during the walk, which takes 256 cycles.
 
 At one lane the cache has two fill slots, and two more for each further lane
-up to four. A fill takes 43 cycles from its issue to its beat, and the lane
-decodes a block in 16 cycles, so fewer than three blocks are decoded while a
-fill is out. Reads of a frame miss once in 16 blocks, and a block is looked
-up as soon as its read-staging slot is reserved, up to 16 blocks ahead of
-the decoder, so one fill hides behind the decoding of the group before it.
-The second slot serves a second stream, or a block that misses while the
-first fill is out. Reads that miss a new group on every block are held to
-two blocks in about 45 cycles by the fills, 2.8 samples a cycle. The queues
+up to four. A fill takes L + 3 cycles from its issue to its beat, 43 at the
+design NoC latency (see *Queue sizes*), and holds its slot from the lookup
+that allocates it until two cycles after its install: four cycles to issue,
+43 to the beat, five for the install and two or three more, about 55 cycles
+in all. Reads of a frame miss once in 16 blocks. The lookups run ahead of the
+decoder only as far as the queues between them reach (the issue queue, the
+check and issue stages, the lane's four commands and the decoder's pending
+command), which is about ten blocks or 160 cycles of decoding. That covers
+the 55 cycles, so one fill hides behind the blocks looked up before it. The
+second slot serves a second stream, or a block that misses while the first
+fill is out.
+
+When every block misses, the two waiting blocks take both parked places, and
+the next lookup waits until a fill returns and its block has been picked.
+Such reads get two blocks every L + 16 cycles, 56 at the design latency, or
+2.3 samples a cycle. A two-dimensional fetch reads this way for a while: a
+block is one row of 64 samples, so a fetch that moves into a new column of
+header groups misses on every row until those groups are cached. The queues
 around the lookup follow from the same figures:
 
 =================  ===========  ==============================================
@@ -501,8 +618,9 @@ parked blocks      2            with the issue queue, more than the three
                                 blocks decoded while a fill is out
 issue queue        4            a lookup starts only while the queue can take
                                 its result
-lane commands      4            a command waits for its payload, 43 cycles or
-                                more, under three blocks of 16 cycles
+lane commands      4            with the decoder's pending command and its
+                                two contexts, seven blocks over L + 41
+                                cycles (see *Queue sizes*)
 payload reads      7            one more than the payload credits
 header writes      2            covers the NoC AW arbitration
 =================  ===========  ==============================================
@@ -534,9 +652,19 @@ codec writes faster than the lane encodes, the blocks that wait for the lane
 hold entries too, two write items, one block on its way into the lane and
 six in the block queue, so writes hold up to 15 entries. A read block holds
 its entry for 52 cycles on a hit and about 100 on a miss, four to seven
-blocks, which the nine remaining entries cover. With 16 entries the writes
-took each entry as it was freed, and no read entered the table during the
-workload run's measuring window.
+blocks, which the eight entries left to reads cover. With 16 entries the
+writes took each entry as it was freed, and no read entered the table during
+the workload run's measuring window.
+
+The table cannot grow past 64 entries, because an entry number travels in
+the six low bits of the NoC ID. Above two lanes it therefore grows more
+slowly than the lanes need. At three lanes the writes can hold about 45
+entries at the design latency and leave reads 18, enough for hits (about
+ten) but with little room for misses. At four lanes the writes can hold
+about 60 and leave reads three, which a hit holds for 52 cycles, so the
+whole block would decode at most 3 x 64 / 52 = 3.7 samples a cycle. ``LANES``
+of 3 or 4 is therefore not supported as the table stands. It would need a
+cap on the write entries of each lane or a wider entry field in the NoC ID.
 
 A header write is counted from the start of its read-modify-write until
 its B. A fill is not issued while a header write of its group is counted,
@@ -672,13 +800,24 @@ Test
 ====
 
 Every flop except the link stages, the synchronizers and the reset
-synchronizers is a scan flop. There are 16 chains, balanced in length.
-Chain 15 holds the ``ring_clk`` domain alone, because the library has no
-lockup latch and no chain may cross clocks. ``scan_en`` drives every scan
-enable through a buffer tree, and ``test_mode`` bypasses the reset
-synchronizers. The kit's scan flop has only an inverted output, so a chain
-inverts at every flop that is swapped in. The chains are stitched by
-location after a first global placement.
+synchronizers is a scan flop, 23,084 of the 23,702 flops at one lane. There
+are 16 chains. Chain 15 holds the ``ring_clk`` domain alone, because the
+library has no lockup latch and no chain may cross clocks, so the chains are
+not balanced. The flow's chain report at one lane gives:
+
+==========  ============  ===============================
+Chains      Clock         Flops
+==========  ============  ===============================
+0 to 14     ``clk``       1,422 or 1,423 each, 21,334 in all
+15          ``ring_clk``  1,750
+==========  ============  ===============================
+
+Chain 15 is 327 flops (23%) longer than the others and sets the shift time
+of 1,750 cycles a load. ``scan_en`` drives every scan enable through a
+buffer tree, and ``test_mode`` bypasses the reset synchronizers. The kit's
+scan flop has only an inverted output, so a chain inverts at every flop that
+is swapped in. The chains are stitched by location after a first global
+placement.
 
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` held at 1.
