@@ -488,6 +488,7 @@ module pepino_rfc_tb;
   longint payload_r_cycles [$];
   longint codec_r_cycles [$];
   longint payload_writes;
+  longint fill_beats;
   int guard_aw_limit = -1;
   bit guard_beat_held;
   bit guard_window;
@@ -609,6 +610,8 @@ module pepino_rfc_tb;
 
     if (m_axi_rvalid && m_axi_rready && m_axi_rid[7:6] == 2'b10)
       payload_r_cycles.push_back(cycle);
+    if (m_axi_rvalid && m_axi_rready && m_axi_rid[7:6] == 2'b11)
+      fill_beats++;
     if (s_axi_rvalid && s_axi_rready)
       codec_r_cycles.push_back(cycle);
 
@@ -1618,6 +1621,8 @@ module pepino_rfc_tb;
     bit open_burst;
     bit [15:0] value;
     int limit;
+    int release_edges;
+    int raw_edges;
 
     setup_buffer(0, 3'b001);
     wait_configured();
@@ -1717,6 +1722,43 @@ module pepino_rfc_tb;
     read_blocks(0, 16, 8);
     read_blocks(0, 0, 8);
     guard_aw_limit = -1;
+
+    // Test mode takes rst_n around the synchronizer, so the codec READYs
+    // rise two edges sooner after the release
+    wait_all();
+    set_random_handshakes(100);
+    core_reset_release_edges(1'b0, release_edges);
+    core_reset_release_edges(1'b1, raw_edges);
+    if (release_edges != 2 || raw_edges != 0)
+      fail($sformatf("codec READYs rose %0d edges after a core reset release, %0d in test mode; want 2 and 0",
+                     release_edges, raw_edges));
+    read_blocks(0, 16, 8);
+  endtask
+
+  // Core reset pulse with test_mode as given. Returns the clk edges from the
+  // release until AWREADY, WREADY and ARREADY are all high.
+  task automatic core_reset_release_edges(bit raw, output int edges);
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    test_mode = raw;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b1;
+    #(1ps);
+    edges = 0;
+    while (!(s_axi_awready && s_axi_wready && s_axi_arready) && edges < 8) begin
+      @(posedge clk);
+      #(1ps);
+      edges++;
+    end
+
+    // Leave test mode only once the synchronizer has flushed, because its
+    // output takes over again and would reset the core a second time
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
   endtask
 
   // Run 7: ring reset alone in mid-traffic
@@ -1991,6 +2033,10 @@ module pepino_rfc_tb;
     if (reads_from(header_base(0), header_base(0) + HEADER_STRIDE, fills) == 0)
       fail("a read after an enable did not fetch its header line again");
 
+    test_header_writes_behind_fill(cases);
+    test_enable_during_fill(cases);
+    test_more_groups_than_fills(cases);
+
     // Overlapping descriptors: the lowest numbered one wins
     program_descriptor(2, buffer_base(3), buffer_base(3) + 40'h1000, header_base(2), 3'b000);
     program_descriptor(3, buffer_base(3), buffer_base(3) + BUFFER_SIZE, header_base(3), 3'b110);
@@ -2014,6 +2060,201 @@ module pepino_rfc_tb;
     wait_all();
 
     test_tag_compare();
+  endtask
+
+  // Wait for the header fill of a block's group to reach the NoC
+  task automatic wait_fill_issued(int n, bit [39:0] addr, int ar_mark, string what);
+    bit [39:0] group;
+    group = header_address(n, addr) & ~40'h1F;
+    for (int i = 0; i < 400 && reads_from(group, group + 32, ar_mark) == 0; i++)
+      @(posedge clk);
+    if (reads_from(group, group + 32, ar_mark) == 0)
+      fail($sformatf("no header fill for %s", what));
+  endtask
+
+  // Header writes of a group stack up behind a fill of that group that the
+  // NoC holds back. None may reach the NoC, and no codec B may leave, until
+  // the fill's data has come back.
+  task automatic test_header_writes_behind_fill(int cases[$]);
+    localparam int FIRST = 160;
+    localparam int WRITTEN = 6;
+    codec_write writes[$];
+    codec_read read;
+    int list[$];
+    bit [39:0] group;
+    int aw_mark;
+    int ar_mark;
+
+    group = header_address(0, block_address(0, FIRST)) & ~40'h1F;
+    for (int j = 0; j < WRITTEN; j++)
+      list.push_back(cases[(70 + j) % cases.size()]);
+    prefill(block_address(0, FIRST + 1), 128 * WRITTEN);
+
+    noc.r_valid_pct = 0;
+    ar_mark = noc.ar_log.size();
+    aw_mark = noc.aw_log.size();
+    read = compressed_read(6'd14, block_address(0, FIRST), 1, "block whose fill is held");
+    codec.send_read(read);
+    wait_fill_issued(0, block_address(0, FIRST), ar_mark, "the held group");
+
+    writes.push_back(compressed_write(6'd15, block_address(0, FIRST + 1), list[0:3], "four blocks behind a fill"));
+    codec.send_write(writes[0]);
+    writes.push_back(compressed_write(6'd16, block_address(0, FIRST + 5), list[4:5], "two blocks behind a fill"));
+    codec.send_write(writes[1]);
+    for (int i = 0; i < 1000 && writes_to(block_address(0, FIRST + 1), block_address(0, FIRST + 1 + WRITTEN), aw_mark)
+         < WRITTEN; i++)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+
+    if (writes_to(group, group + 32, aw_mark) != 0)
+      fail("a header write reached the NoC while a fill of its group was in flight");
+    foreach (writes[i])
+      if (writes[i].done)
+        fail($sformatf("codec B of write %0d (%s) before its header writes", writes[i].tag, writes[i].note));
+
+    noc.r_valid_pct = 100;
+    wait_all();
+    expect_written(block_address(0, FIRST + 1), list);
+    foreach (list[j])
+      check_block_memory(0, block_address(0, FIRST + 1 + j), list[j], 1'b1);
+    read = compressed_read(6'd14, block_address(0, FIRST), WRITTEN + 2, "group after the held fill");
+    codec.send_read(read);
+    wait_all();
+  endtask
+
+  // One-block reads of header groups of buffer 0, 16 blocks apart
+  task automatic read_groups(int first_block, int groups[$], int id, ref codec_read reads[$]);
+    foreach (groups[g]) begin
+      reads.push_back(compressed_read(6'(id), block_address(0, first_block + 16 * groups[g]), 1,
+                                      $sformatf("group %0d", groups[g])));
+      codec.send_read(reads[$]);
+    end
+  endtask
+
+  task automatic wait_fills_issued(int first_block, int groups[$], int ar_mark);
+    foreach (groups[g])
+      wait_fill_issued(0, block_address(0, first_block + 16 * groups[g]), ar_mark,
+                       $sformatf("group %0d", groups[g]));
+  endtask
+
+  // Each group read again once the walk is over, and fetched exactly once
+  task automatic check_fetched_once(int first_block, int groups[$], string when);
+    codec_read reads[$];
+    bit [39:0] group;
+    int ar_mark;
+
+    repeat (300) @(posedge clk);
+    ar_mark = noc.ar_log.size();
+    read_groups(first_block, groups, 17, reads);
+    wait_all();
+    foreach (groups[g]) begin
+      group = header_address(0, block_address(0, first_block + 16 * groups[g])) & ~40'h1F;
+      if (reads_from(group, group + 32, ar_mark) != 1)
+        fail($sformatf("group %0d fetched %0d times %s, want once", groups[g], reads_from(group, group + 32, ar_mark),
+                       when));
+    end
+  endtask
+
+  // Descriptors enabled while fills are in flight. Each fill still serves
+  // its read, but the cache is cleared, so every group is fetched again. The
+  // first time the fills in flight take the lowest slots. The second time
+  // they are issued behind two fills that finish first, so they take the
+  // next slots while the lowest ones are idle.
+  task automatic test_enable_during_fill(int cases[$]);
+    localparam int FIRST = 192;
+    codec_write write;
+    codec_read reads[$];
+    codec_read slow[$];
+    bit [39:0] addr;
+    int ar_mark;
+    longint beats_mark;
+
+    for (int g = 0; g < 6; g++) begin
+      addr = block_address(0, FIRST + 16 * g);
+      write = compressed_write(6'd17, addr, '{cases[(80 + g) % cases.size()]}, "one block a group");
+      codec.send_write(write);
+      expect_written(addr, '{cases[(80 + g) % cases.size()]});
+    end
+    wait_all();
+
+    // Two fills held in flight across the enable
+    noc.r_valid_pct = 0;
+    ar_mark = noc.ar_log.size();
+    read_groups(FIRST, '{0, 1}, 17, reads);
+    wait_fills_issued(FIRST, '{0, 1}, ar_mark);
+    setup_buffer(1, 3'b010);
+    wait_enables(enabled_mask());
+    noc.r_valid_pct = 100;
+    wait_all();
+    check_fetched_once(FIRST, '{0, 1}, "after an enable during their fills");
+
+    // Two fills that finish, then two slow ones across the enable
+    set_enable(1, 1'b0);
+    wait_enables(enabled_mask());
+    reads.delete();
+    ar_mark = noc.ar_log.size();
+    beats_mark = fill_beats;
+    read_groups(FIRST, '{2, 3}, 17, reads);
+    wait_fills_issued(FIRST, '{2, 3}, ar_mark);
+    noc.latency = 1500;
+    read_groups(FIRST, '{4, 5}, 18, slow);
+    wait_fills_issued(FIRST, '{4, 5}, ar_mark);
+    noc.latency = 40;
+    for (int i = 0; i < 400 && fill_beats < beats_mark + 2; i++)
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    set_enable(1, 1'b1);
+    wait_enables(enabled_mask());
+    foreach (slow[i])
+      if (slow[i].done)
+        fail($sformatf("read %0d (%s) was answered before the enable it should cross", slow[i].tag, slow[i].note));
+    wait_all();
+    check_fetched_once(FIRST, '{2, 3, 4, 5}, "after an enable during two of their fills");
+  endtask
+
+  // Reads that miss in six header groups at once, more than there are fill
+  // slots. Each group must still be fetched exactly once.
+  task automatic test_more_groups_than_fills(int cases[$]);
+    localparam int FIRST = 320;
+    localparam int GROUPS = 6;
+    codec_write write;
+    codec_read reads[$];
+    bit [39:0] addr;
+    bit [39:0] group;
+    int ar_mark;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      addr = block_address(0, FIRST + 16 * g);
+      write = compressed_write(6'd18, addr, '{cases[(90 + g) % cases.size()]}, "one block a group");
+      codec.send_write(write);
+      expect_written(addr, '{cases[(90 + g) % cases.size()]});
+    end
+    wait_all();
+
+    noc.r_valid_pct = 0;
+    ar_mark = noc.ar_log.size();
+    for (int g = 0; g < GROUPS; g++) begin
+      reads.push_back(compressed_read(6'd19, block_address(0, FIRST + 16 * g), 1, $sformatf("group %0d", g)));
+      codec.send_read(reads[$]);
+    end
+    repeat (200) @(posedge clk);
+    noc.r_valid_pct = 100;
+    wait_all();
+    for (int g = 0; g < GROUPS; g++) begin
+      group = header_address(0, block_address(0, FIRST + 16 * g)) & ~40'h1F;
+      if (reads_from(group, group + 32, ar_mark) != 1)
+        fail($sformatf("header group %0d fetched %0d times, want once", g, reads_from(group, group + 32, ar_mark)));
+    end
+
+    // The six groups lie in different sets, so all are still cached
+    ar_mark = noc.ar_log.size();
+    for (int g = 0; g < GROUPS; g++) begin
+      reads.push_back(compressed_read(6'd19, block_address(0, FIRST + 16 * g), 1, $sformatf("group %0d again", g)));
+      codec.send_read(reads[$]);
+    end
+    wait_all();
+    if (reads_from(header_base(0), header_base(0) + HEADER_STRIDE, ar_mark) != 0)
+      fail("a header group read a second time missed in the cache");
   endtask
 
   // Header lines of one cache set whose tags differ in a single bit. Block
@@ -2198,6 +2439,29 @@ module pepino_rfc_tb;
         fail("a refused partial block was written");
         break;
       end
+
+    // A limit one block below a 16 MB boundary. A burst past it ends in the
+    // next 16 MB, where the low address bits are smaller than the limit's.
+    program_descriptor(1, 40'h10_00F0_0000, 40'h10_00FF_FF80, header_base(1), 3'b001);
+    wait_configured();
+    addr = desc_limit[1] - 256;
+    write = compressed_write(6'd6, addr, '{cases[4 % cases.size()], cases[5 % cases.size()],
+                                           cases[6 % cases.size()], cases[7 % cases.size()]},
+                             "across the limit and a 16 MB boundary");
+    refused_write(write);
+    read = compressed_read(6'd6, addr, 4, "read across the limit and a 16 MB boundary");
+    refused_read(read);
+    prefill(addr, 256);
+    write = compressed_write(6'd6, addr, '{cases[4 % cases.size()], cases[5 % cases.size()]},
+                             "last two blocks below a 16 MB boundary");
+    codec.send_write(write);
+    wait_write(write);
+    expect_written(addr, '{cases[4 % cases.size()], cases[5 % cases.size()]});
+    check_block_memory(1, addr, cases[4 % cases.size()], 1'b1);
+    check_block_memory(1, addr + 128, cases[5 % cases.size()], 1'b1);
+    read = compressed_read(6'd6, addr, 2, "last two blocks read back");
+    codec.send_read(read);
+    wait_all();
   endtask
 
   // Run 10: registers over the ring, and the link
@@ -2251,6 +2515,19 @@ module pepino_rfc_tb;
         first += 2;
       end
     ring_returned.delete();
+
+    // Writes to the six unused addresses above each descriptor change none
+    // of its fields
+    for (int n = 0; n < 16; n++)
+      for (int r = 10; r < 16; r++)
+        ring_write(10'(16 * n + r), 16'($urandom()));
+    ring_check_writes();
+    ring_read_batch(addrs, values);
+    for (int n = 0; n < 16; n++)
+      for (int r = 0; r < 10; r++)
+        if (values[10 * n + r] != written[n][r])
+          fail($sformatf("register %0d reads %h after writes to unused addresses, want %h", 16 * n + r,
+                         values[10 * n + r], written[n][r]));
 
     // Read-only registers
     ring_write(10'd256, 16'hFFFF);
