@@ -1,4 +1,4 @@
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the routed netlist with the RTL
 #
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder, resolved when the recipe

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Job file of the equivalence check: RTL reference against the placed netlist."""
+"""Job file of the equivalence check: RTL reference against the routed netlist."""
 import sys
 
 if len(sys.argv) < 3:
