@@ -3,6 +3,9 @@
 SIGNOFF_CONFIG := signoff/pepino_rfc.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES := 8
+# A whole run holds several layout sessions at once; four jobs stay within
+# the machine's 48 GB at this size.
+SIGNOFF_WHOLE_CORES := 4
 
 include tools/equivalence.mk
 include tools/scan_shift.mk
@@ -26,20 +29,24 @@ unit:
 	$(MAKE) -f tb/unit/Makefile.ring
 	$(MAKE) -f tb/unit/Makefile.ctrl run
 
-# Sign-off checks of the sources: lock, design.json, the bench and its mutants
+# Sign-off checks of the sources: lock, design.json, the bench, its coverage
+# and its mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
-# Placed netlist against the RTL
+# Placed netlist, for the scan-shift run
 $(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
 	$(call run_stage,netlist)
 
-equivalence: $(RESULTS)/place.v
-	$(call run_equivalence,$(abspath $(RESULTS))/place.v,$(abspath $(RESULTS))/stages)
+# Routed netlist against the RTL; the final stage writes it
+$(RESULTS)/final.v: $(RESULTS)/final.odb
+
+equivalence: $(RESULTS)/final.v
+	$(call run_equivalence,$(abspath $(RESULTS))/final.v,$(abspath $(RESULTS))/stages)
 
 # Own checks: scan shift through every chain, no unknown control output after reset
 scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_SHIFT_DIR)/cells.v
@@ -48,9 +55,15 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_SHIFT_DIR)/cells.v
 xcheck:
 	$(run_xcheck)
 
-# Whole sign-off run, outside CI
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# Whole sign-off run from the GDS up, then the own checks, outside CI. Every
+# part runs, and the target fails if any of them failed.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES) || status=1; \
+	for check in check-route check-layout scan-shift xcheck equivalence; do \
+		$(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # The test command of the README
-ci: check-library check-model bench place check-floorplan early equivalence
+ci: check-library check-model bench place check-floorplan early gds check-route equivalence

@@ -55,8 +55,12 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Core reset
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# rst_n is asynchronous and has no port budget, so its delay counts from the
+# clock edge at the port and not from the registers' mean arrival. The
+# bounds below are then path delays from the pin, which -ignore_clock_latency
+# alone leaves with the tree's latency at the start.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 # rst_n is asserted asynchronously, so its paths into the reset synchronizers
 # are bounded instead of timed against clk.
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]

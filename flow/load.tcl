@@ -8,19 +8,46 @@ foreach lef $lef_files {
 foreach cell $macro_cells {
     read_lef $platform_dir/lef/$cell.lef
 }
-foreach lib $slow_liberty {
-    read_liberty $lib
+# Slow corner alone, or slow and fast where a stage sets corners first. The
+# memories have one view, which serves both.
+if {![info exists corners]} {
+    set corners slow
 }
-foreach cell $macro_cells {
-    read_liberty $platform_dir/lib/NLDM/$cell.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set views [concat [set ${corner}_liberty] [lmap cell $macro_cells { string cat $platform_dir/lib/NLDM/$cell.lib }]]
+    foreach lib $views {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }
 
 proc load_checkpoint {name} {
     read_db $::results_dir/$name.odb
     read_sdc $::func_sdc
     source $::platform_dir/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops the grid
+    # analysis; these are the extraction rules' figures.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    # The platform's clock estimate is 51 ohm/um, far above the layers the
+    # tree routes on
+    set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Constraints again behind the clock tree, so that the port budgets count
+# from the registers' mean arrival. Wire estimates must be in place first.
+proc read_sdc_after_tree {} {
+    set ::clock_tree_built 1
+    read_sdc $::func_sdc
+    set_propagated_clock [all_clocks]
 }
 
 proc save_checkpoint {name} {

@@ -39,10 +39,22 @@ proc snap_x {value {direction down}} {
     expr {$::core_x0 + $steps * $::site_width}
 }
 
+# Every memory pin is on M4, so a macro's y must put the pins on M4 tracks as
+# well as the macro on a row, or the router finds no way into them. The step
+# is the least common multiple of the row height and the M4 pitch (2.16 um).
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set row_pitch [[$row getSite] getHeight]
+set step $row_pitch
+while {$step % $m4_pitch} {
+    incr step $row_pitch
+}
+set macro_y_step [expr {double($step) / $dbu}]
+
 proc snap_y {value {direction down}} {
-    set steps [expr {($value - $::core_y0) / $::row_height}]
+    set steps [expr {($value - $::core_y0) / $::macro_y_step}]
     set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-    expr {$::core_y0 + $steps * $::row_height}
+    expr {$::core_y0 + $steps * $::macro_y_step}
 }
 
 # Column of the macro's supply rails: M4 across its width, first and last x
@@ -117,7 +129,7 @@ lassign [macro_size [find_macro gen_lane\[0\].u_lane.u_write_staging.u_macro]] r
 lassign [macro_size [find_macro u_header_cache.gen_way\[0\].u_data.u_macro]] data_width header_height
 lassign [macro_size [find_macro u_header_cache.gen_way\[0\].u_tag.u_macro]] tag_width
 set way_width [expr {$data_width + $header_pin_channel + $tag_width}]
-# With two lanes a stack's pinless side faces the header cache directly, so
+# With one or two lanes a stack's pinless side faces the header cache directly, so
 # the center column keeps two halos to each side, and room to move the
 # header cache clear of the M5 straps
 set strap_room 1.08
@@ -131,13 +143,17 @@ foreach inst [$block getInsts] {
         incr lanes
     }
 }
+# With one lane the east strip stays as wide as the west one and holds the
+# logic outside the lane, so the center column moves east of the middle.
 switch $lanes {
+    1 { set lane_slots {0}; set pairs 0 }
     2 { set lane_slots {0 3}; set pairs 0 }
     3 { set lane_slots {0 1 3}; set pairs 1 }
     4 { set lane_slots {0 1 2 3}; set pairs 2 }
-    default { error "LANES must be 2, 3 or 4, not $lanes" }
+    default { error "LANES must be 1 to 4, not $lanes" }
 }
-set lane_strip [expr {(($core_x1 - $core_x0) - $lanes * $ram_width - $pairs * $pair_gap - $center_width) / $lanes}]
+set strips [expr {max($lanes, 2)}]
+set lane_strip [expr {(($core_x1 - $core_x0) - $lanes * $ram_width - $pairs * $pair_gap - $center_width) / $strips}]
 if {$lane_strip < $pin_channel} {
     error [format "lane logic strips of %.2f um are narrower than the %.1f um pin channel" $lane_strip $pin_channel]
 }
@@ -149,8 +165,49 @@ set slot_x [list $slot_0 $slot_1 $slot_2 $slot_3]
 set slot_orientation {R0 MY R0 MY}
 set slot_snap {down up down up}
 
-set write_y [snap_y [expr {$core_y1 - $north_strip - $macro_halo - $ram_height}]]
-set read_y [snap_y [expr {$write_y - $pair_gap - $ram_height}]]
+# Rows
+# With two lanes or more the stacks hang below the north strip, and the
+# header cache's two rows stand on the south strip below the link band. The
+# one-lane core is too low for that: the band would cross the upper row,
+# where the macros leave M6 alone for east-west wires. There the rows go to
+# the south and north strips, the stack is centred on the gap between them,
+# and its two macros stand apart by the link channel, so that the band
+# crosses no macro but the stack's edges.
+set header_y0 [snap_y [expr {$core_y0 + $south_strip + $macro_halo}] up]
+if {$lanes == 1} {
+    set header_y1 [snap_y [expr {$core_y1 - $north_strip - $macro_halo - $header_height}]]
+    set band_center [expr {($header_y0 + $header_height + $header_y1) / 2}]
+    set best ""
+    foreach direction {down up} {
+        set low [snap_y [expr {$band_center - $link_channel / 2 - $ram_height}] $direction]
+        set high [snap_y [expr {$low + $ram_height + $link_channel}] up]
+        set offset [expr {abs(($low + $ram_height + $high) / 2 - $band_center)}]
+        if {$low < $core_y0 + $south_strip + $macro_halo - 1e-6 ||
+            $high + $ram_height + $macro_halo > $core_y1 - $north_strip + 1e-6} {
+            continue
+        }
+        if {$best eq "" || $offset < $best} {
+            set best $offset
+            set read_y $low
+            set write_y $high
+        }
+    }
+    if {$best eq ""} {
+        error "the stack does not fit around the link channel"
+    }
+    set band_center [expr {($read_y + $ram_height + $write_y) / 2}]
+    if {$band_center - $link_band_height / 2 < $header_y0 + $header_height ||
+        $band_center + $link_band_height / 2 > $header_y1} {
+        error "the link band does not fit between the header cache rows"
+    }
+} else {
+    set write_y [snap_y [expr {$core_y1 - $north_strip - $macro_halo - $ram_height}]]
+    set read_y [snap_y [expr {$write_y - $pair_gap - $ram_height}]]
+    set header_y1 [snap_y [expr {$header_y0 + $header_height + $pair_gap}] up]
+}
+if {$write_y + $ram_height + $macro_halo > $core_y1 - $north_strip + 1e-6} {
+    error "the stacks reach into the north strip"
+}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set slot [lindex $lane_slots $lane]
     set orientation [lindex $slot_orientation $slot]
@@ -161,8 +218,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Header cache
-# Two rows of two ways above the south strip. In each way the data bank (FN)
-# and the tag bank (N) face each other across one pin channel.
+# Two rows of two ways. In each way the data bank (FN) and the tag bank (N)
+# face each other across one pin channel.
 # The center column lies between the inner lane strips, which with three
 # lanes is off the middle of the core
 if {1 in $lane_slots} {
@@ -172,13 +229,14 @@ if {1 in $lane_slots} {
 }
 if {2 in $lane_slots} {
     set east_inner [expr {$slot_2 - $lane_strip}]
-} else {
+} elseif {3 in $lane_slots} {
     set east_inner $slot_3
+} else {
+    set east_inner [expr {$core_x1 - $lane_strip}]
 }
 set center_x [expr {($west_inner + $east_inner) / 2}]
 set header_x0 [snap_x [expr {$center_x - $way_width - $macro_halo}]]
-set header_y0 [snap_y [expr {$core_y0 + $south_strip + $macro_halo}] up]
-if {$header_y0 + 2 * $header_height + $pair_gap + $macro_halo > $core_y1 - $north_strip} {
+if {$header_y1 + $header_height + $macro_halo > $core_y1 - $north_strip + 1e-6} {
     error "the header cache rows reach into the north strip"
 }
 # Columns of a row from its west edge: data and tag bank of the first way,
@@ -212,11 +270,34 @@ if {![llength $columns]} {
 }
 
 for {set way 0} {$way < 4} {incr way} {
-    set y [snap_y [expr {$header_y0 + ($way / 2) * ($header_height + $pair_gap)}] up]
+    set y [expr {$way < 2 ? $header_y0 : $header_y1}]
     set data_x [lindex $columns [expr {2 * ($way % 2)}]]
     set tag_x [lindex $columns [expr {2 * ($way % 2) + 1}]]
     place_at [find_macro u_header_cache.gen_way\[$way\].u_data.u_macro] $data_x $y MY
     place_at [find_macro u_header_cache.gen_way\[$way\].u_tag.u_macro] $tag_x $y R0
+}
+
+# Every memory signal pin on an M4 track
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach box [[$iterm getMTerm] getMPins] {
+            foreach shape [$box getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                set y [expr {[[$inst getBBox] yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+                if {($y - [lindex $m4_tracks 0]) % $m4_pitch} {
+                    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies off the M4 tracks"
+                }
+            }
+        }
+    }
 }
 
 # Halos

@@ -70,19 +70,19 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    # The stacks under the M8 straps keep their M6 pads, which join the
+    # cuts above and below them into one rectangle.
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {![in_band $box]} {
                 continue
             }
-            if {![$box isVia]} {
-                if {[[$box getTechLayer] getName] eq "M6"} {
-                    odb::dbSBox_destroy $box
-                    incr removed
-                }
-                continue
+            if {[$box isVia]} {
+                set remove [expr {[via_layers $box] eq {M5 M6}}]
+            } else {
+                set remove [expr {[[$box getTechLayer] getName] eq "M6"}]
             }
-            if {[via_layers $box] ne {M5 M6}} {
+            if {!$remove} {
                 continue
             }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -7,6 +7,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # Libraries and views
 set slow_liberty [split [string trim [read [open $library_dir/liberty_SS.list]]] "\n"]
+set fast_liberty [split [string trim [read [open $library_dir/liberty_FF.list]]] "\n"]
 set lef_files [split [string trim [read [open $library_dir/lef.list]]] "\n"]
 set macro_cells {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 # DFFHQx4 has no scan twin
@@ -24,6 +25,8 @@ set macro_halo 2.0
 set pin_channel 10.0
 set header_pin_channel 10.0
 set link_band_height 30.0
+# Gap between the write and read staging of a lone lane, which the band crosses
+set link_channel 22.0
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -40,7 +43,9 @@ set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 
 # Routing layers
 set signal_layers M1-M7
-set clock_layers M5-M7
+# The clock layers bind only the trunk, the nets that reach no register or
+# macro; the leaves route as signals.
+set clock_layers M6-M7
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M4 M6}
 
@@ -59,4 +64,26 @@ set scan_enable_fanout 24
 # Placement
 set place_density 0.70
 set slice_fill 0.5
+set link_stage1_fill 0.25
 set setup_margin 0
+
+# Clock tree
+# LVT buffers only, since no SLVT cell may sit on a clock net
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 20
+set trunk_ndr {width {M5:M7 *2} spacing {M5:M7 *2}}
+
+# Hold
+set hold_margin 10
+
+# Routing
+# M6 carries all east-west wiring over the macros and the link band, where
+# no pin needs access, so it keeps more of its tracks than the other layers.
+set layer_adjustment {M1 0.5 M2 0.35 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.2}
+# Each threshold has its own fillers, which the gaps beside its cells need
+set filler_cells {}
+foreach vt {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

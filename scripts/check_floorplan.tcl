@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
     }
 }
 set lanes [llength [lsearch -all -regexp [lmap macro $macros { string map {\\ ""} [$macro getName] }] {u_write_staging\.u_macro$}]]
-verdict macro_count [expr {$lanes >= 2 && $lanes <= 4 && [llength $macros] == 2 * $lanes + 8}] "[llength $macros] macros for $lanes lanes"
+verdict macro_count [expr {$lanes >= 1 && $lanes <= 4 && [llength $macros] == 2 * $lanes + 8}] "[llength $macros] macros for $lanes lanes"
 set halo [expr {round($macro_halo * $dbu)}]
 set channel [expr {round($pin_channel * $dbu)}]
 foreach macro $macros {
