@@ -265,8 +265,8 @@ requirements and the plan alone. Its findings are rows Q17 to Q25.
    * - Q24
      - The plan gave no size to the write tracker, the sequencer's burst queue or the per-ID read counts. The tracker holds 16 bursts, and a stream of single-block writes holds each entry about 194 cycles at the design latency, which fills it with the 15 write blocks of the conflict table and one burst waiting for its entry. The burst queue holds 8 bursts against 16 read-staging slots, so single-block reads keep only eight blocks in flight and decode 3.82 samples a cycle at the design latency (3.99 with four-block bursts) and 3.28 at 56 cycles. The per-ID counts allow 8 IDs with 15 bursts each.
      - minor
-     - Open for the burst queue, which needs 16 places, one for each read-staging slot. The tracker keeps full rate up to a NoC of 71 cycles and the per-ID counts cover one ID's four-beat bypass bursts, so both are large enough at the design latency. All three are now in the specification's queue table with their derivation.
-     - a stream of single-block reads and writes on the testbench, added by hand (3.82 and 4.00 at 40 cycles); no bench run measures single-block reads yet
+     - Fixed: the burst queue has 16 places, one for each read-staging slot. The tracker keeps full rate up to a NoC of 71 cycles and the per-ID counts cover one ID's four-beat bypass bursts, so both are large enough at the design latency. All three are in the specification's queue table with their derivation.
+     - a stream of single-block reads and writes on the testbench, added by hand (3.82 with 8 places and 4.00 with 16, at 40 cycles); every bench run passes with 16; no committed run measures single-block reads
    * - Q25
      - The sequencer's skip of the cycle after a slot free on the same lane (Q10) was not in the specification, and the latency budget ended at cycle 17 while the ``latency`` run measures 18.
      - minor

@@ -465,11 +465,11 @@ write tracker      ``axi_slave``   16           one entry for each codec write
                                                 burst from its AW to its codec
                                                 B, enough for single-block
                                                 bursts up to L = 71 (below)
-sequencer bursts   ``axi_slave``   8            one place for each compressed
+sequencer bursts   ``axi_slave``   16           one place for each compressed
                                                 or refused read burst from its
                                                 AR to its last staging read,
-                                                half of what single-block
-                                                reads need (below)
+                                                one for each read-staging
+                                                slot (below)
 sequencer beats    ``axi_slave``   2            a staging read answers after
                                                 two cycles, so two places send
                                                 two beats in three cycles
@@ -495,12 +495,12 @@ burst waiting for its table entry. Above L = 71 it encodes
 1024 / (2L + 114) samples a cycle, below 3.8 from L = 78. Longer bursts need
 a tracker entry only once for all their blocks.
 
-The sequencer's burst places, not the 16 read-staging slots, bound the
-blocks in flight when every read is a single block. Eight places hold eight
-blocks from their AR to their last staging read, and at the design latency
-such reads decode 3.82 samples a cycle where four-block bursts decode 3.99,
-and 3.28 at L = 56. Sixteen places, one for each slot, would give them the
-look-ahead of longer bursts. This is open (*Design review*, Q24).
+The sequencer holds a burst from its AR to its last staging read, so with
+single-block reads its places bound the blocks in flight. It has 16, one for
+each read-staging slot, so that such reads look as far ahead as longer
+bursts. With eight places they decoded 3.82 samples a cycle at the design
+latency, where four-block bursts decode 3.99, and 3.28 at L = 56 (*Design
+review*, Q24).
 
 A ninth codec ID with reads to issue waits until one of the eight has none
 outstanding. One ID's compressed reads are bounded first by the sequencer's
@@ -553,8 +553,7 @@ limits decoding above L = 56, to 3.76 at 60 and 3.40 at 70, where the lane
 commands alone would keep full rate. At 320 and 384 bits the credits limit
 first.
 
-Apart from the sequencer's burst places under single-block reads, every
-queue keeps full rate up to L = 43, so the block is sized for a NoC of 40 to
+Every queue keeps full rate up to L = 43, so the block is sized for a NoC of 40 to
 43 cycles. Above that the credits limit decoding first. The workload run at
 320 bits decodes 3.99 at 40, 3.86 at 46, 3.42 at 56 and 2.91 at 70 cycles.
 Eight credits would cover 59 cycles (see *Design review*, Q1 and Q18).

@@ -66,12 +66,14 @@ module slave_sequencer #(
   logic [3:0]  head_index;
   logic        burst_empty;
   logic        burst_full;
-  logic [3:0]  burst_count;
+  logic [4:0]  burst_count;
   logic        head_done;
 
+  // One place for each read-staging slot, so that single-block reads keep
+  // as many blocks in flight as longer bursts
   fifo #(
     .WIDTH (20),
-    .DEPTH (8)
+    .DEPTH (16)
   ) u_burst_fifo (
     .clk       (clk),
     .rst       (rst),
