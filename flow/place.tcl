@@ -4,6 +4,12 @@
 source [file join [file dirname [info script]] load.tcl]
 load_checkpoint scan_stitch
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so that its load and
+# drive are a cell's and not the logic's behind it. Inputs held by case
+# analysis (scan_en, test_mode) are left out.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 global_placement -density $place_density -timing_driven -incremental
 
 estimate_parasitics -placement
