@@ -3,14 +3,16 @@ include = "signoff/pepino_rfc.limits.toml"
 design = "design.json"
 patience = 3
 
-# The layout that is judged; -D layout=place judges the placed design
+# The build that is judged; -D layout=place judges the placed design, and
+# -D results=FOLDER a copy of a build
 [vars]
-layout = "6_final"
+layout = "final"
+results = "build/pepino_rfc"
 
 [files]
-synth = "build/pepino_rfc/1_synth.v"
-def = "build/pepino_rfc/$layout.def"
-gds = "build/pepino_rfc/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/$layout.def"
+gds = "$results/final.gds"
 
 # Restricted library, built by library/make_library.tcl
 [[corner]]
@@ -85,3 +87,38 @@ reason = "the snapshot words hold still from the request to the acknowledge, and
 scheme = "qualified"
 from = ["u_ring_node.base_q", "u_ring_node.limit_q", "u_ring_node.header_base_q", "u_ring_node.budget_q", "u_ring_node.depth10_q"]
 reason = "a descriptor's fields can change only while it is disabled, and the range table uses them only behind that descriptor's synchronized enable"
+
+# Coverage
+[[coverage.exclude]]
+module = "lane_decoder"
+text = ["if (ctx_beats[c] != 2'd2) begin"]
+reason = "A context takes at most two payload beats, and dec_data_last (the NoC's RLAST) clears its request for data on the last of them. A third beat needs a NoC that returns more beats than the payload read's ARLEN of 0 or 1, which AXI4 does not allow."
+
+[[coverage.exclude]]
+module = "slave_*"
+text = ["lane_q <= lane_q == LANE_WIDTH'(LANES - 1) ? '0 : lane_q + 1'b1;"]
+reason = "With LANES = 1 the lane turn counter is a single bit that only ever holds lane 0, and its increment arm cannot be reached. With more lanes it is reached."
+
+# Register pairing
+# The register-by-register comparison with the RTL fails on these registers.
+# Synthesis names the bits of an array of vectors by their declared indices
+# (fill_group_q[0][39:5]), where the comparison numbers them from zero, and it
+# simplifies some next-state logic by conditions that hold from reset on.
+# The project's equivalence check (make equivalence) proves the routed
+# netlist equal to the RTL from reset, so these rest on the random runs.
+[[retimed]]
+registers = [
+  "gen_lane[0].u_lane.u_decoder.b_sum", "gen_lane[0].u_lane.u_decoder.b_window_inverted",
+  "gen_lane[0].u_lane.u_encoder.u_packer.prefix_end", "gen_lane[0].u_lane.u_encoder.u_packer.remainder_total",
+  "gen_lane[0].u_lane.u_encoder.u_pass2.fits", "gen_lane[0].u_lane.u_encoder.u_pass2.pick_best",
+  "gen_lane[0].u_lane.u_encoder.u_pass2.pick_k", "gen_lane[0].u_lane.u_encoder.u_pass2.pick_round",
+  "gen_lane[0].u_lane.u_encoder.u_pass2.pick_split", "gen_lane[0].u_lane.u_encoder.u_pass2.pick_width",
+  "u_axi_master.u_ar_slice.out_data_q", "u_axi_master.u_ar_slice.skid_data_q", "u_axi_master.u_aw_slice.out_data_q",
+  "u_axi_slave.u_ar_classify.slots_q", "u_axi_slave.u_ar_classify.u_request_fifo.gen_head.head_q",
+  "u_axi_slave.u_sequencer.lane1_q", "u_axi_slave.u_sequencer.lane2_q",
+  "u_header_cache.fill_group_q", "u_header_cache.h2_filling_q", "u_header_cache.l3_join_any_q",
+  "u_header_cache.l3_join_fill_q", "u_header_cache.pd_slot_index_q", "u_header_cache.slot_resp_q",
+  "u_header_cache.u_table.group_match_q", "u_header_cache.u_table.valid_q",
+  "u_range_table.stage1_match_q", "u_ring_node.out_data_q"
+]
+reason = "named or simplified by synthesis in ways the register pairing cannot follow; the project's own equivalence check proves the netlist equal to the RTL from reset"
