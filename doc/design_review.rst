@@ -159,9 +159,9 @@ requirements and the plan alone. Its findings are rows Q17 to Q25.
      - run ``workload`` (thousands of direct beats without a hang)
    * - Q3
      - A set clear after a failed header write runs over four cycles and can interleave with an install of another group into the same sets, leaving that group's lines partly present, so a later miss installs a second copy.
-     - serious
-     - Open. The clear and an install of the same sets must exclude each other as whole operations, and the pipeline model needs a second group and an error B.
-     - open item ``clear_install_race``
+     - serious as written
+     - Already handled in the RTL. An install waits while a clear is queued or running, and a clear starts only between installs. The specification did not say so and left the clear out of the bank priority. It now gives both, and the header cache asserts that a clear and an install never overlap.
+     - header-cache unit bench, ``clear_meets_install_0`` to ``_15`` (a failed header write to one group against the install of another group in the same sets, at 16 timings) and its check that every cached group is whole in one way. Four timings fail when an install does not wait for a queued clear, and three when a clear does not wait for a running install.
    * - Q4
      - With four core periods allowed on reset paths, a far flop could leave reset after the port has accepted a transfer.
      - none

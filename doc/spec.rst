@@ -580,9 +580,17 @@ reached memory. The cache clears the group's four sets in all four ways,
 which also drops the other groups cached there but keeps every group all
 present or all absent.
 
-The tag and data banks are single-port. A cycle serves one of: an install
-or walk step, a header write's bank write, a header write's read, a lookup
-read, in that order of priority.
+The clear takes four cycles, one set a cycle, as an install does, and the
+two must never overlap. A clear starts only while no install is running,
+and an install, a header write and a lookup each wait while a clear is
+queued or running. If they overlapped, the install, which has the bank port
+first, would keep some lines of the failed group, and the clear would drop
+some lines of the group being installed. A later miss on a dropped line
+would then install a second copy of the lines that stayed.
+
+The tag and data banks are single-port. A cycle serves one of: a walk,
+install or clear step, a header write's bank write, a header write's read,
+a lookup read, in that order of priority.
 
 The cache is cleared after a core reset and whenever any descriptor is
 enabled, by walking the 256 sets and clearing every valid bit. Lookups wait

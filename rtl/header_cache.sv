@@ -294,6 +294,12 @@ module header_cache #(
   // can drop other groups too, which costs a fill but keeps every group all
   // present or all absent. Lookups wait while a clear is queued, so a read
   // of the failed block, which enters the table after the B, never hits.
+  //
+  // A clear and an install run over four cycles each and share the bank port,
+  // where the install wins. They must never overlap, or the install keeps
+  // some of the cleared lines and the clear removes some of the installed
+  // ones. A clear therefore starts only between installs, and an install
+  // waits while a clear is queued or running.
   logic        clear_error;
   logic        clear_overflow;
   logic        clear_full;
@@ -1376,6 +1382,8 @@ module header_cache #(
         else $error("header_cache: payload beat for a lane that does not exist");
       assert (!(r3_valid_q && 32'(hw_count) == HW_DEPTH))
         else $error("header_cache: header write FIFO overflow");
+      assert (!(clear_active_q && install_active_q))
+        else $error("header_cache: group clear during an install");
     end
   end
 

@@ -657,6 +657,32 @@ module header_cache_tb #(
 
   function automatic void check_cache();
     lines_cached = 0;
+
+    // Every group sits whole in one way: its four sets hold one tag or none
+    for (int way = 0; way < 4; way++) begin
+      for (int base = 0; base < 256; base += 4) begin
+        int present = 0;
+        bit mixed = 0;
+        logic [28:0] first_tag = '0;
+        for (int line = 0; line < 4; line++) begin
+          logic [31:0] tag = tag_word(way, base + line);
+          if (tag[29]) begin
+            if (present == 0) begin
+              first_tag = tag[28:0];
+            end else if (tag[28:0] != first_tag) begin
+              mixed = 1;
+            end
+            present++;
+          end
+        end
+        if (mixed) begin
+          fail($sformatf("sets %0d to %0d of way %0d hold lines of different groups", base, base + 3, way));
+        end else if (present != 0 && present != 4) begin
+          fail($sformatf("sets %0d to %0d of way %0d hold %0d lines of one group", base, base + 3, way, present));
+        end
+      end
+    end
+
     for (int set = 0; set < 256; set++) begin
       for (int way = 0; way < 4; way++) begin
         logic [31:0] tag = tag_word(way, set);
@@ -685,7 +711,8 @@ module header_cache_tb #(
   task automatic wait_idle(int limit = 20000);
     int waited = 0;
     while (read_queue.size() > 0 || write_queue.size() > 0 || followups.size() > 0 || write_outstanding > 0
-           || reads_done < reads_wanted || dut.u_table.valid_q != '0 || walking || dut.clear_waiting || hdr_req_valid) begin
+           || reads_done < reads_wanted || dut.u_table.valid_q != '0 || walking || dut.clear_waiting || hdr_req_valid
+           || dut.install_any || dut.install_active_q) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
@@ -1089,6 +1116,42 @@ module header_cache_tb #(
     end
     wait_idle();
 
+    // Review Q3: a failed header write to group 20 clears its four sets while
+    // group 84, which maps to the same sets, is being installed. The clear and
+    // the install must not interleave, or group 84 is left partly cached and a
+    // read of a missing line installs a second copy of the others.
+    for (int offset = 0; offset < 16; offset++) begin
+      start_test($sformatf("clear_meets_install_%0d", offset));
+      clear_cache();
+      fill_latency_min = 8;
+      fill_latency_max = 8;
+      fill_group(20);
+      fill_group(84);
+      read_block(320);
+      wait_idle();
+      header_error[header_addr(321)] = 2'b10;
+      hold_hwb = 1;
+      write_block(321, mem_read(header_addr(321)) ^ 16'h0100, 1);
+      wait (header_writes.size() > 0);
+      read_block(1344);
+      wait (fills.size() > 0);
+      repeat (offset) @(posedge clk);
+      hold_hwb = 0;
+      wait_idle();
+      header_error.delete();
+      fills_before = fills_issued;
+      for (int line = 0; line < 4; line++) begin
+        read_block(1344 + 4 * line);
+      end
+      read_block(321);
+      wait_idle();
+      if (fills_issued - fills_before > 2) begin
+        fail($sformatf("%0d fills for reads of two groups", fills_issued - fills_before));
+      end
+    end
+    fill_latency_min = 6;
+    fill_latency_max = 12;
+
     // walk on invalidate: cached lines are fetched again
     start_test("invalidate");
     read_block(0);
@@ -1167,6 +1230,11 @@ module header_cache_tb #(
   int join_ahead = 0;
   int full_stalls = 0;
   int relaunches = 0;
+  int clears_after_install = 0;
+  int installs_after_clear = 0;
+  int installs_held_by_clear = 0;
+  int unsigned install_end = 0;
+  int unsigned clear_end = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -1183,6 +1251,21 @@ module header_cache_tb #(
       if (dut.relaunch_load) begin
         relaunches++;
       end
+      if (dut.install_active_q && dut.install_line_q == 2'd3) begin
+        install_end = cycle;
+      end
+      if (dut.clear_active_q && dut.clear_line_q == 2'd3) begin
+        clear_end = cycle;
+      end
+      if (dut.clear_start && install_end != 0 && cycle - install_end <= 2) begin
+        clears_after_install++;
+      end
+      if (dut.install_start && clear_end != 0 && cycle - clear_end <= 2) begin
+        installs_after_clear++;
+      end
+      if (dut.install_any && !dut.install_active_q && dut.clear_waiting) begin
+        installs_held_by_clear++;
+      end
       if (dut.l3_push && !dut.l3_hit_q) begin
         join_returned++;
       end
@@ -1198,6 +1281,8 @@ module header_cache_tb #(
   final begin
     $display("coverage: parked at most %0d, stalls on a full parking table %0d, forwards from write %0d and from last write %0d, joins of a returned fill %0d, joins of the lookup ahead %0d, orphans launched again %0d",
              park_max, full_stalls, forward_r3, forward_r4, join_returned, join_ahead, relaunches);
+    $display("coverage: clears right after an install %0d, installs right after a clear %0d, cycles an install waited for a clear %0d",
+             clears_after_install, installs_after_clear, installs_held_by_clear);
   end
 
   // Overall time-out
