@@ -30,7 +30,7 @@ global_route -start_incremental
 # Setup and hold in one call, since hold repair on its own resized cells on
 # paths that setup needed
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 if {[catch {global_route -end_incremental -congestion_report_file $results_dir/congestion.rpt} message]} {

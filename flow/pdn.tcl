@@ -28,8 +28,10 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cuts spaced for the V5 to V7 rules; the default arrays break them.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Cuts spaced for the V5 to V7 rules; the default arrays break them. The
+# stack's M6 pad may be no taller than 0.64 um (M6.W.2), where the M8 strap
+# is 1.6 um wide, so the array keeps six rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 # Cuts spaced for the V8 rule; the default arrays break it.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -77,6 +77,9 @@ set trunk_ndr {width {M5:M7 *2} spacing {M5:M7 *2}}
 
 # Hold
 set hold_margin 10
+# Extraction after detailed routing read up to 6 ps worse than the global
+# route's estimate, so repair at global route aims 15 ps above zero.
+set route_setup_margin 15
 
 # Routing
 # M6 carries all east-west wiring over the macros and the link band, where
