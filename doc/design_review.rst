@@ -230,8 +230,8 @@ requirements and the plan alone. Its findings are rows Q17 to Q25.
    * - Q17
      - The floorplan still describes the two-lane core of 310.2 x 194.4 um with 12 macros. At one lane the block has 10 macros (two tile buffers and eight cache banks, 7,326 um2) and about 15,100 um2 of cells, which fill that core to 37% against the 62% required. The outline rule gives about 241 x 150 um, and no placement of the single lane beside the center column is written.
      - serious
-     - Open. The Floorplan section is being redone with the one-lane layout.
-     - floorplan stage, the floorplan check and the layout picture
+     - Fixed. The Floorplan section gives the one-lane outline (241.164 x 151.200 um at 61.8%), the ten macros and their 25 mW, the stack west of the header cache's two rows, and the link band through the stack's channel.
+     - floorplan stage, ``make check-floorplan``, ``make check-utilization`` and the layout picture
    * - Q18
      - The read side had no stated NoC latency, and each resized read queue has its own limit. At 320 and 384 bits six payload credits hold three two-beat blocks over a loop of L + 5 cycles, so decoding falls above L = 43 (3.76 at 46 with every block two beats). The four lane commands, with the decoder's pending command and two contexts, hold seven blocks over L + 41 cycles, enough up to 71. In mixed traffic the writes hold more table entries as L grows (19 at 70), and at 256 bits the reads' share limits decoding from about 56 cycles (3.40 at 70). At 70 cycles the workload run decodes 2.91 where the first sizes gave 3.02 (Q15), so the smaller queues of Q16 do cost throughput beyond the design latency.
      - serious

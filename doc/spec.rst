@@ -744,42 +744,48 @@ Floorplan
 =========
 
 The outline follows from synthesis as (cell area + macro area) / 0.62, at
-1.6:1 with the long side east-west. At ``LANES`` = 2 the core is 310.2 x
-194.4 um. The macros of four lanes would take 16,662 um2; two lanes have 12
-macros of 10,438 um2:
+1.6:1 with the long side east-west. At ``LANES`` = 1 the cells take
+15,204.7 um2 and the ten macros 7,325.6 um2, so the core is 241.164 x
+151.200 um (1.595:1) and the die 245.484 x 155.520 um. Placement, the
+tree and repair then fill the core to about 70%. The macros are:
 
 =====================  ===================  =====  ==============  =========
 Use                    Macro                Count  Size (um)       Area
 =====================  ===================  =====  ==============  =========
-write staging          ``fakeram7_64x256``    2    33.25 x 46.80    3,112.2
-read staging           ``fakeram7_64x256``    2    33.25 x 46.80    3,112.2
+write staging          ``fakeram7_64x256``    1    33.25 x 46.80    1,556.1
+read staging           ``fakeram7_64x256``    1    33.25 x 46.80    1,556.1
 header data, per way   ``fakeram_256x64``     4    16.72 x 42.00    2,809.0
 header tags, per way   ``fakeram7_256x32``    4     8.36 x 42.00    1,404.5
 =====================  ===================  =====  ==============  =========
 
+The plan's 16 macros belong to four lanes. One lane has ten, which take
+25 mW of the power and IR-drop budget at 2.5 mW each.
+
 Data flows from north to south. The codec AXI slices lie in a north strip
-across the full width, the NoC slices in a south strip. Each lane's two tile
-buffers hang below the north strip as a stack, with the lane's encoder and
-decoder beside and below them, so raw data comes down from the north edge
-and compressed data leaves to the south. Lanes 0 and 1 stand west of a
-center column and lanes 2 and 3 east of it, mirrored. The center column
-holds the header cache as two rows of two ways, each way a data bank and a
-tag bank facing one pin channel, with the range table and the codec
-distribution above it. With two lanes, lane 0's stack stands west of the center
-column in N orientation and lane 1's east of it in FN, each with its logic
-on its outer side, and the center column keeps the header cache.
+across the full width, the NoC slices in a south strip. The lane's two tile
+buffers form a stack west of the middle (x 63.9 to 97.2 um), with the lane's
+logic in the strip to their west, where their pins face. The header cache
+stands east of the stack as two rows of two ways, one row on the south
+strip (y 17.3) and one below the north strip (y 92.9), each way a data bank
+(FN) and a tag bank (N) facing one pin channel. The placer puts the
+control units around them, with no fence but those of the AXI slices and
+the link stages.
+
+The link's first register stage is a column at the west edge and its second
+a column at the east edge, so the link crosses the full width in one cycle
+with repeaters on the way. Its 30 um band (y 60.2 to 90.2) runs between the
+two header-cache rows and through a 22.3 um channel between the two tile
+buffers (read staging at y 17.3, write staging at y 86.4), so over no macro
+is M6 its only layer. It routes on M4 and M6, and the M6 power straps and
+their vias are kept out of the band. In the last layout run 0.9% of the
+link's wiring in the middle three fifths of the width lay outside the band.
 
 Every fakeram pin is on M4 along the macro's west edge, so a macro is placed
 in N orientation where its logic lies to the west and in FN (mirrored) where
 it lies to the east. A macro keeps a 2 um halo on its pinless sides and a
-channel of at least 10 um on its pin side.
-
-The link's first register stage is a column at the west edge and its second
-a column at the east edge, so the link crosses the full width in one cycle
-with repeaters in the logic strips. It routes on M6 (and M4 outside macros)
-in a horizontal band, and over the tile-buffer stacks on M6 alone, since the
-macros block M1 to M4. Power straps on M6 are kept out of the band. The
-lanes' vertical buses use M5 and M7.
+channel of at least 10 um on its pin side. Macro rows stand on a 2.16 um
+step, which lies on both the 0.27 um rows and the 0.048 um M4 tracks, so
+that every memory pin has router access.
 
 Pins
 ----

@@ -48,15 +48,18 @@ L4e  4      placement    -149.1    -166,296    \-         \-    \-   7.8%  269,6
 26   1      final        +13.3     0.0         +6.5       30    0    7.9%  117,661  36,244      layout.rst
 27   1      final        +16.6     0.0         +8.9       n/r   0    9.3%  119,169  36,244      layout.rst
 28   1      final        +10.1     0.0         +7.9       2     0    9.3%  119,727  36,464      layout.rst
+29   1      final        -4.5      -4.5        +9.2       n/r   0    8.7%  120,405  36,464      layout.rst
+30   1      final        +2.2      0.0         +9.7       2     0    8.7%  120,486  36,464      layout.rst
 ===  =====  ===========  ========  ==========  =========  ====  ===  ====  =======  ==========  =============
 
 Run 9 is the CI flow on a clean clone of d6217bc, whose RTL and flow equal
-run 8's; it repeats run 8 exactly. Runs 10 to 28 are the one-lane runs that
+run 8's; it repeats run 8 exactly. Runs 10 to 30 are the one-lane runs that
 took the block through the clock tree and routing (``layout.rst``); run 11
 only moved settings and repeated run 10, and is left out. Runs 20 and 22
 stopped early: run 20 at the router's pin access, run 22 at hold repair
 (its slack is global route's). The committed picture
-(``pepino_rfc_placed.png``) is of run 28's placement. Cells are placed
+(``pepino_rfc_placed.png``) is of run 30's placement, and run 30 is the
+flow at the frozen RTL (commit f244a3d). Cells are placed
 instances without taps, fillers and macros, after placement up to run 24
 and at the end of the flow from run 25 on. Core is the core
 area of the run's floorplan, where it was recorded (n/r where it was not). The synthesis counts

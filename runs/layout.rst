@@ -7,7 +7,8 @@ layout (runs 10 to 28 of ``README.rst``). Every run was made with
 ``make gds`` or a part of it at 8 threads, so a run repeats exactly. Runs 10
 to 22 are on the first one-lane RTL (137,379 synthesized cells), runs 23 to
 27 on the RTL with the queues sized for one lane (104,039 cells), and run 28
-adds the sequencer's 16 burst places (105,045 cells). Slacks are at SS with
+adds the sequencer's 16 burst places (105,045 cells). Runs 29 and 30 are
+on the frozen RTL. Slacks are at SS with
 5% OCV, after the clock tree with propagated clocks, and after extraction
 from run 25 on.
 
@@ -99,6 +100,20 @@ The first whole sign-off run (``signoff_1.rst``) found 311 ports that met
 logic with no buffer. Placement now buffers every port that switches (run
 27: 1,041 input and 1,039 output buffers). Setup rose to +16.6 ps and hold
 at FF to +8.9 ps.
+
+Power grid and the last margin
+==============================
+
+Sign-off's DRC found the M6 pads of the stacked vias from the M5 straps to
+the M8 straps 1.57 um tall, where M6 may be 0.64 um across (M6.W.2). The
+stack now keeps six rows of cuts, and its M6 pad is 0.454 um tall. With that
+grid, run 29 ended at -4.5 ps on one path after extraction::
+
+    u_axi_slave.u_ar_classify.u_request_fifo.gen_head.head_q[1] -> u_axi_master.u_ar_slice.out_data_q[0]
+    launch clock 277.0 ps, capture clock 225.5 ps, slack -4.45 ps
+
+Global route had estimated +1.2 ps on it. Repair at global route now aims
+15 ps above zero, and run 30 ends at +2.2 ps with hold at +9.7 ps (FF).
 
 =====================  =======  =======  =======  =======  =======  =======
 Figure                 Run 17   Run 19   Run 22   Run 26   Run 27   Run 28

@@ -8,88 +8,101 @@ planes, truncated LSB planes to a 256, 320 or 384-bit budget), and reads of
 those buffers are expanded on the way back. Everything else passes through.
 The 288-bit NoC link between two routers crosses the block through two
 register stages. The block is implemented flat on ASAP7 with a restricted
-cell list, at 1.4 GHz, with `LANES` = 2 encode/decode lanes.
+cell list, at 1.4 GHz, with `LANES` = 1 encode/decode lane and 10 SRAM
+macros.
 
-![Placed layout, run 9](runs/pepino_rfc_placed.png)
+![Placed layout, run 30](runs/pepino_rfc_placed.png)
 
-**Status: not signed off.** The design has been synthesized and placed at
-full size; the clock tree, routing and the sign-off run are not done yet.
+**Status: not signed off.** The block is routed and streamed at full size,
+and a whole sign-off run has been made on a routed layout (`runs/signoff_1.rst`);
+its misses and the items still open are listed below and in
+`signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 342fff9. Outline: die 245.484 x
+155.520 um (38,178 um2), core 241.164 x 151.200 um (36,464 um2), from
+(cell area 15,204.7 + macro area 7,325.6 um2) / 0.62 at 1.6:1.
 
 ## Targets
 
-Figures from commit bae4a64 (run 8 of `runs/README.rst`, the CI flow on a clean clone) unless a row says otherwise.
+Layout figures are from run 30 of `runs/README.rst` (commit f244a3d, the
+flow as CI runs it), sign-off figures from the first whole sign-off run on
+layout run 25 (`runs/signoff_1.rst`), and bench figures from the bench at
+commit 342fff9, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 714 ps, slack >= 0 | -17.0 ps worst slack, TNS -200 ps, at placement with ideal clocks and 5% OCV (within the 36 ps allowed at placement); not routed, not signed off | `make place` in CI |
-| Hold at SS and FF | slack >= 0 | not measured (no clock tree yet) | |
-| Ring clock | 10 ns, asynchronous | constrained; crossings bounded by `set_max_delay` | early sign-off in CI |
-| Uncertainty, derates, port budgets, driver and load | as the limits | sdc, constrained and exceptions pass in both modes | early sign-off in CI |
-| Modes | `func`, `shift` | both constrained | early sign-off in CI |
-| Outline | near 1.6:1, 62% | core 308.18 x 192.78 um (1.599:1), 61.9% at the floorplan | `make floorplan` in CI |
-| Layers | signals M1 to M7 | no signal shape above M7 (placed design only) | `make check-floorplan` in CI |
-| Static IR drop | 3% per rail | not measured | |
+| Core clock, setup at SS | 714 ps, slack >= 0 | +2.2 ps after extraction (flow, run 30); sign-off's func SS setup +75.4 ps on run 25 | `make check-route`; sign-off run 1 |
+| Hold at SS and FF | slack >= 0 | FF +9.7 ps, SS +28.5 ps (run 30), 3,399 hold buffers; sign-off run 1: func FF +6.4 ps, shift removal -37.1 ps at SS (SDC mended since, not re-run) | `make check-route`; sign-off run 1 |
+| Ring clock | 10 ns, asynchronous | crossings listed and passing in sign-off | sign-off run 1 |
+| Uncertainty, derates, port budgets, driver and load | as the limits | sdc, constrained and exceptions pass on the placed design | `make early` in CI |
+| Modes | `func`, `shift` | both timed at SS, TT and FF | sign-off run 1 |
+| Outline | near 1.6:1, 62% | core 1.595:1, 61.79% at the floorplan (69 to 70% after placement, repair and the tree) | `make check-layout` |
+| Layers | signals M1 to M7, power M8 and M9 | routing passes with the top layer at M7; supply pins on M9 | sign-off run 1; `make check-layout` |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 2.49% (estimate: the macros' power is the 2.5 mW each that the limits give) | sign-off run 1 |
 | Decode latency | at most 18 cycles | 18 cycles (17 for a 16-block burst) | bench run `latency` |
 | Encode throughput | at least 3.8 samples a lane cycle | 4.000 | bench run `workload` |
-| Decode throughput | at least 3.8 samples a lane cycle | 3.932 | bench run `workload` |
-| SLVT share | at most 32% | 8.4% of placed instances (the routed-netlist audit is not written yet) | `make place` in CI |
-| Off-list instances | 0 in the routed netlist | not audited; synthesis and placement read only the restricted library | |
-| Size | about 80,000 placed instances | 201,114 placed, 184,629 synthesized, at `LANES` = 2 | `make place` in CI |
-| Equivalence | placed netlist equal to the RTL | proved (exit 0) | `make equivalence` in CI |
-| Scan | 16 chains, `ring_clk` alone on chain 15 | 16 chains, 39,635 scan flops; the shift simulation passed on an earlier netlist of the same flow | `make check-floorplan`, `make scan-shift` |
-| Reset | no control output unknown | passes in both input variants | `make xcheck` |
+| Decode throughput | at least 3.8 samples a lane cycle | 3.992 | bench run `workload` |
+| SLVT share | at most 32% | 8.67% of 120,486 instances | `make audit-cells` |
+| Off-list instances | 0 in the routed netlist | 0 | `make audit-cells` |
+| Clock insertion and skew | port registers within 30 ps of the mean | `clk` 247.8 to 276.8 ps at SS (mean 256.1), 153.3 to 174.2 ps at FF; memories 15 to 30 ps early by plan | `make check-clocks` |
+| Size | about 80,000 placed instances | 120,486 at the end of the flow (112,800 after placement), 105,045 synthesized, at `LANES` = 1 | run 30 |
+| Equivalence | routed netlist equal to the RTL | proved | `make equivalence` in CI; sign-off equiv passes |
+| Scan | 16 chains | 15 chains of 1,433 or 1,434 flops on `clk`, `ring_clk` alone on chain 15 (1,750) | `make check-floorplan` |
+| Coverage | 90% of lines and branches | about 99.4% of lines, 99.5% of branches | sign-off run 1, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI |
+| DRC and LVS | clean | LVS passes; DRC: 127 M6.W.2 markers mended since, 2 V0.M1.AUX.3 markers open | sign-off run 1 |
+
+Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Open and closed items
 
 Closed:
 
-- Specification, interface, design review table and protocol models (the
-  header cache, conflict table and response order were model-checked
-  before their RTL; six findings are in the specification and in the
-  header cache's unit bench).
-- Reference model and vectors; full RTL at `LANES` = 2, chosen from the
-  first synthesis (`runs/sizing.rst`); self-checking testbench, all twelve
-  runs passing, catching 28 of 30 mutants; restricted library; constraints
-  by mode; flow through placement, with placed timing within 5% of the
-  period; equivalence of the placed netlist.
+- Specification, interface, design review tables (rows R1 to R12, P1 to
+  P6, Q1 to Q25) and protocol models; reference model and vectors.
+- Full RTL at `LANES` = 1 with its queues sized for one lane
+  (`runs/sizing.rst`), frozen; the self-checking bench passes all twelve
+  runs from reset and from random starts (gate simulation in sign-off).
+- Flow from synthesis to GDS at full size: clock tree, hold repair, routing
+  with no overflow and no router violation, extraction, KLayout merge;
+  route gates and equivalence of the routed netlist in CI.
+- Hand-off views (`make handoff`) and `doc/integration.rst`.
 - Own checks: cell list, model vectors, floorplan and scan targets, scan
-  shift through every chain, four-state reset.
+  shift through every chain, four-state reset, routed-netlist audit,
+  utilization, clocks, outline, route gates.
 
-Open (each also in `signoff/pending`):
+Open (each also in `signoff/pending`, with its figure):
 
-- Size: 201,114 placed instances against the planned 80,000, and 184,629
-  synthesized cells against the 110,000 at which one level is known to fit
-  a whole sign-off run on this machine. Most of the excess is the control
-  units' storage.
-- Clock tree, hold repair, routing, GDS, hand-off views and the whole
-  sign-off run: not done, so hold, IR drop, DRC, LVS and the routed-netlist
-  audit are unmeasured.
-- Review of the later changes (`doc/design_review.rst`): the payload
-  buffer's margin at 384 bits (Q1), a set clear racing an install (Q3) and
-  a lone ring word after a mid-frame ring reset (Q6).
-- The bypass run with seed 2 fails when every register starts at random,
-  so some register it depends on has no reset.
+- Sign-off: the whole run was made on layout run 25. Its misses on
+  electrical (port buffers), removal in scan shift, the register-by-register
+  RTL comparison and DRC M6.W.2 have fixes in the flow, the shift SDC and the
+  sign-off configuration that a whole run has not judged yet. DRC
+  V0.M1.AUX.3 (2 markers inside standard cells where the router's M1 meets
+  a cell's V0) has no fix.
+- Size: 120,486 instances against the planned 80,000, with `LANES` below
+  its range.
+- Review rows Q18 (payload buffer margin above a NoC latency of 43 cycles),
+  Q19 and Q20 (fill starvation and install merge, which the RTL appears to
+  prevent but no test shows) and Q17 (the Floorplan section of the
+  specification still describes two lanes).
 
 Notes:
 
 - Decode latency sits exactly at its limit of 18 cycles.
-- Mutants run in CI (28 of 30 caught over all modules, 14 of 20 in control
-  logic, against bars of 26 and 14); coverage is not yet part of CI.
-- Flat timing across a hierarchy does not apply, since the block is one
-  level.
+- Setup at the end of the flow has 2.2 ps of margin.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, protocol models |
+| `doc/` | specification, interface, design review, protocol models, integration |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench; `tb/unit/` unit benches; `tb/models/` macro models |
 | `model/` | reference model of the block format; `model/protocol/` Murphi models |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `library/` | restricted library generator and the committed cell list |
 | `constraints/` | SDC by mode |
-| `flow/` | one Tcl script per layout stage |
+| `flow/` | one Tcl script per layout stage, the GDS merge and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run records and the layout picture |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -97,20 +110,25 @@ Notes:
 ## Building and testing
 
 The tools this project needs: the synthesis, place-and-route, simulation and
-equivalence tools named in `tools/README.rst`, OpenROAD (pictures and the
-floorplan check), Verilator, Yosys, Python 3, tclsh, and the machine's
-sign-off command `signoff`, which is the project's sign-off. Only its
-`SIGNOFF PASS` counts as signed off.
+equivalence tools named in `tools/README.rst`, OpenROAD (pictures, the
+floorplan check, the route gates and the layout checks), KLayout (the GDS
+merge), Verilator, Yosys, Python 3, tclsh, and the machine's sign-off command
+`signoff`, which is the project's sign-off. Only its `SIGNOFF PASS` counts as
+signed off.
 
 The test command, which CI runs (`.ci/run`), is
 
     make ci
 
 It checks the cell list and the model vectors, runs
-`signoff run signoff/pepino_rfc.toml --only lock,design,bench,mutants`, builds the
-layout at full size as far as the flow goes (placement), holds it to the
-floorplan and scan targets (`make check-floorplan`), runs
-`signoff run --early` on the placed design, and proves the placed netlist
-equal to the RTL. Other targets: `make model` (protocol models, outside CI),
-`make unit` (unit benches), `make picture`, `make signoff` (the whole
-sign-off run).
+`signoff run signoff/pepino_rfc.toml --only lock,design,bench,coverage,mutants`,
+builds the layout at full size through detailed routing to the GDS, holds
+the placed design to the floorplan and scan targets (`make check-floorplan`),
+runs `signoff run --early` on the placed design, runs the route gates
+(`make check-route`: unconstrained endpoints, unmatched constraints, macros,
+supplies, unrouted nets, router violations and slack, against
+`signoff/pending`), and proves the routed netlist equal to the RTL. Other
+targets: `make model` (protocol models, outside CI), `make unit` (unit
+benches), `make picture`, `make handoff` (the hand-off views into
+`build/handoff/`), `make check-layout` (audit, utilization, clocks, outline),
+`make signoff` (the whole sign-off run and the own checks).
