@@ -76,8 +76,8 @@ First review
    * - R11
      - An SRAM clock built 50 ps early at SS is only 28 ps early at FF, so most SRAM inputs need a hold buffer.
      - minor
-     - The instance estimate counts the hold buffers.
-     - first clock-tree run in ``runs/``
+     - The instance estimate counts the hold buffers. The memories are clocked 18 to 29 ps before the registers' mean at SS and 10 to 21 ps at FF, and in layout run 30 hold repair added 2,542 buffers, 183 of them before the 992 memory inputs, and 3,399 in all with those of global route.
+     - layout runs 15, 16 and 30 (``runs/layout.rst``, ``hold.rpt``)
    * - R12
      - A frame 864 samples wide ends each row with a partial block, which gets SLVERR.
      - minor
