@@ -48,5 +48,28 @@ Four checks failed, each with its cause and what followed:
   keeps six rows of cuts, which makes its M6 pad 0.454 um tall. The
   ``V0.M1.AUX.3`` markers are not mended yet.
 
-The clocks, mutants, sdc, constrained and exceptions checks had not ended
-when this record was written; the second run's record gives them.
+The run ended in about 2 h 15 min with ``SIGNOFF FAIL``: 23 checks
+passed, and rtl, drc, slack, electrical, exceptions and record failed.
+Clocks (16 of 16), sdc (21 of 21), constrained (19 of 19), mutants and
+goals passed. The last checks (sdc, constrained, exceptions) waited on
+sign-off's timing audit of each mode and corner, which ran from about the
+45th minute to the end. Its main
+figures::
+
+    setup_slack_ns=0.021333 hold_slack_ns=-0.037147 power_mw=128.42
+    die_area_um2=37953 core_area_um2=36244 wire_length_um=9.2346e+05
+    bench_encode_samples_per_lane_cycle=4 bench_decode_samples_per_lane_cycle=3.992
+    bench_decode_latency_cycles=18
+
+The mutants check caught enough, and listed its survivors (such as a stuck
+bit of the decoder's prefix window and a stuck high-bits compare of the
+write classifier). Two more failures:
+
+- exceptions: ``set_max_delay at constraints/pepino_rfc_shift.sdc:55`` has
+  no reason. The shift SDC was edited while the run went on (the reset
+  block above was added), so the check read line 55 of the new file for an
+  exception of the old one, whose reason stood right above it. Every
+  exception of the committed SDC has its reason; a whole run has not shown
+  it yet.
+- record: ``runs/signoff.csv`` has no row, since the run was made without
+  ``--record``.
