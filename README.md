@@ -48,8 +48,8 @@ commit 342fff9, unless a row says otherwise.
 | Size | about 80,000 placed instances | 120,486 at the end of the flow (112,800 after placement), 105,045 synthesized, at `LANES` = 1 | run 30 |
 | Equivalence | routed netlist equal to the RTL | proved | `make equivalence` in CI; sign-off equiv passes |
 | Scan | 16 chains | 15 chains of 1,433 or 1,434 flops on `clk`, `ring_clk` alone on chain 15 (1,750) | `make check-floorplan` |
-| Coverage | 90% of lines and branches | about 99.4% of lines, 99.5% of branches | sign-off run 1, CI |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI |
+| Coverage | 90% of lines and branches | 99.40% of lines, 99.48% of branches | CI on a clean clone of 40232b7 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI on a clean clone of 40232b7 |
 | DRC and LVS | clean | LVS passes; DRC: 127 M6.W.2 markers mended since, 2 V0.M1.AUX.3 markers open | sign-off run 1 |
 
 Flat timing across a hierarchy does not apply: the block is one level.
@@ -127,7 +127,9 @@ the placed design to the floorplan and scan targets (`make check-floorplan`),
 runs `signoff run --early` on the placed design, runs the route gates
 (`make check-route`: unconstrained endpoints, unmatched constraints, macros,
 supplies, unrouted nets, router violations and slack, against
-`signoff/pending`), and proves the routed netlist equal to the RTL. Other
+`signoff/pending`), and proves the routed netlist equal to the RTL. On a
+clean clone of 40232b7 with an empty HOME it passed in 30 minutes on this
+machine. Other
 targets: `make model` (protocol models, outside CI), `make unit` (unit
 benches), `make picture`, `make handoff` (the hand-off views into
 `build/handoff/`), `make check-layout` (audit, utilization, clocks, outline),
