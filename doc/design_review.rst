@@ -150,7 +150,7 @@ requirements and the plan alone. Its findings are rows Q17 to Q25.
    * - Q1
      - At 320 and 384 bits nearly every block is two beats, so six buffered beats cover a credit loop of 48 cycles. If the loop is the NoC's 46 cycles plus the block's own five stages, a lane idles 3 cycles in 51 and decodes 3.76 samples a cycle.
      - serious
-     - Open. The workload run measures 3.932 on its mix of budgets; a run at 384 bits alone, and an eight-beat buffer (3.988 in a trial), are the next step.
+     - Open. At the testbench's NoC of 40 cycles the block decodes 3.992 in the workload run (320 bits) and 3.984 at 384 bits, measured on a copy of the bench with the budget set by hand. With every block two beats at 384 bits it falls to 3.912 at 44 cycles and 3.752 at 46. Eight beats give 3.992 at 46 cycles for about 2,960 more cells. Seven would need a wider credit counter, since the check of the count plus a block's beats against the depth wraps in three bits.
      - open item ``decode_buffer_margin``
    * - Q2
      - The credit return was specified as a beat leaving the buffer, so a beat that bypasses the empty buffer would never return its credit and a lane would hang after six.
