@@ -29,7 +29,7 @@ report_worst_slack -min
 global_route -start_incremental
 # Setup and hold in one call, since hold repair on its own resized cells on
 # paths that setup needed
-repair_design
+repair_design_with_scan
 repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -50,6 +50,15 @@ proc read_sdc_after_tree {} {
     set_propagated_clock [all_clocks]
 }
 
+# Design repair with the scan enable tree included. The functional SDC holds
+# scan_en at 0, which hides its nets from repair_design, while sign-off
+# holds their slew to the limit in every mode.
+proc repair_design_with_scan {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 proc save_checkpoint {name} {
     write_db $::results_dir/$name.odb
     write_def $::results_dir/$name.def

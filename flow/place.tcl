@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 global_placement -density $place_density -timing_driven -incremental
 
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
@@ -21,7 +21,7 @@ detailed_placement
 # without regard to the slice fences, and legalization moves those that land
 # in a fence out of it, up to 115 um from where the repair timed them.
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
