@@ -50,19 +50,20 @@ L4e  4      placement    -149.1    -166,296    \-         \-    \-   7.8%  269,6
 28   1      final        +10.1     0.0         +7.9       2     0    9.3%  119,727  36,464      layout.rst
 29   1      final        -4.5      -4.5        +9.2       n/r   0    8.7%  120,405  36,464      layout.rst
 30   1      final        +2.2      0.0         +9.7       2     0    8.7%  120,486  36,464      layout.rst
+31   1      final        +1.3      0.0         +7.1       1     0    9.2%  119,496  36,464      layout.rst
 ===  =====  ===========  ========  ==========  =========  ====  ===  ====  =======  ==========  =============
 
 Run 9 is the CI flow on a clean clone of d6217bc, whose RTL and flow equal
-run 8's; it repeats run 8 exactly. Runs 10 to 30 are the one-lane runs that
+run 8's; it repeats run 8 exactly. Runs 10 to 31 are the one-lane runs that
 took the block through the clock tree and routing (``layout.rst``); run 11
 only moved settings and repeated run 10, and is left out. Runs 20 and 22
 stopped early: run 20 at the router's pin access, run 22 at hold repair
 (its slack is global route's). The committed picture
-(``pepino_rfc_placed.png``) is of run 30's placement, and run 30 is the
-flow at the frozen RTL (commit f244a3d). Cells are placed
+(``pepino_rfc_placed.png``) is of run 31's placement. Runs 30 and 31 are
+the flow at the frozen RTL (commits f244a3d and 40cbb19). Cells are placed
 instances without taps, fillers and macros, after placement up to run 24
 and at the end of the flow from run 25 on. Core is the core
 area of the run's floorplan, where it was recorded (n/r where it was not). The synthesis counts
 behind the choice of ``LANES`` are in ``sizing.rst``, the whole sign-off
-runs in ``signoff_1.rst``, and the own checks of
+runs in ``signoff_1.rst`` and ``signoff_2.rst``, and the own checks of
 scan and reset in ``dft_checks.rst``.

@@ -115,6 +115,12 @@ grid, run 29 ended at -4.5 ps on one path after extraction::
 Global route had estimated +1.2 ps on it. Repair at global route now aims
 15 ps above zero, and run 30 ends at +2.2 ps with hold at +9.7 ps (FF).
 
+The second whole sign-off run (``signoff_2.rst``) found 43 scan-enable
+pins over the 0.32 ns slew limit. The functional SDC holds ``scan_en`` at
+0, which hid its tree from design repair, so placement and global route now
+repair with ``scan_en`` free. Run 31 ends at +1.3 ps of setup and +7.1 ps
+of hold at FF, and sign-off's electrical check passes on it.
+
 =====================  =======  =======  =======  =======  =======  =======
 Figure                 Run 17   Run 19   Run 22   Run 26   Run 27   Run 28
 =====================  =======  =======  =======  =======  =======  =======

@@ -11,12 +11,12 @@ register stages. The block is implemented flat on ASAP7 with a restricted
 cell list, at 1.4 GHz, with `LANES` = 1 encode/decode lane and 10 SRAM
 macros.
 
-![Placed layout, run 30](runs/pepino_rfc_placed.png)
+![Placed layout, run 31](runs/pepino_rfc_placed.png)
 
 **Status: not signed off.** The block is routed and streamed at full size,
-and a whole sign-off run has been made on a routed layout (`runs/signoff_1.rst`);
-its misses and the items still open are listed below and in
-`signoff/pending`.
+and two whole sign-off runs have been made on routed layouts
+(`runs/signoff_1.rst`, `runs/signoff_2.rst`); their misses and the items
+still open are listed below and in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 342fff9. Outline: die 245.484 x
 155.520 um (38,178 um2), core 241.164 x 151.200 um (36,464 um2), from
@@ -24,33 +24,34 @@ its misses and the items still open are listed below and in
 
 ## Targets
 
-Layout figures are from run 30 of `runs/README.rst` (commit f244a3d, the
-flow as CI runs it), sign-off figures from the first whole sign-off run on
-layout run 25 (`runs/signoff_1.rst`), and bench figures from the bench at
-commit 342fff9, unless a row says otherwise.
+Layout figures are from run 31 of `runs/README.rst` (commit 40cbb19, the
+flow as CI runs it) or run 30 where a row says so, sign-off figures from
+the second whole sign-off run on layout run 30 (`runs/signoff_2.rst`), and
+bench figures from the bench at commit 342fff9, unless a row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 714 ps, slack >= 0 | +2.2 ps after extraction (flow, run 30); sign-off's func SS setup +75.4 ps on run 25 | `make check-route`; sign-off run 1 |
-| Hold at SS and FF | slack >= 0 | FF +9.7 ps, SS +28.5 ps (run 30), 3,399 hold buffers; sign-off run 1: func FF +6.4 ps, shift removal -37.1 ps at SS (SDC mended since, not re-run) | `make check-route`; sign-off run 1 |
-| Ring clock | 10 ns, asynchronous | crossings listed and passing in sign-off | sign-off run 1 |
+| Core clock, setup at SS | 714 ps, slack >= 0 | +1.3 ps after extraction (flow, run 31); sign-off's slack check passes in both modes at SS, TT and FF on run 30 | `make check-route`; sign-off run 2 |
+| Hold at SS and FF | slack >= 0 | FF +7.1 ps, SS +29.5 ps (run 31); run 30 had 3,399 hold buffers, 183 before memory inputs; sign-off's hold and removal pass on run 30 | `make check-route`; sign-off run 2 |
+| Ring clock | 10 ns, asynchronous | crossings listed and passing in sign-off | sign-off run 2 |
 | Uncertainty, derates, port budgets, driver and load | as the limits | sdc, constrained and exceptions pass on the placed design | `make early` in CI |
-| Modes | `func`, `shift` | both timed at SS, TT and FF | sign-off run 1 |
+| Modes | `func`, `shift` | both timed at SS, TT and FF | sign-off run 2 |
 | Outline | near 1.6:1, 62% | core 1.595:1, 61.79% at the floorplan (69 to 70% after placement, repair and the tree) | `make check-layout` |
 | Layers | signals M1 to M7, power M8 and M9 | routing passes with the top layer at M7; supply pins on M9 | sign-off run 1; `make check-layout` |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 2.49% (estimate: the macros' power is the 2.5 mW each that the limits give) | sign-off run 1 |
+| Static IR drop | 3% per rail | VSS 3.07% on run 30, over the limit (run 25 read VDD 2.01%, VSS 2.49%); estimates, since the macros' power is the 2.5 mW each that the limits give | sign-off runs 1 and 2 |
 | Decode latency | at most 18 cycles | 18 cycles (17 for a 16-block burst) | bench run `latency` |
 | Encode throughput | at least 3.8 samples a lane cycle | 4.000 | bench run `workload` |
 | Decode throughput | at least 3.8 samples a lane cycle | 3.992 | bench run `workload` |
-| SLVT share | at most 32% | 8.67% of 120,486 instances | `make audit-cells` |
-| Off-list instances | 0 in the routed netlist | 0 | `make audit-cells` |
-| Clock insertion and skew | port registers within 30 ps of the mean | `clk` 247.8 to 276.8 ps at SS (mean 256.1), 153.3 to 174.2 ps at FF; memories 15 to 30 ps early by plan | `make check-clocks` |
-| Size | about 80,000 placed instances | 120,486 at the end of the flow (112,800 after placement), 105,045 synthesized, at `LANES` = 1 | run 30 |
+| SLVT share | at most 32% | 8.67% of 120,486 instances (run 30) | `make audit-cells` |
+| Off-list instances | 0 in the routed netlist | 0 (run 30) | `make audit-cells` |
+| Clock insertion and skew | port registers within 30 ps of the mean | `clk` 247.8 to 276.8 ps at SS (mean 256.1), 153.3 to 174.2 ps at FF (run 30); memories 15 to 30 ps early by plan; sign-off's clocks check passed on run 25 | `make check-clocks` |
+| Size | about 80,000 placed instances | 119,496 at the end of the flow, 105,045 synthesized, at `LANES` = 1 | run 31 |
 | Equivalence | routed netlist equal to the RTL | proved | `make equivalence` in CI; sign-off equiv passes |
 | Scan | 16 chains | 15 chains of 1,433 or 1,434 flops on `clk`, `ring_clk` alone on chain 15 (1,750) | `make check-floorplan` |
 | Coverage | 90% of lines and branches | 99.40% of lines, 99.48% of branches | CI on a clean clone of 40232b7 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI on a clean clone of 40232b7 |
-| DRC and LVS | clean | LVS passes; DRC: 127 M6.W.2 markers mended since, 2 V0.M1.AUX.3 markers open | sign-off run 1 |
+| DRC and LVS | clean | LVS passes; DRC: 5 V0.M1.AUX.3 markers open (the M6.W.2 markers of run 25 are gone) | sign-off run 2 |
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
@@ -73,23 +74,26 @@ Closed:
 
 Open (each also in `signoff/pending`, with its figure):
 
-- Sign-off: the whole run was made on layout run 25. Its misses on
-  electrical (port buffers), removal in scan shift, the register-by-register
-  RTL comparison and DRC M6.W.2 have fixes in the flow, the shift SDC and the
-  sign-off configuration that a whole run has not judged yet. DRC
-  V0.M1.AUX.3 (2 markers inside standard cells where the router's M1 meets
-  a cell's V0) has no fix.
-- Size: 120,486 instances against the planned 80,000, with `LANES` below
+- Sign-off on the final layout: the second whole run (layout run 30)
+  failed on electrical slew (43 scan-enable pins, mended in run 31 and
+  passing there), static IR drop on VSS (3.07% against 3%) and DRC
+  V0.M1.AUX.3 (5 markers inside standard cells where the router's M1 meets
+  a cell's V0). Its rtl, clocks, sdc, constrained and exceptions checks had
+  not ended when this README was written; the first run passed clocks, sdc
+  and constrained on run 25.
+- Size: 119,496 instances against the planned 80,000, with `LANES` below
   its range.
-- Review rows Q18 (payload buffer margin above a NoC latency of 43 cycles),
-  Q19 and Q20 (fill starvation and install merge, which the RTL appears to
-  prevent but no test shows) and Q17 (the Floorplan section of the
-  specification still describes two lanes).
+- Review rows Q18 (payload buffer margin above a NoC latency of about 45
+  cycles), Q19 and Q20 (fill starvation and install merge, which the RTL
+  appears to prevent but no test shows).
 
 Notes:
 
 - Decode latency sits exactly at its limit of 18 cycles.
-- Setup at the end of the flow has 2.2 ps of margin.
+- Setup at the end of the flow has 1.3 ps of margin.
+- A slew gate in `make check-route` (scan-enable tree free) crashed OpenROAD
+  when tried, so the route gates do not check slew; sign-off's electrical
+  check does.
 
 ## Layout of the repository
 
