@@ -11,9 +11,9 @@ to place, connect, time and test the block. The behaviour at the ports and
 registers is in *Pepino-RFC interface*, and the floorplan and clocking are
 derived in *Pepino-RFC specification*.
 
-Figures below were read on the final layout of the flow unless they name
-another stage. No sign-off run has been made on that layout yet, so the
-figures that only sign-off gives are marked as not measured.
+Figures below were read on the final layout of layout run 30 (frozen RTL)
+unless they name another stage. The sign-off runs on it are recorded in
+``runs/``, and the block is not signed off yet (see the README).
 
 Block
 =====
@@ -21,14 +21,14 @@ Block
 ===========================  ==============================================
 Item                         Value
 ===========================  ==============================================
-Outline (die)                244.890 x 154.980 um, long side east-west
-Core                         240.570 x 150.660 um (1.597:1), 2.16 um margin
-Utilization                  61.9% at the floorplan (cells and macros over
+Outline (die)                245.484 x 155.520 um, long side east-west
+Core                         241.164 x 151.200 um (1.595:1), 2.16 um margin
+Utilization                  61.8% at the floorplan (cells and macros over
                              the core)
 Macros                       2 ``fakeram7_64x256`` (tile buffers),
                              4 ``fakeram_256x64`` and 4 ``fakeram7_256x32``
                              (header cache)
-Standard-cell instances      117,361, 9.07% of them SLVT
+Standard-cell instances      120,486, 8.67% of them SLVT
 Signal layers                M1 to M7
 Supply layers                rails on M1 and M2, straps on M5, M6, M8 and
                              M9, pins on M9
@@ -293,7 +293,8 @@ whole outline, so the top routes nothing across the block, and its M9
 supply wiring must land on these pins.
 
 The static drop must stay within 3% of the supply on each rail, fed at the
-M9 pins, with 2.5 mW in each macro. It is not measured yet.
+M9 pins, with 2.5 mW in each macro. Sign-off read 3.07% on VSS for layout
+run 30, over that limit, so the grid is still open (``signoff/pending``).
 
 Scan and test mode
 ==================
@@ -305,7 +306,7 @@ synchronizers is a scan flop, stitched into 16 chains from ``scan_in[k]`` to
 =======  ============  ===================
 Chain    Clock         Scan flops
 =======  ============  ===================
-0 to 14  ``clk``       1,422 or 1,423 each
+0 to 14  ``clk``       1,433 or 1,434 each
 15       ``ring_clk``  1,750
 =======  ============  ===================
 
@@ -326,17 +327,18 @@ Clock insertion delay
 =====================
 
 The block's registers see each clock after the insertion delay of the
-block's own tree. The memories' clock pins hang on leaves of the register
-tree, not on a tree of their own. Figures without OCV derates, from the
+block's own tree. Each memory's clock pin has a buffer of its own one level above
+the nearest leaf of the register tree, so the memories are clocked a little
+before the registers. Figures without OCV derates, from the
 clock check on the final layout with its extracted SPEF:
 
 ============  ======  ========================  ========  ==============
 Clock         Corner  Flops, mean (range)       Skew      Memories
 ============  ======  ========================  ========  ==============
-``clk``       SS      253 ps (245 to 261)       16 ps     220 to 233 ps
-``clk``       FF      153 ps (144 to 161)       16 ps     130 to 142 ps
-``ring_clk``  SS      242 ps (239 to 244)       5 ps      \-
-``ring_clk``  FF      147 ps (145 to 149)       5 ps      \-
+``clk``       SS      256 ps (248 to 277)       29 ps     222 to 238 ps
+``clk``       FF      159 ps (153 to 174)       21 ps     137 to 149 ps
+``ring_clk``  SS      263 ps (261 to 265)       4 ps      \-
+``ring_clk``  FF      155 ps (153 to 157)       4 ps      \-
 ============  ======  ========================  ========  ==============
 
 Layout checks
@@ -367,7 +369,6 @@ Target                   Holds
 An instance here is a standard cell of the netlist, tie cells, clock and
 hold buffers included, as in the run table's cell counts. On the final
 layout the cell audit, the clock check and the outline check pass, with no
-instance off the list and 9.07% SLVT, and the utilization is 61.9% on the
-floorplan. The same ratio is 68.4% on the placed layout and 69.8% on the
-final one, because scan, the clock tree and repair add cells, so the check
+instance off the list and 8.67% SLVT, and the utilization is 61.8% on the
+floorplan. The same ratio is about 70% on the final layout, because scan, the clock tree and repair add cells, so the check
 is judged on the floorplan, which holds the netlist as synthesized.
