@@ -17,7 +17,8 @@ Fixed since the first run, as this run shows::
 
 Passed as well: lock, size, design, structure, placement, grid, equiv,
 bench, crossings, coverage, LVS, parasitics, corners, power, macros,
-gatesim, routing and mutants.
+gatesim, routing, mutants and rtl, the last with the ``[[retimed]]``
+registers resting on its random runs.
 
 New or remaining misses, each listed in ``signoff/pending`` where it is
 still open:

@@ -78,9 +78,9 @@ Open (each also in `signoff/pending`, with its figure):
   failed on electrical slew (43 scan-enable pins, mended in run 31 and
   passing there), static IR drop on VSS (3.07% against 3%) and DRC
   V0.M1.AUX.3 (5 markers inside standard cells where the router's M1 meets
-  a cell's V0). Its rtl, clocks, sdc, constrained and exceptions checks had
-  not ended when this README was written; the first run passed clocks, sdc
-  and constrained on run 25.
+  a cell's V0). Its rtl check passed; its clocks, sdc, constrained and
+  exceptions checks had not ended when this README was written, and the
+  first run passed clocks, sdc and constrained on run 25.
 - Size: 119,496 instances against the planned 80,000, with `LANES` below
   its range.
 - Review rows Q18 (payload buffer margin above a NoC latency of about 45
