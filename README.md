@@ -132,7 +132,7 @@ runs `signoff run --early` on the placed design, runs the route gates
 (`make check-route`: unconstrained endpoints, unmatched constraints, macros,
 supplies, unrouted nets, router violations and slack, against
 `signoff/pending`), and proves the routed netlist equal to the RTL. On a
-clean clone of 40232b7 with an empty HOME it passed in 30 minutes on this
+clean clone of f9cffbe with an empty HOME it passed in 30 minutes on this
 machine. Other
 targets: `make model` (protocol models, outside CI), `make unit` (unit
 benches), `make picture`, `make handoff` (the hand-off views into
