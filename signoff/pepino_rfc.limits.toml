@@ -101,3 +101,8 @@ min = 3.8
 [[goal]]
 figure = "bench_decode_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: 62% utilization at 1.6:1, long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 38178
