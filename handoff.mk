@@ -2,19 +2,28 @@
 
 include tools/handoff.mk
 
-.PHONY: handoff check-views audit-cells check-utilization check-clocks check-outline check-layout
+.PHONY: handoff check-views check-views-selftest handoff-doc audit-cells check-utilization check-clocks check-outline \
+	check-layout
 
-# Views of one layout stage, final unless HANDOFF_STAGE names another
+# Views of one layout stage, final unless HANDOFF_STAGE names another.
+# HANDOFF_RESULTS may name a layout built elsewhere, which make then reads
+# as it is; HANDOFF_COMMIT is the commit whose flow built it.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_STAGE ?= final
-HANDOFF_LAYOUT := $(RESULTS)/$(HANDOFF_STAGE)
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_LAYOUT := $(HANDOFF_RESULTS)/$(HANDOFF_STAGE)
+VIEWS_COMMIT := $(shell git describe --always --dirty --abbrev=7)
+HANDOFF_COMMIT ?= $(VIEWS_COMMIT)
+HANDOFF_RUN ?= unnamed layout run
+HANDOFF_SOURCE_NOTE ?= best routed layout, not signed off
 PLACED_STAGES := floorplan macros pins pdn scan_swap global_place scan_stitch place
 HANDOFF_TREE := $(if $(filter $(PLACED_STAGES),$(HANDOFF_STAGE)),0,1)
 VIEWS_SDC := $(HANDOFF_WORK)/views.sdc
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v .spef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc) \
-	$(HANDOFF)/pin_order.txt $(HANDOFF)/scan_chains.txt
+	$(HANDOFF)/pin_order.txt $(HANDOFF)/scan_chains.txt $(HANDOFF)/make_library.tcl $(HANDOFF)/cells.txt \
+	$(HANDOFF)/port_timing.rst
 # Only a routed stage has a GDS
 ifeq ($(HANDOFF_STAGE),final)
 HANDOFF_VIEWS += $(HANDOFF)/$(DESIGN).gds
@@ -22,6 +31,21 @@ endif
 
 VIEW_ENV = VIEW_DIR=$(abspath $(HANDOFF)) LAYOUT_DEF=$(abspath $(HANDOFF_LAYOUT)).def \
 	VIEWS_SDC=$(abspath $(VIEWS_SDC)) CLOCK_TREE=$(HANDOFF_TREE)
+
+# Source of the views, as the manifest and the hand-off README state it.
+# The flow key ties a layout to the flow inputs that built it.
+HANDOFF_SOURCE := $(HANDOFF_WORK)/source.txt
+
+$(HANDOFF_SOURCE): $(HANDOFF_WORK)/layout.key FORCE
+	mkdir -p $(@D)
+	{ echo "database: $(abspath $(HANDOFF_LAYOUT)).def"; \
+		echo "stage: $(HANDOFF_STAGE)"; \
+		echo "run: $(HANDOFF_RUN)"; \
+		echo "commit: $(HANDOFF_COMMIT)"; \
+		echo "views commit: $(VIEWS_COMMIT)"; \
+		echo "flow key: $$(cat $(HANDOFF_RESULTS)/stamps/$(HANDOFF_STAGE).key 2>/dev/null || echo not recorded)"; \
+		echo "status: $(HANDOFF_SOURCE_NOTE)"; } > $@.tmp
+	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
 # The key changes with the layout's content and the stage, so views of one
 # stage are never taken for another's
@@ -38,7 +62,8 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	! grep -q set_driving_cell $@ || { echo "$@: a driving cell is still set"; rm -f $@; exit 1; }
 
 # Abstract, netlist and parasitics
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef &: $(HANDOFF_WORK)/layout.key flow/views.tcl
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef &: $(HANDOFF_WORK)/layout.key flow/views.tcl \
+		| $(LIBRARY)/liberty_SS.list
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/$(DESIGN).gds
 	VIEW=layout $(VIEW_ENV) $(call run_view,$(HANDOFF_WORK)/layout.log)
@@ -56,25 +81,56 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).spe
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_LAYOUT).gds $(HANDOFF)/$(DESIGN).spef
 	cp $< $@
 
-$(HANDOFF)/pin_order.txt: $(RESULTS)/pin_order.txt
+$(HANDOFF)/pin_order.txt: $(HANDOFF_RESULTS)/pin_order.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/scan_chains.txt: $(RESULTS)/scan_chains.rpt
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_RESULTS)/scan_chains.rpt
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
-	{ echo "# $(DESIGN) views of $(HANDOFF_LAYOUT).def, stage $(HANDOFF_STAGE)"; \
+# Technology set-up script and cell list
+$(HANDOFF)/make_library.tcl: library/make_library.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cells.txt: library/cells.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# Timing at the ports, from the three models
+$(HANDOFF)/port_timing.rst: $(addprefix $(HANDOFF)/$(DESIGN)_,SS.lib TT.lib FF.lib) scripts/port_timing.py $(HANDOFF_SOURCE)
+	python3 scripts/port_timing.py --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --status "$(HANDOFF_SOURCE_NOTE)" \
+		-o $@ $(filter %.lib,$^)
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)
+	{ echo "# $(DESIGN) hand-off views"; sed 's/^/# /' $(HANDOFF_SOURCE); \
 		cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.tmp
 	mv $@.tmp $@
 
-handoff: $(HANDOFF)/manifest.txt
+$(HANDOFF)/README.txt: $(HANDOFF)/manifest.txt
+	{ echo "$(DESIGN) hand-off views"; echo; \
+		echo "These views were written from the $(HANDOFF_STAGE) stage of $(HANDOFF_RUN), the"; \
+		echo "$(HANDOFF_SOURCE_NOTE)."; echo; \
+		cat $(HANDOFF_SOURCE); echo; \
+		echo "manifest.txt holds the SHA-256 of every file. The block's integration"; \
+		echo "guide (doc/integration.rst at the views commit) describes each view."; } > $@
+
+handoff: $(HANDOFF)/README.txt
 	python3 scripts/check_views.py $(HANDOFF) $(DESIGN)
 	cat $<
 
 check-views:
 	python3 scripts/check_views.py $(HANDOFF) $(DESIGN)
+
+# The views check must fail on a model with one port dropped and on a pin
+# order with one bus narrowed, and pass on the views as they are
+check-views-selftest:
+	python3 scripts/check_views.py --selftest $(HANDOFF) $(DESIGN)
+
+# The port timing section of the integration guide, from the views
+handoff-doc: $(HANDOFF)/port_timing.rst
+	python3 scripts/port_timing.py --splice doc/integration.rst $<
 
 # Own checks of a layout, final unless CHECK_STAGE names another stage. The
 # utilization is judged on the floorplan, which holds the netlist as

@@ -12,8 +12,10 @@ registers is in *Pepino-RFC interface*, and the floorplan and clocking are
 derived in *Pepino-RFC specification*.
 
 Figures below were read on the final layout of layout run 30 (frozen RTL)
-unless they name another stage. The sign-off runs on it are recorded in
-``runs/``, and the block is not signed off yet (see the README).
+unless they name another run or stage. The sign-off runs on it are recorded
+in ``runs/``, and the block is not signed off yet (see the README). The
+hand-off views and the port timing are from layout run 31, the best routed
+layout so far, which has the same RTL, pins and scan chains.
 
 Block
 =====
@@ -173,14 +175,26 @@ free.
 Hand-off views
 ==============
 
-The views are built by make from one layout stage, the final one by
-default::
+The views are built by make from one stage of one layout, the final stage
+of ``build/pepino_rfc`` by default::
 
-    make handoff                        # views of the final layout
-    make handoff HANDOFF_STAGE=cts      # views of an earlier stage
-    make check-views                    # the consistency check alone
+    make handoff                                  # views of the final layout
+    make handoff HANDOFF_STAGE=cts                # views of an earlier stage
+    make handoff HANDOFF_RESULTS=DIR HANDOFF_COMMIT=40cbb19 \
+        HANDOFF_RUN="layout run 31"               # a layout built elsewhere
+    make check-views                              # the consistency check alone
+    make check-views-selftest                     # the check on bad copies
+    make handoff-doc                              # port timing into this document
 
-They are written into ``build/handoff/``:
+``HANDOFF_RESULTS`` names a layout folder that the flow wrote (its stage's
+DEF, ``pin_order.txt`` and ``scan_chains.rpt``), which make then reads as it
+is and never rebuilds. ``HANDOFF_COMMIT`` is the commit whose flow built the
+layout (the checked-out commit by default), ``HANDOFF_RUN`` names the run as
+the run records do (*Runs*), and ``HANDOFF_SOURCE_NOTE`` says whether the
+layout is the signed-off one. Its default is "best routed layout, not signed
+off", which must be changed only for a layout with a ``SIGNOFF PASS``.
+
+The views are written into ``build/handoff/``:
 
 ===========================  ===============================================
 File                         Contents
@@ -198,8 +212,18 @@ File                         Contents
 ``pin_order.txt``            every pin's edge, layer and position
 ``scan_chains.txt``          chain lengths and every scan flop's place and
                              polarity
-``manifest.txt``             stage, source DEF and SHA-256 of each file
+``make_library.tcl``,        technology set-up script and the cell list (see
+``cells.txt``                *Technology set-up and cell list*)
+``port_timing.rst``          the port timing table (see *Port timing*)
+``manifest.txt``             source of the views and SHA-256 of each file
+``README.txt``               source of the views, in words
 ===========================  ===============================================
+
+The manifest and the README name the source: the DEF, the stage, the run,
+the commit of the flow that built the layout, the commit of the views,
+the flow's content key of the stage and the sign-off status. The views
+delivered so far are from the final stage of layout run 31 (commit 40cbb19),
+the best routed layout, not signed off.
 
 The views are written from the stage's DEF by the place-and-route tool,
 one session a view (see ``tools/``). The layout session writes the
@@ -210,12 +234,13 @@ placement's estimates instead of an extraction.
 Each timing model is written in a session with only its own corner's
 Liberty loaded, since with several corners loaded every model gets the slow
 corner's clock-to-output and hides hold problems at the top. The models are
-written from the functional SDC without its ``set_driving_cell`` line, which
-make removes, because the model writer would count the clock port's driver
-into every arc. The models carry the block's clock insertion delay as their
-clock tree paths. They leave out exceptions given with ``-to`` or
-``-through`` (among them the bounds on the resets and on ``scan_out``), so
-those arcs can be tighter in the model than in the block.
+written from a copy of the functional SDC without its ``set_driving_cell``
+line (``build/handoff_work/views.sdc``), because the model writer would
+count the clock port's driver into every arc. The models carry the block's
+clock insertion delay as their clock tree paths. They leave out exceptions
+given with ``-to`` or ``-through`` (among them the bounds on the resets and
+on ``scan_out``), so those arcs can be tighter in the model than in the
+block.
 
 The SDC views are written by the timer after it has read the committed SDC
 on the layout with the tree's parasitics, so they read in any timer without
@@ -223,10 +248,117 @@ the sign-off procedures. They are long, because the exceptions to every
 register are written out pin by pin.
 
 After the views, ``make handoff`` runs ``scripts/check_views.py``. It fails
-when a file is missing or differs from the manifest, when the abstract, the
-netlist, the three models and the pin order do not hold the same ports
-with the same directions, or when a model was not written at its own
-corner's supply and temperature.
+when a file is missing or differs from the manifest, when the manifest does
+not name its source, when the abstract, the netlist, the three models and
+the pin order do not hold the same ports with the same directions and the
+same bus ranges (the netlist's and the models' declared ranges included),
+or when a model was not written at its own corner's supply and temperature.
+``make check-views-selftest`` runs the same check on three bad copies of the
+views, a TT model without the pin ``ring_in_valid``, a netlist that declares
+``link_in_data[286:0]`` and a pin order without ``scan_out[15]``, and passes
+only when each copy fails on the item it breaks and the views as they are
+pass.
+
+Port timing
+===========
+
+The tables below are written by ``scripts/port_timing.py`` from the three
+timing models, and ``make handoff`` writes the same text into
+``build/handoff/port_timing.rst``. Their first sentence names the run whose
+views they were read from. The models are written in mode ``func``, which
+holds ``scan_en`` and ``test_mode`` at 0, so those two ports have no arcs in
+them, and the timing of scan shift is the one that the ``shift`` SDC view
+gives. The closing layout is not made yet, so the figures are from layout
+run 31. Once it is, ``make handoff`` on it and then ``make handoff-doc``
+replace the generated text, and the line below is to name the closing run.
+
+Closing run: not made yet.
+
+.. begin generated port timing
+
+Generated by ``scripts/port_timing.py`` from the views of layout run 31
+(commit 40cbb19), the best routed layout, not signed off. Every figure is in
+ps, read from the timing models at 20 ps of transition on the clock and data
+pins and 5 fF on the outputs, and is the worst of the group's pins and of
+rise and fall.
+
+Inputs: setup is the time that data must arrive before the clock edge at the
+clock port, and hold the time that it must stay after it. A negative setup
+means that data may arrive after the edge, because the block's own clock
+tree delays the capturing registers. The block's SDC bounds the paths of the
+resets, ``scan_in`` and ``scan_out`` with ``set_max_delay`` instead of
+timing them against a clock, and the models leave out the bounds given with
+``-to`` or ``-through``, so the rows of those ports can be tighter than the
+block needs.
+
+=======================  ============  ====  ========  =======  ========  =======  ========  =======
+Ports                    Clock         Pins  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+=======================  ============  ====  ========  =======  ========  =======  ========  =======
+``s_axi_aw*``            ``clk``       72    55.3      166.4    20.6      130.2    2.5       112.9
+``s_axi_w*``             ``clk``       290   45.3      149.8    7.4       117.1    -7.0      102.7
+``s_axi_bready``         ``clk``       1     26.4      143.6    7.4       113.3    -1.9      98.8
+``s_axi_ar*``            ``clk``       72    23.4      132.7    -3.3      110.4    -17.4     100.1
+``s_axi_rready``         ``clk``       1     61.6      143.3    33.0      109.7    20.8      93.0
+``m_axi_awready``        ``clk``       1     49.7      130.3    28.4      101.5    19.5      88.3
+``m_axi_wready``         ``clk``       1     18.6      148.3    3.4       112.0    2.8       94.0
+``m_axi_b*``             ``clk``       11    8.9       137.6    -15.9     111.4    -25.4     98.5
+``m_axi_arready``        ``clk``       1     28.2      136.5    9.8       107.4    3.9       93.2
+``m_axi_r*``             ``clk``       268   16.3      140.2    -4.1      115.6    -14.9     104.3
+``link_in_data[287:0]``  ``clk``       288   -32.5     138.4    -42.1     115.2    -45.8     101.6
+``ring_in_*``            ``ring_clk``  17    282.2     104.9    173.8     93.0     111.7     87.0
+``ring_rst_n``           ``clk``       1     137.0     \-       84.2      \-       50.5      \-
+``ring_rst_n``           ``ring_clk``  1     -6.4      \-       -24.9     \-       -34.7     \-
+``scan_in[14:0]``        ``clk``       15    257.9     143.5    153.9     112.8    91.6      99.2
+``scan_in[15]``          ``ring_clk``  1     75.9      31.9     25.5      44.1     -0.8      52.1
+``rst_n``                ``clk``       1     467.6     \-       327.6     \-       250.4     \-
+=======================  ============  ====  ========  =======  ========  =======  ========  =======
+
+Without any arc in the models: ``scan_en``, ``test_mode``.
+
+Outputs: the latest (max) and earliest (min) clock-to-output delay from the
+clock edge at the clock port.
+
+========================  ============  ====  ======  ======  ======  ======  ======  ======
+Ports                     Clock         Pins  SS max  SS min  TT max  TT min  FF max  FF min
+========================  ============  ====  ======  ======  ======  ======  ======  ======
+``s_axi_awready``         ``clk``       1     486.2   379.9   366.4   279.4   298.8   222.5
+``s_axi_wready``          ``clk``       1     463.5   360.9   345.5   265.4   279.6   211.2
+``s_axi_b*``              ``clk``       9     517.8   344.3   378.6   248.2   300.5   193.8
+``s_axi_arready``         ``clk``       1     460.4   354.4   342.5   258.8   276.7   204.3
+``s_axi_r*``              ``clk``       266   477.5   345.8   352.5   249.6   282.7   195.1
+``m_axi_aw*``             ``clk``       74    478.4   337.1   360.0   251.6   294.4   200.5
+``m_axi_w*``              ``clk``       290   469.2   322.1   351.3   237.3   286.3   188.2
+``m_axi_bready``          ``clk``       1     468.7   329.7   351.1   243.3   286.3   194.4
+``m_axi_ar*``             ``clk``       74    466.7   324.9   348.2   239.6   283.0   190.7
+``m_axi_rready``          ``clk``       1     476.0   344.9   355.7   257.0   288.7   207.4
+``link_out_data[287:0]``  ``clk``       288   379.8   329.2   273.2   241.3   214.4   191.3
+``ring_out_*``            ``ring_clk``  17    841.1   549.9   581.7   396.5   433.2   307.1
+``scan_out[14:0]``        ``clk``       15    765.3   353.6   534.5   258.8   401.5   204.7
+``scan_out[15]``          ``ring_clk``  1     717.4   664.9   503.9   472.4   383.5   362.6
+========================  ============  ====  ======  ======  ======  ======  ======  ======
+
+Paths from the resets to outputs through gates alone (no register), max and
+min:
+
+=============================  ====  ======  ======  ======  ======  ======  ======
+Path                           Pins  SS max  SS min  TT max  TT min  FF max  FF min
+=============================  ====  ======  ======  ======  ======  ======  ======
+``ring_rst_n`` to ``m_axi_*``  5     424.1   373.7   304.1   266.5   237.2   205.7
+``rst_n`` to ``s_axi_*``       5     298.7   224.3   215.4   168.8   171.1   135.9
+``rst_n`` to ``m_axi_*``       5     242.3   206.5   185.4   156.2   154.2   128.4
+=============================  ====  ======  ======  ======  ======  ======  ======
+
+Clock tree paths of the models, from the clock port to the registers, min
+and max:
+
+============  ======  ======  ======  ======  ======  ======
+Clock         SS min  SS max  TT min  TT max  FF min  FF max
+============  ======  ======  ======  ======  ======  ======
+``clk``       168.1   231.7   129.5   181.2   107.1   152.1
+``ring_clk``  192.4   218.6   150.4   175.6   126.2   149.8
+============  ======  ======  ======  ======  ======  ======
+
+.. end generated port timing
 
 The two instances
 =================
@@ -234,31 +366,121 @@ The two instances
 Both instances use the same views. They are told apart only by their
 place on the register ring, so no strap or parameter differs between them.
 
-Ring
-----
+Orientation and placement
+-------------------------
+
+Both instances should be placed as built (R0). The block's pins are laid
+out for one direction of data: the link enters on the west edge and leaves
+on the east, the codec AXI is on the north edge and the NoC AXI on the
+south. A mirrored copy keeps its pins but moves them to other edges:
+
+===========  ====================  =================  =========================
+Orientation  Link                  ``s_axi_*``        Other changes
+===========  ====================  =================  =========================
+R0 (N)       west to east          north              none
+MY (FN)      east to west          north              ring and test pins on the
+                                                      east edge, AXI channels
+                                                      from east to west
+MX (FS)      west to east          south              ``link_in_data[287]`` at
+                                                      the top, ring and test
+                                                      pins above the link,
+                                                      ``clk`` and ``rst_n`` south
+R180 (S)     east to west          south              both of the above
+===========  ====================  =================  =========================
+
+Only R0 keeps the link running from west to east and the codec AXI on the
+north edge, so a mirrored copy needs a slot whose routers and codec
+interconnect face the other way. The timing models hold for every
+orientation, since mirroring changes no wire inside the block, but the top's
+routes to the pins change. Each instance should be placed with
+``place_macro``, which keeps its pins on the routing tracks. The M9 supply
+pins repeat at 21.6 um, so two R0 instances whose x positions differ by a
+multiple of 21.6 um sit under one top-level M9 grid.
+
+The ring and test pins of both R0 instances lie on their west edges, below
+the link. Stacked north and south with their west edges aligned, the two
+instances are joined by a ring wire about one block height long (156 um).
+Side by side, the wire from the western instance's ``ring_out_*`` to the
+eastern one's ``ring_in_*`` must go around the western instance, because
+the abstract obstructs every layer over it. Either fits the ring's 4 ns
+budgets at 100 MHz, and the link of two abutted instances passes straight
+through both at the same heights.
+
+Ring and hop count
+------------------
 
 The ring is a chain of nodes on ``ring_clk``. Firmware's controller drives
 the first node's ``ring_in_*``, each node's ``ring_out_*`` drives the next
 node's ``ring_in_*``, and the last node's ``ring_out_*`` returns to the
-controller with the answers. A frame is served by the node that receives it
-with a hop count of zero, and every node passes a frame on two ``ring_clk``
-cycles after it arrived. When the two instances are adjacent on the ring,
-the one nearer the controller is addressed with hop count 0 and the other
-with hop count 1. Both must take ``ring_clk`` from the controller's clock,
-because a frame passes from node to node without a synchronizer. The ring
-ports have 4 ns budgets on each side of the 10 ns period, and the top times
-the connection between the instances with their timing models.
+controller with the answers. The hop count is not strapped in the block.
+Firmware writes it into every frame (word 0, bits 14:11) as the number of
+nodes that lie between the controller and the node it addresses, and every
+node that passes the frame on decreases it by one. With the two instances
+alone on the ring, the instance whose ``ring_in_*`` the controller drives
+is addressed with hop count 0 and the other with hop count 1. Each further
+node ahead of them adds one, and 16 nodes can be addressed in all. A frame
+that returns with its done bit clear reached no node. Every node passes a
+frame on two ``ring_clk`` cycles after it arrived, so the round trip takes
+two cycles a node. Both instances must take ``ring_clk`` from the
+controller's clock, because a frame passes from node to node without a
+synchronizer. The top times the connection between the instances with
+their timing models.
 
-Range table
------------
+Resets
+------
 
-Each instance has its own 16 descriptors, written over the ring at
-addresses ``16n`` to ``16n+9`` of that instance, with the busy and enable
-flags at 256 and 257. Firmware programs the two instances independently,
-and they may mark the same buffers. Their header caches are not coherent,
-so before an instance reads a frame that the other one wrote, firmware disables
-and enables the descriptor in the reading instance, which clears its
-header cache.
+Both clocks must run while a reset is asserted, since the registers take the
+reset at their clock edges. At power-up the top asserts ``rst_n`` and
+``ring_rst_n`` together, holds both low for at least four ``clk`` cycles,
+and holds ``ring_rst_n`` low for at least four ``ring_clk`` cycles (40 ns).
+The NoC side of the block is reset only while both are low. The two may then
+be released in either order, because every descriptor comes out of the ring
+reset disabled, and all codec traffic passes through until firmware enables
+one.
+
+The ``ring_rst_n`` inputs of the two instances should come from one source.
+A node in reset sends nothing on and drops what it receives, so the ring is
+cut at that node. Firmware must send no frame until every node on the ring
+has left its reset, and after a ring reset it must program the range table
+again.
+
+Later resets follow *Pepino-RFC interface*. A core reset alone is given
+together with the codec engines', since it resets the codec side and keeps
+the configuration. Before a ring reset alone, firmware must stop the codec
+engines' traffic through that instance, because the reset disables every
+descriptor and later accesses to a compressed buffer then pass through
+uncompressed.
+
+Buffers that both instances reach
+---------------------------------
+
+Each instance has its own range table, written over the ring at addresses
+``16n`` to ``16n+9`` of that instance, with the busy and enable flags at
+256 and 257. Both instances reach the same memory, so firmware may mark one
+buffer in both. A buffer written through one instance should be read
+through the same instance. This is the normal case, and it needs no further
+care.
+
+A compressed buffer can still be read through the other instance, with the
+steps below, because both instances write the same format.
+
+1. The reading instance's descriptor of the buffer must hold exactly the
+   same base, limit, depth, budget and header base as the writing one's.
+2. Every write to the buffer through the writing instance must have had
+   its codec B response. A codec B follows the B of the block's header
+   write, so memory then holds both payload and header.
+3. The header caches are not coherent. Before the reading instance reads
+   blocks written through the other one, firmware disables and then
+   enables a descriptor in the reading instance, waiting after each write
+   until the enable flag at address 257 shows it. A rising enable clears the
+   whole header cache, and lookups wait for the 256 cycles that this takes.
+   While the descriptor is disabled, accesses of its buffer through that
+   instance pass through uncompressed, so the codec engines must not use it
+   there until it is enabled again.
+
+The two instances never order their accesses against each other, because
+each has its own conflict table. Firmware must therefore never let one
+instance read or write a block while the other writes it.
 
 Link
 ----
@@ -269,16 +491,6 @@ slot. The link enters on ``link_in_data`` at the west edge and leaves on
 two register stages without reset or logic. Bit ``n`` leaves at the height
 at which it entered, so the routers' wires cross the block in a straight
 band. Each side has 250 ps of the 714 ps period for the wire and the router.
-
-Placement
----------
-
-An instance can be placed as built (R0) or mirrored about its vertical axis
-(MY). Mirrored, the link enters on the east edge and leaves on the west,
-the ring and test pins lie on the east edge, and the AXI channels run from
-east to west along their edges. The heights of the link pins do not change.
-Mirrored copies should be placed with ``place_macro``, which keeps their
-pins on the routing tracks.
 
 Power grid and supply pins
 ==========================
@@ -296,6 +508,37 @@ The static drop must stay within 3% of the supply on each rail, fed at the
 M9 pins, with 2.5 mW in each macro. Sign-off read 3.07% on VSS for layout
 run 30, over that limit, so the grid is still open (``signoff/pending``).
 
+Power
+=====
+
+Power comes from sign-off's power check, which runs the bench's workload on
+the routed netlist with extracted parasitics, ``clk`` at 714 ps, in mode
+``func``. It reports one corner, the typical one unless the configuration's
+``[power] corner`` names another, and this project leaves it at TT. The
+figures below are from the second whole sign-off run, on layout run 30,
+summed from its per-instance table (``power/instances.tsv``, every pin
+annotated). That run left no summary, so the limits' macro figure is added
+here the way the first run's summary adds it (128.4 mW on layout run 25,
+which the same sum reproduces exactly).
+
+=================================  =======  ===
+Power (mW)                         TT       SS
+=================================  =======  ===
+Internal                           85.0     \-
+Switching                          19.1     \-
+Leakage                            1.45     \-
+Macros, 2.5 mW each by the limits  25.0     \-
+Total                              130.5    \-
+The 10 macros, within the total    64.2     \-
+=================================  =======  ===
+
+The SS column stays empty, because sign-off reports only the corner that
+``[power] corner`` names. The macro figures are estimates. The memories
+have a typical view only, which gives the ten of them 39.2 mW at this
+workload, and the limits add 2.5 mW for each on top, so about half of the
+total rests on the typical-only memory views and that allowance. The IR drop
+check uses the same power.
+
 Scan and test mode
 ==================
 
@@ -303,23 +546,30 @@ Every flop except the two link stages, the synchronizers and the reset
 synchronizers is a scan flop, stitched into 16 chains from ``scan_in[k]`` to
 ``scan_out[k]``:
 
-=======  ============  ===================
-Chain    Clock         Scan flops
-=======  ============  ===================
-0 to 14  ``clk``       1,433 or 1,434 each
-15       ``ring_clk``  1,750
-=======  ============  ===================
+===========================  ============  ==========
+Chains                       Clock         Scan flops
+===========================  ============  ==========
+0 to 6, 8 to 13 (13 chains)  ``clk``       1,433 each
+7 and 14                     ``clk``       1,434 each
+15                           ``ring_clk``  1,750
+all 16                                     23,247
+===========================  ============  ==========
 
-Chain 15 holds the ``ring_clk`` domain alone, because the library has no
-lockup latch and no chain crosses clocks. The kit's scan flop has only an
-inverted output, so the bit inverts at every flop of a chain, and
-``scan_chains.txt`` gives each flop's polarity along its chain. The 612
-flops of the link stages and the synchronizers are on no chain.
+The lengths are from the flow's chain report of layout run 31, which the
+hand-off copies as ``scan_chains.txt`` (layout run 30 has the same
+chains). Chain 15 holds the ``ring_clk`` domain alone, because the library
+has no lockup latch and no chain crosses clocks. The chains are therefore
+not balanced, and chain 15 sets the shift length at 1,750 cycles, 17.5 us a
+load at 100 MHz. The kit's scan flop has only an inverted output, so the bit
+inverts at every flop of a chain, and ``scan_chains.txt`` gives each flop's
+polarity along its chain. The 612 flops of the link stages and the
+synchronizers are on no chain.
 
 For shift, the tester holds ``scan_en`` and ``test_mode`` at 1 and runs both
-clocks at 100 MHz. ``test_mode`` also bypasses the reset synchronizers, so
-``rst_n`` and ``ring_rst_n`` act directly in test. ``scan_en`` drives every scan
-enable through a buffer tree inside the block. In functional use the top
+clocks at 100 MHz, as the mode ``shift`` SDC times them. ``test_mode`` also
+bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` act
+directly in test. ``scan_en`` drives every scan enable through a tree of
+1,013 buffers in four levels inside the block. In functional use the top
 ties ``scan_en`` and ``test_mode`` to 0. Capture timing and pattern coverage
 are not measured yet.
 
@@ -330,16 +580,22 @@ The block's registers see each clock after the insertion delay of the
 block's own tree. Each memory's clock pin has a buffer of its own one level above
 the nearest leaf of the register tree, so the memories are clocked a little
 before the registers. Figures without OCV derates, from the
-clock check on the final layout with its extracted SPEF:
+clock check (``check-clocks``) on the final layout of layout run 31, from
+which the views are written, with its extracted SPEF:
 
 ============  ======  ========================  ========  ==============
 Clock         Corner  Flops, mean (range)       Skew      Memories
 ============  ======  ========================  ========  ==============
-``clk``       SS      256 ps (248 to 277)       29 ps     222 to 238 ps
-``clk``       FF      159 ps (153 to 174)       21 ps     137 to 149 ps
-``ring_clk``  SS      263 ps (261 to 265)       4 ps      \-
-``ring_clk``  FF      155 ps (153 to 157)       4 ps      \-
+``clk``       SS      232 ps (224 to 241)       17 ps     193 to 204 ps
+``clk``       FF      138 ps (132 to 145)       14 ps     114 to 121 ps
+``ring_clk``  SS      224 ps (221 to 227)       6 ps      \-
+``ring_clk``  FF      137 ps (135 to 143)       7 ps      \-
 ============  ======  ========================  ========  ==============
+
+Layout run 30 had later trees, with ``clk`` at 256 ps (248 to 277) and
+``ring_clk`` at 263 ps at SS. The port budgets count from the mean arrival,
+so the block's own timing does not depend on it, but a top must take the
+insertion delay from the views of the layout that it integrates.
 
 Layout checks
 =============

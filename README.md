@@ -136,5 +136,16 @@ clean clone of f9cffbe with an empty HOME it passed in 30 minutes on this
 machine. Other
 targets: `make model` (protocol models, outside CI), `make unit` (unit
 benches), `make picture`, `make handoff` (the hand-off views into
-`build/handoff/`), `make check-layout` (audit, utilization, clocks, outline),
-`make signoff` (the whole sign-off run and the own checks).
+`build/handoff/`, with their port timing), `make check-views-selftest` (the
+views check on bad copies), `make handoff-doc` (the port timing into
+`doc/integration.rst`), `make check-layout` (audit, utilization, clocks,
+outline), `make signoff` (the whole sign-off run and the own checks).
+
+The hand-off views name the layout they were written from in
+`build/handoff/manifest.txt` and `README.txt`: its DEF, stage, run, commit,
+and whether it is the signed-off layout. `HANDOFF_RESULTS` takes the views
+from a layout folder built elsewhere, and `HANDOFF_RUN`, `HANDOFF_COMMIT` and
+`HANDOFF_SOURCE_NOTE` (by default "best routed layout, not signed off") name
+it. The views made so far, and the port timing in `doc/integration.rst`,
+are from the final stage of layout run 31 (commit 40cbb19), the best routed
+layout, not signed off.
