@@ -272,3 +272,234 @@ requirements and the plan alone. Its findings are rows Q17 to Q25.
      - minor
      - Read-path step 7 now gives the skip rule. The budget counts from the edge at which the first beat is taken at ``m_axi_r`` to the edge at which the first expanded beat is taken at ``s_axi_r``, and reaches 18 when group 0 waits for the second payload beat.
      - run ``latency``; every run at one lane (Q10)
+
+Tests
+=====
+
+Every row is held against a test below, with its state on this tree. Bench
+runs are those of ``design.json`` and ``tb/run.sh``; "by hand" marks a run
+of the same bench with plusargs that the committed list does not hold (the
+commands are in the run record *NoC latency sweep*). "Not run here" means
+that the check exists but was not repeated for this table; its last result
+is in the README or in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Test or run
+     - What it checks
+     - State
+   * - R1
+     - ``make check-model``; runs ``vectors`` and ``latency``
+     - every model block case written and read back bit-exact at all budgets, cut planes included; decode latency
+     - passes
+   * - R2
+     - run ``hazards``; protocol model (``make model``)
+     - a read beside its header-line neighbour's write, header writes held behind a fill until its beat
+     - bench run passes; the model is outside CI and was not run here
+   * - R3
+     - decoder unit bench; layout timing at SS
+     - one group a cycle with two blocks alternating; setup slack of the parser loop
+     - not run here; layout run 31 closes setup with +1.3 ps
+   * - R4
+     - run ``workload``
+     - 3.992 samples a lane cycle decoded
+     - passes
+   * - R5
+     - ``make check-floorplan``
+     - the one-lane floorplan of Q17, which replaced the plan's
+     - not run here (CI)
+   * - R6
+     - run ``bypass``
+     - bypass data of ID 2 completes while a compressed read of ID 1 waits on a miss
+     - passes
+   * - R7
+     - run ``errors``
+     - no header after a failed payload write; a failed fill is not installed and reads as zero with its error
+     - passes
+   * - R8
+     - run ``core_reset``
+     - open W burst finished with WSTRB 0 after a core reset, later writes in place
+     - passes
+   * - R9
+     - model vectors; run ``vectors``
+     - flat, step and ramp blocks at both depths and all budgets
+     - passes (bench)
+   * - R10
+     - lane unit bench; run ``workload``
+     - at most 16 cycles a block; 4.000 samples a lane cycle encoded
+     - bench passes; lane unit bench not run here
+   * - R11
+     - layout runs 15, 16 and 30; sign-off hold
+     - hold slack with the memories clocked early
+     - not run here (layout runs record, second sign-off run)
+   * - R12
+     - run ``malformed``
+     - a row of 864 samples: whole blocks written, the half block refused
+     - passes
+   * - P1
+     - run ``bypass``
+     - bypass reads of two IDs with NoC data interleaved beat by beat
+     - passes
+   * - P2
+     - run ``core_reset``
+     - reset between edges with AWVALID held; no AR issued in the reset but the one offered
+     - passes
+   * - P3
+     - run ``latency``
+     - a 16-block burst at 384 bits starts 17 cycles after its first payload beat
+     - passes
+   * - P4
+     - run ``bypass``
+     - bypass AWs behind compressed data that a NoC with W held back stalls
+     - passes
+   * - P5
+     - run ``hazards``
+     - three reads of one ID, the first missing and the others taking every staging slot
+     - passes
+   * - P6
+     - run ``hazards``
+     - two writes of one block, on one ID and on two
+     - passes
+   * - Q1
+     - run ``workload`` by hand with ``+noc_read_latency`` and ``+budget``
+     - decode rate against the read latency at 320 and 384 bits
+     - open (``decode_buffer_margin``): 3.840 at 47 cycles, 3.792 at 48
+   * - Q2
+     - run ``workload``
+     - thousands of beats taken straight by the decoder, no hang
+     - passes
+   * - Q3
+     - header-cache unit bench, ``clear_meets_install_0`` to ``_15``
+     - a clear against an install at 16 timings, every group whole in one way
+     - not run here
+   * - Q4
+     - sign-off timing
+     - reset release paths timed in one cycle
+     - not run here (second sign-off run)
+   * - Q5
+     - run ``ring_reset``; ring unit bench
+     - a ring frame in the first ``ring_clk`` cycle after the release is served
+     - bench run passes; ring unit bench not run here
+   * - Q6
+     - ring unit bench, lone word 0 case
+     - a lone word 0 is dropped and the next frame served
+     - not run here
+   * - Q7
+     - ``make xcheck``
+     - no unknown control output after both resets from an unknown start
+     - not run here
+   * - Q8
+     - synthesis and layout
+     - instance count at one lane
+     - open (``placed_instances``): 119,496 instances against 80,000
+   * - Q9
+     - ``make check-floorplan``
+     - lane placement against the floorplan
+     - not run here (CI)
+   * - Q10
+     - every bench run at one lane
+     - no beat read from staging before it is expanded
+     - passes
+   * - Q11
+     - run ``workload``
+     - reads enter the table in the measuring window (decode 3.992)
+     - passes
+   * - Q12
+     - run ``workload``
+     - 4.000 samples a lane cycle encoded
+     - passes
+   * - Q13
+     - run ``workload`` built with ``--assert``
+     - the header cache's ``payload FIFO overflow`` assertion
+     - passes with ``--assert`` (built once for this table); ``tb/run.sh`` builds without it, so its runs do not check RTL assertions
+   * - Q14
+     - runs ``workload`` and ``hazards``
+     - frame reads at full rate; six groups missing at once, each fetched once
+     - passes
+   * - Q15
+     - run ``workload`` by hand with ``+noc_latency``; runs ``core_reset``, ``ring_reset``, ``hazards`` and ``ring_link``
+     - 4.000 / 3.424 at 56 cycles and 4.000 / 2.912 at 70; function at 200 to 1,500 cycles
+     - passes (figures as the row gives)
+   * - Q16
+     - every bench run; unit benches
+     - no queue overflow or hang at the smaller sizes
+     - bench runs pass; unit benches not run here
+   * - Q17
+     - floorplan stage, ``make check-floorplan``, ``make check-utilization``
+     - one-lane outline at 61.8%
+     - not run here (CI)
+   * - Q18
+     - run ``workload`` by hand with ``+noc_read_latency``, ``+noc_write_latency`` and ``+budget``
+     - each read queue's limit against the NoC latency
+     - open (``decode_buffer_margin``): full rate in both directions up to 47 cycles; the workload hangs from a write latency of 121 (encoder selection queue, see the run record)
+   * - Q19
+     - none
+     - a fill of a group that a writer keeps rewriting
+     - open (``fill_starvation``): needs a writer that repeats on one header group while a read of it misses, and a bound on that read; not written yet
+   * - Q20
+     - none
+     - an install of another group landing between a header write's read and its bank write
+     - open (``install_merge``): needs a cycle-exact case in the header-cache unit bench; not written yet
+   * - Q21
+     - ``make check-floorplan`` (chains); ``make scan-shift``
+     - chain lengths and shift through every chain
+     - not run here
+   * - Q22
+     - runs ``workload`` and ``hazards``
+     - one miss in 16 blocks at full rate; more groups than fill slots
+     - passes; no run measures the 2.3 samples a cycle of reads that all miss
+   * - Q23
+     - none at one lane
+     - table share above two lanes
+     - does not apply at ``LANES`` = 1
+   * - Q24
+     - run ``workload`` by hand with ``+read_blocks=1``
+     - single-block reads against the 16 sequencer places
+     - 3.992 at 320 bits and 3.984 at 384 (not in the committed list)
+   * - Q25
+     - run ``latency``
+     - 18 cycles, 17 for the long burst
+     - passes
+
+The resets of *Resets* in the specification are checked in mid-traffic, each
+with an access in the first cycle after its release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it checks
+     - State
+   * - ``rst_n`` alone
+     - ``core_reset`` (seeds 1 and 2)
+     - every ``s_axi`` VALID and READY low from the assertion; an AW held until accepted; the open W burst finished with WSTRB 0; no new AR in the reset; late B and R taken; configuration kept; traffic after it
+     - passes
+   * - first cycle after ``rst_n``
+     - ``core_reset``
+     - a bypass write and a compressed read offered in the first cycle after a release between edges complete with the right data; the READYs rise two edges after the release, at once in test mode
+     - passes
+   * - ``ring_rst_n`` alone
+     - ``ring_reset``
+     - a compressed write and two reads in the core complete as compressed; every register reads 0; later accesses pass through
+     - passes
+   * - first cycle after ``ring_rst_n``
+     - ``ring_reset``
+     - a ring read in the first ``ring_clk`` cycle is served and reads 0; a codec write offered in the first or second ``clk`` cycle after the release passes through (the ring reset leaves the codec port alone)
+     - passes
+   * - both
+     - ``core_reset``, last step
+     - with an open NoC W burst and reads out, every ``s_axi`` and ``m_axi`` VALID low 1 ps after the assertion and at every edge while both are low, ``ring_out_valid`` low; the NoC model is reset with the block
+     - passes; added for this table
+   * - first cycle after both
+     - ``core_reset``, last step
+     - a ring read in the first ``ring_clk`` cycle, a bypass write and a read of raw payload in the first ``clk`` cycle complete with the right data; every register of descriptor 0 reads 0; compressed traffic after a new enable
+     - passes; added for this table
+
+The step for both resets was seen to fail. With the guard's reset tied off
+in a copy of the RTL outside the repository (``guard_rst_n`` held high),
+both ``core_reset`` runs fail, first on ``m_axi VALID high with both resets
+asserted`` in the cycle of the assertion and then on the watchdog with the
+first-cycle accesses unanswered, while the other ten runs pass.

@@ -82,8 +82,16 @@ module noc_memory
     int count;
   } rule_t;
 
-  // Knobs, set by the test
-  int latency = 40;
+  // Knobs, set by the test. A latency L counts from the AR handshake, or
+  // that of a write's last W beat, to the edge after which R or B VALID may
+  // rise, so a read's first beat is taken L + 1 edges after its AR at the
+  // earliest. +noc_latency sets both directions, +noc_read_latency and
+  // +noc_write_latency one each, and a test that slows the NoC for a while
+  // goes back to them.
+  int base_read_latency = 40;
+  int base_write_latency = 40;
+  int read_latency = 40;
+  int write_latency = 40;
   int max_reads = 32;
   bit reorder;
   bit interleave;
@@ -110,6 +118,20 @@ module noc_memory
   longint cycle;
   int read_serial;
   int current_read;
+
+  function automatic void set_latency(int cycles);
+    read_latency = cycles;
+    write_latency = cycles;
+  endfunction
+
+  function automatic void restore_latency();
+    read_latency = base_read_latency;
+    write_latency = base_write_latency;
+  endfunction
+
+  // Both resets of the block reset the NoC too: requests and responses in
+  // flight are dropped at the next edge, and memory keeps its contents
+  bit flush;
 
   function automatic beat_t peek_line(bit [39:0] addr);
     if (mem.exists(addr[39:5]))
@@ -269,7 +291,7 @@ module noc_memory
 
     response.id = request.id;
     response.resp = resp;
-    response.due = cycle + longint'(latency);
+    response.due = cycle + longint'(write_latency);
     write_responses.push_back(response);
   endfunction
 
@@ -305,6 +327,11 @@ module noc_memory
     rlast = 1'b0;
     cycle = 0;
     current_read = -1;
+    if ($value$plusargs("noc_latency=%d", base_read_latency))
+      base_write_latency = base_read_latency;
+    void'($value$plusargs("noc_read_latency=%d", base_read_latency));
+    void'($value$plusargs("noc_write_latency=%d", base_write_latency));
+    restore_latency();
   end
 
   always @(posedge clk) begin
@@ -361,7 +388,7 @@ module noc_memory
                               ar_log.size());
       ar_log.push_back(entry.request);
       entry.resp = response_for(1'b1, arid, araddr);
-      entry.due = cycle + longint'(latency);
+      entry.due = cycle + longint'(read_latency);
       entry.sent = 0;
       entry.serial = read_serial++;
       reads.push_back(entry);
@@ -401,6 +428,18 @@ module noc_memory
     awready <= !aw_hold && chance(aw_ready_pct);
     wready <= !w_hold && aw_open.size() > 0 && chance(w_ready_pct);
     arready <= reads.size() < max_reads && chance(ar_ready_pct);
+
+    if (flush) begin
+      aw_open.delete();
+      w_data.delete();
+      w_strb.delete();
+      write_responses.delete();
+      reads.delete();
+      current_read = -1;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
+      flush = 1'b0;
+    end
   end
 
 endmodule

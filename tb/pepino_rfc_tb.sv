@@ -1134,10 +1134,30 @@ module pepino_rfc_tb;
     longint beats_end;
     real encode_rate;
     real decode_rate;
+    int budget;
+    int read_blocks;
+    int two_beat = 0;
+    bit [2:0] config_code;
 
-    setup_buffer(0, 3'b101);
+    // 10-bit samples at 320 bits and four-block reads, unless +budget (256,
+    // 320, 384) or +read_blocks (1, 2, 4) says otherwise
+    if (!$value$plusargs("budget=%d", budget))
+      budget = 320;
+    if (!$value$plusargs("read_blocks=%d", read_blocks))
+      read_blocks = 4;
+    config_code = budget == 256 ? 3'b100 : budget == 384 ? 3'b110 : 3'b101;
+    if (budget != 256 && budget != 320 && budget != 384 || read_blocks != 1 && read_blocks != 2 && read_blocks != 4) begin
+      fail($sformatf("+budget=%0d or +read_blocks=%0d out of range", budget, read_blocks));
+      return;
+    end
+    $display("workload at %0d bits, %0d-block reads, NoC read latency %0d and write latency %0d cycles", budget,
+             read_blocks, noc.read_latency, noc.write_latency);
+    setup_buffer(0, config_code);
     wait_configured();
-    cases_of(3'b101, cases);
+    cases_of(config_code, cases);
+    foreach (cases[i])
+      two_beat += block_bytes[cases[i]] > 32;
+    $display("%0d of %0d block cases take two payload beats", two_beat, cases.size());
 
     fork
       // Writer: 4-block bursts on IDs 8 to 11, a short queue ahead
@@ -1162,8 +1182,11 @@ module pepino_rfc_tb;
             @(posedge clk);
           for (int j = 0; j < 4; j++)
             expect_block[block_address(0, 4 * k + j)] = block_decoded[cases[(4 * k + j) % cases.size()]];
-          reads.push_back(compressed_read(6'(k % 4), block_address(0, 4 * k), 4, $sformatf("burst %0d", k)));
-          codec.send_read(reads[$]);
+          for (int j = 0; j < 4; j += read_blocks) begin
+            reads.push_back(compressed_read(6'(k % 4), block_address(0, 4 * k + j), read_blocks,
+                                            $sformatf("burst %0d from block %0d", k, j)));
+            codec.send_read(reads[$]);
+          end
         end
       end
 
@@ -1632,7 +1655,7 @@ module pepino_rfc_tb;
     write_cases(0, 0, list, 1'b1);
 
     // Traffic with a slow NoC
-    noc.latency = 200;
+    noc.set_latency(200);
     noc.w_ready_pct = 25;
     codec.send_write(bypass_write(6'd3, BYPASS_BASE, 16, "open at the reset"));
     codec.send_write(compressed_write(6'd1, block_address(0, 8), '{cases[8 % cases.size()], cases[9 % cases.size()], cases[10 % cases.size()], cases[11 % cases.size()]},
@@ -1733,6 +1756,109 @@ module pepino_rfc_tb;
       fail($sformatf("codec READYs rose %0d edges after a core reset release, %0d in test mode; want 2 and 0",
                      release_edges, raw_edges));
     read_blocks(0, 16, 8);
+
+    both_resets_in_traffic(cases);
+  endtask
+
+  // Both resets together in mid-traffic. Every VALID is low from the
+  // assertion on, the NoC is reset with the block, and accesses offered in
+  // the first cycle after the release pass through, since the descriptors
+  // are cleared.
+  task automatic both_resets_in_traffic(int cases[$]);
+    codec_write first_write;
+    codec_read first_read;
+    int list[$];
+    bit open_burst;
+    bit [9:0] addrs[$];
+    bit [15:0] values[$];
+    frame_t frame;
+
+    // An open NoC W burst and reads outstanding, with a slow NoC
+    wait_all();
+    set_random_handshakes(100);
+    noc.set_latency(200);
+    noc.w_ready_pct = 25;
+    codec.send_write(bypass_write(6'd3, BYPASS_BASE + 40'h3000, 16, "open at both resets"));
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(j + 20) % cases.size()]);
+    codec.send_write(compressed_write(6'd1, block_address(0, 40), list, "in flight at both resets"));
+    codec.send_read(compressed_read(6'd2, block_address(0, 0), 4, "in flight at both resets"));
+    codec.send_read(bypass_read(6'd4, BYPASS_BASE + 40'h8000, 8, "in flight at both resets"));
+    open_burst = 1'b0;
+    for (int i = 0; i < 2000 && !open_burst; i++) begin
+      @(posedge clk);
+      open_burst = noc.aw_open.size() > 0 && noc.w_data.size() > 0 && noc.reads.size() > 0;
+    end
+    if (!open_burst)
+      fail("no open NoC W burst with reads outstanding before both resets");
+
+    // Assert both between edges
+    #(period_ns * 0.3 * 1ns);
+    $display("both resets at cycle %0d: %0d NoC reads out, W offered %0d", cycle, noc.reads.size(), m_axi_wvalid);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(1ps);
+    check_noc_port_quiet();
+    noc.flush = 1'b1;
+    repeat (2) @(posedge clk);
+    foreach (codec.bypass_aw[i])
+      codec.bypass_aw[i].delete();
+    foreach (codec.bypass_ar[i])
+      codec.bypass_ar[i].delete();
+    foreach (desc_enabled[i])
+      desc_enabled[i] = 1'b0;
+    noc.restore_latency();
+    noc.w_ready_pct = 100;
+    repeat (5) begin
+      @(posedge ring_clk);
+      if (ring_out_valid)
+        fail("ring_out_valid high with both resets asserted");
+    end
+
+    // Release both between ring edges, with a ring frame and codec accesses
+    // offered in the first cycle after it
+    #(2ns);
+    ring_returned.delete();
+    ring_send(1'b0, 4'd0, 1'b0, 10'd0, 16'hFFFF);
+    first_write = bypass_write(6'd5, block_address(0, 300), 4, "first cycle after both resets");
+    first_read = bypass_read(6'd6, block_address(0, 0), 4, "first cycle after both resets, raw payload");
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    codec.send_write(first_write);
+    codec.send_read(first_read);
+    wait_write(first_write);
+    wait_read(first_read);
+    if (!first_write.done || !first_read.done)
+      fail("an access offered in the first cycle after both resets was not answered");
+    check_bypass_memory(first_write);
+    ring_wait();
+    if (ring_returned.size() == 0) begin
+      fail("ring read sent in the first cycle after both resets was lost");
+    end else begin
+      frame = ring_returned[$];
+      if (frame.word0 != served_word0(1'b0, 10'd0) || frame.word1 != 16'h0000)
+        fail($sformatf("ring read in the first cycle after both resets came back as %h %h", frame.word0,
+                       frame.word1));
+    end
+    ring_returned.delete();
+    wait_all();
+
+    // Descriptors cleared, then compressed traffic again
+    for (int r = 0; r < 10; r++)
+      addrs.push_back(10'(r));
+    ring_read_batch(addrs, values);
+    foreach (values[i])
+      if (values[i] != 0)
+        fail($sformatf("register %0d reads %h after both resets", addrs[i], values[i]));
+    setup_buffer(0, 3'b001);
+    wait_configured();
+    list.delete();
+    for (int j = 0; j < 8; j++)
+      list.push_back(cases[(j + 30) % cases.size()]);
+    set_random_handshakes(80);
+    write_cases(0, 48, list, 1'b1);
+    read_blocks(0, 48, 8);
+    read_blocks(0, 0, 8);
   endtask
 
   // Core reset pulse with test_mode as given. Returns the clk edges from the
@@ -1784,7 +1910,7 @@ module pepino_rfc_tb;
     write_cases(0, 0, list, 1'b1);
 
     // Traffic that is in the core when the ring resets
-    noc.latency = 300;
+    noc.set_latency(300);
     list.delete();
     for (int j = 0; j < 4; j++)
       list.push_back(cases[(j + 8) % cases.size()]);
@@ -1835,7 +1961,7 @@ module pepino_rfc_tb;
     foreach (reads[i])
       wait_read(reads[i]);
     wait_write(write);
-    noc.latency = 40;
+    noc.restore_latency();
     check_block_memory(0, block_address(0, 8), list[0], 1'b0);
     check_bypass_memory(write);
 
@@ -1972,7 +2098,7 @@ module pepino_rfc_tb;
     // transaction answers, field writes refused meanwhile, later accesses
     // pass through, and an enable clears the header cache
     set_random_handshakes(100);
-    noc.latency = 400;
+    noc.set_latency(400);
     list.delete();
     for (int j = 0; j < 4; j++)
       list.push_back(cases[(60 + j) % cases.size()]);
@@ -2010,7 +2136,7 @@ module pepino_rfc_tb;
       write.strb.push_back('1);
     codec.send_write(write);
     wait_all();
-    noc.latency = 40;
+    noc.restore_latency();
     expect_written(block_address(0, 32), list);
     check_block_memory(0, block_address(0, 32), list[0], 1'b0);
     check_bypass_memory(write);
@@ -2196,10 +2322,10 @@ module pepino_rfc_tb;
     beats_mark = fill_beats;
     read_groups(FIRST, '{2, 3}, 17, reads);
     wait_fills_issued(FIRST, '{2, 3}, ar_mark);
-    noc.latency = 1500;
+    noc.set_latency(1500);
     read_groups(FIRST, '{4, 5}, 18, slow);
     wait_fills_issued(FIRST, '{4, 5}, ar_mark);
-    noc.latency = 40;
+    noc.restore_latency();
     for (int i = 0; i < 400 && fill_beats < beats_mark + 2; i++)
       @(posedge clk);
     repeat (30) @(posedge clk);
@@ -2596,7 +2722,7 @@ module pepino_rfc_tb;
     // Busy set while exactly one compressed read of descriptor 11 is in flight
     setup_buffer(11, 3'b010);
     wait_configured();
-    noc.latency = 1000;
+    noc.set_latency(1000);
     read = compressed_read(6'd1, block_address(11, 0), 1, "only read of its descriptor");
     codec.send_read(read);
     while (codec.ar_queue.size() > 0)
@@ -2612,7 +2738,7 @@ module pepino_rfc_tb;
     if (!busy_seen)
       fail("busy flag of descriptor 11 never read as set with one read in flight");
     wait_all();
-    noc.latency = 40;
+    noc.restore_latency();
     for (int attempt = 0; attempt < 10; attempt++) begin
       ring_read(10'd256, value);
       if (value == 0)
