@@ -51,7 +51,7 @@ check-library:
 
 # Synthesis
 $(STAMPS)/synth.key: $(STAMPS)/library.key FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(wildcard design.json) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) \
+	@$(STAMP) $@ $(RTL_FILES) $(wildcard design.json) $(SYNTH_SCRIPT) $(SYNTH_HELPERS) tools/tools.mk $(FUNC_SDC) \
 		library/cells.txt $(STAMPS)/library.key -- LANES=$(LANES)
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.key | $(LIBRARY)/liberty_SS.list

@@ -2,7 +2,8 @@
 #
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder, resolved when the recipe
-# runs, with its inputs one level down.
+# runs, with its inputs one level down. The netlist's registers take back
+# the names of synthesis, which the stage hints use.
 
 MACRO_LIB_FLAGS := $(foreach lib,$(MACRO_LIBERTY),--lib $(lib))
 
@@ -14,6 +15,7 @@ define run_equivalence
 		--findings $$folder/in/findings.txt -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1 \
 		|| { tail -20 $$folder/ref.log; exit 1; }; \
 	python3 scripts/drop_output.py $(1) $$folder/in/net.v scan_out; \
+	python3 tools/register_names.py --synthesis-names $$folder/in/net.v $$folder/in/net.v; \
 	cp -r $(2) $$folder/in/stages; \
 	python3 tools/equivalence_job.py $(LIBRARY_DIR)/liberty_SS.list $(MACRO_LIBERTY) > $$folder/job.yaml; \
 	cd $$folder; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \

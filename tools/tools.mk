@@ -3,12 +3,14 @@
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_HELPERS := tools/register_names.py
 
 MACRO_CELLS := fakeram7_64x256 fakeram_256x64 fakeram7_256x32
 MACRO_LIBERTY := $(foreach cell,$(MACRO_CELLS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(cell).lib)
 MACRO_LEF := $(foreach cell,$(MACRO_CELLS),$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef)
 
-# Synthesis at the slow corner, with the functional constraints
+# Synthesis at the slow corner, with the functional constraints. Two arrays
+# are renamed afterwards to the RTL check's numbering of their bits.
 define run_synth
 	mkdir -p $(LOGS)
 	DESIGN_TOP=$(DESIGN) OUT_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) \
@@ -16,6 +18,7 @@ define run_synth
 	MACRO_LIBERTY="$(MACRO_LIBERTY)" MACRO_LEF="$(MACRO_LEF)" LANES="$(LANES)" \
 	RTL_FILES="$(abspath $(RTL_FILES))" RTL_INCLUDES="$(abspath $(RTL_INCLUDES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	python3 tools/register_names.py --check-names $(RESULTS)/1_synth.v $(RESULTS)/1_synth.v
 	grep -h "FLOW-040\|^cells\|^area\|^worst slack" $(LOGS)/1_synth.log
 endef
 
