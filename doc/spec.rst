@@ -805,9 +805,59 @@ Power grid
 
 M1 and M2 carry the rails. Straps run on M5 (which also joins the macros' M4
 supply pins) and on M6, and the main mesh on M8 and M9, with the block's
-supply pins on M9. Signals stay on M1 to M7. The static drop must stay
-within 3% of the supply on each rail, fed at the M9 pins, with 2.5 mW in
-each macro.
+supply pins on M9. Signals are routed on M2 to M7, so M1 holds only the
+cells' own shapes and the vias up from their pins. The static drop must stay
+within 3% of the supply on each rail, fed at the M9 pins, with 2.5 mW added
+to each macro.
+
+=====  =========================  ===========  ======================
+Layer  Shape                      Pitch (um)   Per net
+=====  =========================  ===========  ======================
+M1     rail, 0.018 um             row          every other row edge
+M2     rail over M1, 0.018 um     row          every other row edge
+M5     strap, 0.12 um, vertical   5.4          one
+M6     strap, 0.288 um            5.4          one, none in the link
+                                               band
+M8     strap, 1.6 um              10.8         one
+M9     strap and pin, 1.6 um      21.6         one
+=====  =========================  ===========  ======================
+
+The drop budget follows from the workload's current. Sign-off's power check
+gives about 131 mW at TT on the workload: 66 mW in the cells and 6.4 mW in
+each macro (3.9 mW from its view and the 2.5 mW that we add). That is
+187 mA on each rail, and 3.2 uA/um2 on average over the 29,100 um2 of the
+core outside the macros. The AXI slices along the north and south edges
+run at about one and a half times the average. The limit is 21 mV (3% of
+0.7 V), and we split it as follows:
+
+========================  ==============================  ========  ========
+Part                      Resistance                      Budget    Estimate
+========================  ==============================  ========  ========
+rails and their vias      M1 and M2 in parallel, 28       2 mV      0.5 mV
+up to M5                  ohm/um, over 5.4 um to a strap
+M5 straps                 3.9 ohm/um, to the nearest M8   6 mV      3.3 mV
+                          strap of the net
+M5 to M8 stacks           4.7 ohm (six cuts on V5, V6     3 mV      1.4 mV
+                          and V7)
+M8 and M9 mesh            M8 0.25 ohm/um over 21.6 um     2 mV      0.8 mV
+                          between M9 straps
+margin                    hold and ECO buffers, local     8 mV
+                          peaks
+========================  ==============================  ========  ========
+
+The thin M5 straps bind. A strap collects the current of a 5.4 um column
+and carries it to the stacks under the M8 straps of its net. Between two
+such straps P apart it drops j x 5.4 um x 3.9 ohm/um x P\ :sup:`2` / 8,
+and at the core's edge, where it is fed from one side over a length d, four
+times that for P = 2d. With M8 at a pitch of 21.6 um, the last VSS strap
+lay 18.7 um below the north edge of the core, and that run alone came to
+about 12 mV at the average current and 18 mV in the north slices. With the
+stacks as well, this is the 3.07% that sign-off read near the north edge in
+its second whole run. A wider M5 strap would take signal tracks and leave
+the stacks as they are. M8 at a pitch of 10.8 um halves the run between
+stacks, and doubles the stacks, so each carries half the current, and the
+north edge's run is 7.9 um. The stacks keep the same place relative to the
+M6 straps, so that their M6 pads never touch a strap of the other net.
 
 Test
 ====
@@ -913,4 +963,18 @@ In the header cache, the fill slots went from four to two, the parked blocks
 from 16 to 2, the issue queue from 8 to 4, the lookup FIFO and the
 header-write FIFO from 4 to 2, and the lane's command FIFO from 16 to 4 and
 its payload-read FIFO from 16 to 7. Unit counts come from synthesizing the
-unit alone. The floorplan above still describes two lanes.
+unit alone.
+
+The planned size is set from the counts at the RTL freeze. The block then
+synthesizes to 105,045 cells, since the review fixes after the queue sizing
+added about 1,100. A lane synthesized alone is 41,673 cells, so the rest of the block is
+about 63,400. The clock tree, hold buffers and repair add 14%: layout run 32
+ends with 120,161 placed instances, without taps, fillers and macros. The
+plan is therefore::
+
+  placed instances = 1.14 x (63,400 + 41,700 x LANES)
+
+which gives about 120,000 at one lane and 263,000 at four. The requirements
+estimate the block at about 80,000 placed instances, from the plan's 15,000
+cells a lane and 25,000 for the rest. The lane and the control units' storage
+are each larger than that, even with the queues sized for one lane.

@@ -37,12 +37,16 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # Both M8 straps of a pitch lie in the gap between two M6 pairs, so that the
-# stacks from M5 up to M8 never land on an M6 strap of the other net.
-set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.1}
+# stacks from M5 up to M8 never land on an M6 strap of the other net. The
+# thin M5 straps bind the static drop, so a pair every 10.8 um keeps each
+# run of M5 to a stack short, the north edge's included.
+set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.1}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 
 # Routing layers
-set signal_layers M1-M7
+# M1 is left to the cells' own pins: router M1 beside a cell's V0 breaks
+# V0.M1.AUX.3, so signals start on M2 and reach the pins through V1.
+set signal_layers M2-M7
 # The clock layers bind only the trunk, the nets that reach no register or
 # macro; the leaves route as signals.
 set clock_layers M6-M7
@@ -84,7 +88,7 @@ set route_setup_margin 15
 # Routing
 # M6 carries all east-west wiring over the macros and the link band, where
 # no pin needs access, so it keeps more of its tracks than the other layers.
-set layer_adjustment {M1 0.5 M2 0.35 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.2}
+set layer_adjustment {M2 0.35 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.2}
 # Each threshold has its own fillers, which the gaps beside its cells need
 set filler_cells {}
 foreach vt {R L SL} {

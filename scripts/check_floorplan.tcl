@@ -15,7 +15,7 @@ proc verdict {name ok detail} {
 # Settings
 verdict settings_utilization [expr {$target_utilization == 0.62}] "target $target_utilization"
 verdict settings_aspect [expr {$aspect_ratio == 1.6}] "aspect $aspect_ratio"
-verdict settings_layers [expr {$signal_layers eq "M1-M7"}] "signals on $signal_layers"
+verdict settings_layers [regexp {^M[12]-M7$} $signal_layers] "signals on $signal_layers"
 verdict settings_halo [expr {$macro_halo >= 2.0 && $pin_channel >= 10.0}] "halo $macro_halo um, pin channel $pin_channel um"
 verdict settings_chains [expr {$scan_chains == 16 && $ring_chain == 15}] "$scan_chains chains, ring_clk on chain $ring_chain"
 

@@ -144,6 +144,38 @@ foreach net [$block getNets] {
 }
 verdict route_unrouted [expr {![llength $unrouted]}] "[llength $unrouted] nets without wires [lrange $unrouted 0 4]"
 
+# Signal layers: a router segment or patch below the lowest signal layer
+# lands beside the cells' own V0 (V0.M1.AUX.3), so none may exist. Vias up
+# from a pin are allowed.
+set bottom_level [[[[ord::get_db] getTech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
+set low_shapes 0
+set low_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set low [expr {[[$decoder getLayer] getRoutingLevel] < $bottom_level}]
+        set segment [expr {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] &&
+            $previous in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]}]
+        if {$low && ($segment || $opcode == $odb::dbWireDecoder_RECT)} {
+            incr low_shapes
+            if {[llength $low_nets] < 5} {
+                lappend low_nets [$net getName]
+            }
+        }
+        set previous $opcode
+    }
+}
+verdict route_low_layers [expr {$low_shapes == 0}] "$low_shapes signal shapes below [lindex [split $signal_layers -] 0] $low_nets"
+
 # Router DRC, from the router's own report of what it left
 if {![file exists $::env(ROUTER_DRC)]} {
     verdict route_drc 0 "no router report at $::env(ROUTER_DRC)"
