@@ -387,7 +387,8 @@ Write path
    ``{2'b10, entry}``. Its header value waits for the payload's B in a
    header slot.
 5. After an OKAY B the header cache writes the header: it waits while a fill
-   that covers the header's line is in flight, updates a cached line by
+   that covers the header's line is allocated and not yet installed,
+   updates a cached line by
    read-modify-write, and sends the 2-byte write with ID ``{2'b11, entry}``.
    A failed payload write skips its header write.
 6. The header write's B retires the entry and counts toward the codec B.
@@ -572,9 +573,12 @@ group, so the lines of a group are always all present or all absent. The
 cache is write-through, and a header write that misses allocates nothing.
 
 A header write that hits updates the line by read-modify-write. Its merge
-takes the data of any later data-bank write to the same set, including one
-in the cycle of its read, and fill installs are forwarded the same way, so
-two updates of one line are never lost. A header write whose B carries an
+takes the data of any later header write to the same set, including one in
+the cycle of its read, so two updates of one line are never lost. Fill
+installs are kept apart from it instead: an install waits while a header
+write is between its bank read and its bank write, and a header write does
+not start during an install or in the cycle in which one starts. A merge
+can therefore never take another group's line. A header write whose B carries an
 error invalidates its group in the cache, because the write may not have
 reached memory. The cache clears the group's four sets in all four ways,
 which also drops the other groups cached there but keeps every group all
@@ -675,9 +679,10 @@ cap on the write entries of each lane or a wider entry field in the NoC ID.
 
 A header write is counted from the start of its read-modify-write until
 its B. A fill is not issued while a header write of its group is counted,
-and a header write does not start while a fill of its group is in flight
-(from NoC issue to its beat) or in the cycle in which such a fill is
-issued. Both wait on a NoC response that does not depend on them, so
+and a header write does not start while a fill of its group is allocated
+and not yet installed, which includes the wait for its issue. A waiting
+fill therefore holds back new header writes of its group and waits only for
+those already started, each of which ends at its own B. Both wait on a NoC response that does not depend on them, so
 neither can deadlock. A write insert and a read insert in the same cycle
 are compared with each other, and the write is entered first.
 

@@ -157,6 +157,7 @@ module header_cache_tb #(
 
   fill_t       fills [$];
   int          fills_issued = 0;
+  int unsigned fill_cycle_of_group [logic [39:5]];
   int          fills_outstanding_max = 0;
   int unsigned fills_of_group [logic [39:5]];
 
@@ -310,6 +311,7 @@ module header_cache_tb #(
         end
         fills.push_back(fill);
         fills_issued++;
+        fill_cycle_of_group[fill_addr] = cycle;
         fills_of_group[fill_addr] = fills_of_group.exists(fill_addr) ? fills_of_group[fill_addr] + 1 : 1;
         if (fills.size() > fills_outstanding_max) begin
           fills_outstanding_max = fills.size();
@@ -763,9 +765,28 @@ module header_cache_tb #(
     test_name = name;
   endtask
 
+  // Way that holds a header's line, or -1
+  function automatic int way_of_line(logic [39:1] addr);
+    for (int way = 0; way < 4; way++) begin
+      logic [31:0] tag = tag_word(way, int'(addr[10:3]));
+      if (tag[29] && tag[28:0] == addr[39:11]) begin
+        return way;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Header writes and installs that wait for each other or for a fill, in cycles
+  int installs_held_by_write = 0;
+  int writes_held_by_install = 0;
+  int writes_held_by_fill = 0;
+
   // Tests
+  localparam int STARVE_LIMIT = 200;
   int fills_before;
   int walk_cycles;
+  int unsigned starve_start;
+  int held_before;
 
   initial begin
     invalidate = 1'b0;
@@ -1152,6 +1173,98 @@ module header_cache_tb #(
     fill_latency_min = 6;
     fill_latency_max = 12;
 
+    // Review Q20: a header write to block 385 of group 24 hits its line in way
+    // v while a fill of group 88, which maps to the same four sets, takes way v
+    // as its victim. If the install landed between the header write's bank
+    // read and its bank write, the write would put group 24's line under group
+    // 88's tag. Swept over the timing of the two.
+    for (int offset = 0; offset < 32; offset++) begin
+      start_test($sformatf("install_meets_merge_%0d", offset));
+      clear_cache();
+      fill_latency_min = 8;
+      fill_latency_max = 8;
+      fill_group(24);
+      fill_group(88);
+      for (int g = 25; g < 28; g++) begin
+        fill_group(g);
+      end
+
+      // Group 24 first, then three groups in other sets, so the round-robin
+      // victim comes back to group 24's way
+      read_block(384);
+      wait_idle();
+      for (int g = 25; g < 28; g++) begin
+        read_block(16 * g);
+      end
+      wait_idle();
+      if (way_of_line(header_addr(385)) != int'(dut.victim_q)) begin
+        fail($sformatf("setup: group 24 in way %0d, next victim %0d", way_of_line(header_addr(385)), dut.victim_q));
+      end
+
+      write_block(385, mem_read(header_addr(385)) ^ 16'h0110, 1);
+      hdr_hold = 1;
+      wait (write_queue.size() == 0 && followups.size() == 1);
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          hdr_hold = 0;
+        end
+        begin
+          read_block(1409);
+        end
+      join
+      wait_idle();
+
+      // Both groups read back against memory: group 88 from the cache, group
+      // 24 fetched again after its eviction
+      fills_before = fills_issued;
+      for (int line = 0; line < 4; line++) begin
+        read_block(1409 + 4 * line);
+      end
+      read_block(385);
+      wait_idle();
+      expect_fills(fills_before, 1, "reads of both groups after the install");
+    end
+    fill_latency_min = 6;
+    fill_latency_max = 12;
+
+    // Review Q19: header writes to group 30 start every 16 cycles and each
+    // stays counted for about 50 cycles behind a slow B, so one is always
+    // counted. A read of the group that misses must still get its fill.
+    start_test("fill_starvation");
+    clear_cache();
+    fill_group(30);
+    b_latency = 40;
+    fork
+      begin
+        for (int n = 0; n < 60; n++) begin
+          write_block(481 + n % 15, good_header(2), 1);
+          repeat (16) @(posedge clk);
+        end
+      end
+      begin
+        repeat (240) @(posedge clk);
+        held_before = writes_held_by_fill;
+        read_block(480);
+        wait (reads_accepted == reads_wanted);
+        starve_start = read_accept_cycle;
+        while (!(fill_cycle_of_group.exists(group_of(header_addr(480)))
+                 && fill_cycle_of_group[group_of(header_addr(480))] >= starve_start)
+               && cycle - starve_start < STARVE_LIMIT) begin
+          @(posedge clk);
+        end
+        if (cycle - starve_start >= STARVE_LIMIT) begin
+          fail($sformatf("fill of group %h not issued %0d cycles after its read, with header writes of the group streaming",
+                         group_of(header_addr(480)), STARVE_LIMIT));
+        end else begin
+          $display("fill of group %h issued %0d cycles after its read; header writes waited %0d cycles for it",
+                   group_of(header_addr(480)), cycle - starve_start, writes_held_by_fill - held_before);
+        end
+      end
+    join
+    wait_idle();
+    b_latency = 4;
+
     // walk on invalidate: cached lines are fetched again
     start_test("invalidate");
     read_block(0);
@@ -1266,6 +1379,15 @@ module header_cache_tb #(
       if (dut.install_any && !dut.install_active_q && dut.clear_waiting) begin
         installs_held_by_clear++;
       end
+      if (dut.install_any && !dut.install_active_q && (dut.r1_valid_q || dut.r2_valid_q || dut.r3_valid_q)) begin
+        installs_held_by_write++;
+      end
+      if (dut.h2_valid_q && !dut.h2_filling_q && (dut.install_active_q || dut.install_start)) begin
+        writes_held_by_install++;
+      end
+      if (dut.h2_valid_q && dut.h2_filling_q) begin
+        writes_held_by_fill++;
+      end
       if (dut.l3_push && !dut.l3_hit_q) begin
         join_returned++;
       end
@@ -1283,6 +1405,8 @@ module header_cache_tb #(
              park_max, full_stalls, forward_r3, forward_r4, join_returned, join_ahead, relaunches);
     $display("coverage: clears right after an install %0d, installs right after a clear %0d, cycles an install waited for a clear %0d",
              clears_after_install, installs_after_clear, installs_held_by_clear);
+    $display("coverage: cycles an install waited for a header write %0d, a header write for an install %0d, a header write for a fill %0d",
+             installs_held_by_write, writes_held_by_install, writes_held_by_fill);
   end
 
   // Overall time-out
