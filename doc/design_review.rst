@@ -137,7 +137,8 @@ alone, by a reviewer who had no part in them. Rows Q10 to Q16 record the
 move to one lane and the storage sized for it, with the failing cases found
 in the runs while it was made. These rows have since had the same kind of
 review, by a reviewer who had no part in them and worked from the
-requirements and the plan alone. Its findings are rows Q17 to Q25.
+requirements and the plan alone. Its findings are rows Q17 to Q25. Row Q26
+is a fault that the NoC latency sweep found after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -240,13 +241,13 @@ requirements and the plan alone. Its findings are rows Q17 to Q25.
    * - Q19
      - As specified, a fill waits while any header write of its group is counted and keeps its slot while it waits, but only a fill in flight stops new header writes of its group. A header write is counted for about 48 cycles and one can start every 16, so a writer that keeps rewriting blocks of group G always has one counted, and a read of G that misses never gets its fill. Compressed reads stop once the 16 read-staging slots are reserved, and the starved fill holds one of the two slots.
      - serious (from before the move to one lane, and worse with two slots)
-     - Open. A fill that is allocated but still waits must also hold back new header writes of its group. That cannot deadlock, because the fill then waits only on header writes already started, and each ends at its own B. The message model needs a writer that repeats and a liveness check.
-     - open item ``fill_starvation``
+     - Already handled in the RTL. A header write waits while a fill of its group is allocated and not yet installed, the wait for its issue included, so a waiting fill holds back new header writes of its group and waits only on those already started, each of which ends at its own B. The specification's conflict-table rules still name only a fill in flight, and the message model still has no writer that repeats and no liveness check.
+     - header-cache unit bench, ``fill_starvation`` (a header write of the group every 16 cycles, each counted for about 50 cycles behind a slow B, and a read of the group that misses, whose fill must leave within 200 cycles). It fails when header writes wait only for a fill in flight, because the fill then leaves only after the writes stop.
    * - Q20
      - As specified, a header write's merge takes any later data-bank write to its set, fill installs included. A header write for block X (group G, way 2, set s) reads its line in cycle r, and a fill of another group G' for the same sets returns at r + 1 with way 2 as its victim. Its installs land before the header write's bank write at r + 5, the merge takes the line of G', and X's header is written into that line. A later read of that block of G' gets X's header with OKAY. The models leave this case out.
      - serious (from before the move to one lane)
-     - Open. A header write must drop its bank write when an install lands in its way and set between its read and its write, while the write-through still updates memory. The rule goes into the specification, eviction into the pipeline model and the case into the header cache's unit bench.
-     - open item ``install_merge``
+     - Already handled in the RTL, which keeps the two apart and forwards no install into the merge. An install waits while a header write is between its bank read and its bank write, and a header write does not start during an install or in the cycle in which one starts. The specification's header-cache section still says that installs are forwarded, and the pipeline model still leaves eviction out.
+     - header-cache unit bench, ``install_meets_merge_0`` to ``_31`` (a header write that hits group G in the way that a fill of another group in the same sets takes as its victim, at 32 timings) and its check of every cached line and every lane command against memory. Three timings fail when installs and header writes are not kept apart.
    * - Q21
      - The specification called the 16 scan chains balanced in length. Chain 15 holds the ``ring_clk`` domain alone, 1,750 flops, against 1,422 or 1,423 on each of chains 0 to 14, so it is 23% longer and sets the shift time.
      - minor
@@ -272,6 +273,11 @@ requirements and the plan alone. Its findings are rows Q17 to Q25.
      - minor
      - Read-path step 7 now gives the skip rule. The budget counts from the edge at which the first beat is taken at ``m_axi_r`` to the edge at which the first expanded beat is taken at ``s_axi_r``, and reaches 18 when group 0 waits for the second payload beat.
      - run ``latency``; every run at one lane (Q10)
+   * - Q26
+     - The NoC latency sweep hung the workload run from a write latency of 121 cycles. The encoder's selection queue has four places and two-bit pointers, and pass 3 starts only while they differ. When the payload writer waits for about four blocks (the header slots run out behind slow B responses), four selections fill the queue, the pointers are equal again, the queue reads as empty and the lane stops for good.
+     - serious
+     - Fixed. The pointers carry a third bit, so that four waiting selections read as full.
+     - run ``write_stall`` (24 four-block bursts behind a write latency of 300 cycles, read back and checked); it hangs on the watchdog without the fix
 
 Tests
 =====
@@ -433,15 +439,15 @@ is in the README or in ``runs/``.
    * - Q18
      - run ``workload`` by hand with ``+noc_read_latency``, ``+noc_write_latency`` and ``+budget``
      - each read queue's limit against the NoC latency
-     - open (``decode_buffer_margin``): full rate in both directions up to 47 cycles; the workload hangs from a write latency of 121 (encoder selection queue, see the run record)
+     - open (``decode_buffer_margin``): full rate in both directions up to 47 cycles. The sweep found a hang from a write latency of 121 cycles, row Q26, now fixed
    * - Q19
-     - none
-     - a fill of a group that a writer keeps rewriting
-     - open (``fill_starvation``): needs a writer that repeats on one header group while a read of it misses, and a bound on that read; not written yet
+     - header-cache unit bench, ``fill_starvation``
+     - a fill of a group that a writer keeps rewriting must leave within 200 cycles
+     - passes (the fill leaves after 56 cycles); fails with ``FILL_WAIT`` taken out of the group's filling state
    * - Q20
-     - none
-     - an install of another group landing between a header write's read and its bank write
-     - open (``install_merge``): needs a cycle-exact case in the header-cache unit bench; not written yet
+     - header-cache unit bench, ``install_meets_merge_0`` to ``_31``
+     - an install of another group landing between a header write's read and its bank write, at 32 timings
+     - passes; three timings fail with both interlocks taken out
    * - Q21
      - ``make check-floorplan`` (chains); ``make scan-shift``
      - chain lengths and shift through every chain
@@ -462,6 +468,10 @@ is in the README or in ``runs/``.
      - run ``latency``
      - 18 cycles, 17 for the long burst
      - passes
+   * - Q26
+     - run ``write_stall``
+     - compressed writes behind a write latency of 300 cycles, read back
+     - passes; hangs on the watchdog with the two-bit pointers
 
 The resets of *Resets* in the specification are checked in mid-traffic, each
 with an access in the first cycle after its release:

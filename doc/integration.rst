@@ -492,6 +492,67 @@ two register stages without reset or logic. Bit ``n`` leaves at the height
 at which it entered, so the routers' wires cross the block in a straight
 band. Each side has 250 ps of the 714 ps period for the wire and the router.
 
+NoC latency
+===========
+
+The block's queues are sized for a NoC latency of 40 cycles of ``clk``
+(29 ns). The latency of the chip's NoC is not known to the block, and the
+SoC team must check it against the figures below. Latency is counted at the
+block's ``m_axi`` pins: for a read from the AR handshake to the edge after
+which the first R beat may be valid, so that beat is taken 41 cycles after
+the AR at the design latency, and for a write from the handshake of the last
+W beat to the B in the same way.
+
+The testbench's ``workload`` run measures the one-lane block with either
+direction slowed, or both (samples a lane cycle, encode / decode, 10-bit
+blocks at 320 bits, four-block bursts):
+
+=========  ===============  ===============  ===============
+Latency    Read slowed      Write slowed     Both slowed
+=========  ===============  ===============  ===============
+40         4.000 / 3.992    4.000 / 3.992    4.000 / 3.992
+60         4.000 / 3.320    4.000 / 3.992    4.000 / 3.280
+100        4.000 / 2.200    3.520 / 3.272    3.520 / 1.624
+150        4.000 / 1.408    2.400 / 3.288    2.400 / 1.032
+=========  ===============  ===============  ===============
+
+At 384 bits the figures are within 0.1 of these. At 256 bits every block is
+one payload beat and decoding holds 3.8 to a read latency of 70 cycles. The
+decode latency stays at 18 cycles (17 for a 16-block burst) at every point,
+because it counts from the first payload beat at ``m_axi_r``.
+
+The block sustains 3.8 samples a lane cycle in both directions up to a NoC
+latency of **47 cycles** (33.6 ns) at 320 and 384 bits. With only the write
+side slower, encoding holds to 92 cycles and decoding to 76. The first limit
+on reads is the lane's six-beat payload buffer and its credits, and on
+writes the six header slots.
+
+The sweep first found the block hanging from a write latency of 121 cycles,
+because a selection queue in the encoder read as empty when all four of its
+places were full (review row Q26). That is fixed, and the ``hazards`` run
+now writes behind a write latency of 300 cycles. A slow write side costs
+throughput, as the table shows, but no longer stops the lane.
+
+A slower NoC needs larger queues. Each row gives the size for that latency
+in both directions (today's sizes in the last column):
+
+=====================  ========  ========  ========  ========
+Queue                  60        100       150       Today
+=====================  ========  ========  ========  ========
+payload beats          10        14        20        6
+credit count (bits)    4         4         5         3
+payload-read FIFO      11        15        21        7
+lane commands          4         6         9         4
+header slots           6         7         10        6
+write tracker          16        20        26        16
+conflict table         26        33        43        24
+=====================  ========  ========  ========  ========
+
+The payload buffer grows by about 1,480 cells a beat, so 60, 100 and 150
+cycles cost about 5,900, 11,800 and 20,700 cells in the lane, before the
+other queues. The derivation and the run commands are in the run record
+*NoC latency sweep*.
+
 Power grid and supply pins
 ==========================
 

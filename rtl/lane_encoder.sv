@@ -176,10 +176,12 @@ module lane_encoder (
     .select_budget    (select_budget)
   );
 
-  // Selection queue, counted from entry to pass 1 until pass 3 takes it
+  // Selection queue, counted from entry to pass 1 until pass 3 takes it.
+  // The pointers carry one bit more than the index, so that four waiting
+  // selections read as full, not empty.
   logic [26:0] queue [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
   logic [26:0] queue_head;
 
   always_ff @(posedge clk) begin
@@ -189,10 +191,10 @@ module lane_encoder (
       queued_blocks <= '0;
     end else begin
       if (select_done) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 3'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 3'd1;
       end
       queued_blocks <= queued_blocks + 3'(enter) - 3'(queue_pop);
     end
@@ -200,12 +202,12 @@ module lane_encoder (
 
   always_ff @(posedge clk) begin
     if (select_done) begin
-      queue[queue_write] <= {meta[meta_read][2], select_budget, select_bytes,
-                             select_header[13:0], select_width};
+      queue[queue_write[1:0]] <= {meta[meta_read][2], select_budget, select_bytes,
+                                     select_header[13:0], select_width};
     end
   end
 
-  assign queue_head = queue[queue_read];
+  assign queue_head = queue[queue_read[1:0]];
 
   // Pass 3 reads, one beat every four cycles, always at phase 2
   logic       pack_busy;

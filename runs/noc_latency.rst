@@ -55,25 +55,24 @@ L             Read only        Write only       Both             Decode
 40            4.000 / 3.992    4.000 / 3.992    4.000 / 3.992    18 (17)
 60            4.000 / 3.320    4.000 / 3.992    4.000 / 3.280    18 (17)
 100           4.000 / 2.200    3.520 / 3.272    3.520 / 1.624    18 (17)
-150           4.000 / 1.408    \-               \-               18, then
-                                                                 hang
+150           4.000 / 1.408    2.400 / 3.288    2.400 / 1.032    18 (17)
 *384 bits*
 40            4.000 / 3.984    4.000 / 3.984    4.000 / 3.984
 60            4.000 / 3.280    4.000 / 3.992    4.000 / 3.264
 100           4.000 / 2.176    3.520 / 3.272    3.520 / 1.656
-150           4.000 / 1.408    \-               \-
+150           4.000 / 1.408    2.400 / 3.232    2.400 / 1.120
 *256 bits*
 40            4.000 / 3.984    4.000 / 3.984    4.000 / 3.984
 60            4.000 / 3.992    4.000 / 3.992    4.000 / 3.760
 100           4.000 / 2.808    3.552 / 3.200    3.552 / 1.528
-150           4.000 / 1.944    \-               \-
+150           4.000 / 1.944    2.400 / 3.200    2.400 / 1.024
 ============  ===============  ===============  ===============  =========
 
 The decode latency column is the ``latency`` run's figure, with its
 16-block burst in parentheses, and is the same whichever direction is slow:
-it counts from the first payload beat at ``m_axi_r``, after the NoC. At a
-write latency of 150 the run prints its first figure and then hangs while it
-writes the blocks of its long burst.
+it counts from the first payload beat at ``m_axi_r``, after the NoC. The
+points at a write latency of 150 hung before the fix below, and are from the
+bench built with it.
 
 Points between the table's rows set the supported latencies:
 
@@ -135,12 +134,17 @@ its selection queue has four places with two-bit pointers, and pass 3
 starts only while ``queue_write != queue_read``. Once four selections wait,
 which happens when the payload writer has been held back for about four
 blocks (here by the header slots at L + 7 = 128 cycles or more), the
-pointers are equal and pass 3 never starts again. A full/empty test on a
-count, or pointers one bit wider, would mend it. The RTL is frozen, so this
-is reported and not changed. The same state should be reachable at the
-design latency whenever the NoC holds back write data for a few hundred
-cycles, but that was not tried. With assertions built in (``--assert``) the
-run still ends only on the watchdog; no RTL assertion fires.
+pointers are equal and pass 3 never starts again. With assertions built in
+(``--assert``) the run still ends only on the watchdog; no RTL assertion
+fires. This is review row Q26.
+
+The pointers now carry a third bit, so that four waiting selections read as
+full. The ``hazards`` run ends with 24 four-block bursts behind a write
+latency of 300 cycles, read back and checked. Built with the two-bit
+pointers it fails on the watchdog at burst 11, and with the fix it passes,
+as do the other eleven runs. The workload then passes at write latencies of
+121 and 150 (encode 3.008 and 2.400 at 320 bits) and the ``latency`` run at
+150.
 
 Larger latencies
 ================

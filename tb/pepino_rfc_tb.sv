@@ -11,6 +11,8 @@ module pepino_rfc_tb;
   localparam int MAX_BLOCK_CASES = 1024;
   localparam int MAX_DECODE_CASES = 512;
   localparam int WATCHDOG_CYCLES = 8000;
+  localparam real MIN_SAMPLES_PER_CYCLE = 3.8;
+  localparam int MAX_DECODE_LATENCY = 18;
 
   // Run options
   string test_name;
@@ -485,6 +487,7 @@ module pepino_rfc_tb;
 
   request_t bypass_aw_seen [$];
   request_t bypass_ar_seen [$];
+  bit [39:0] header_write_group [bit [7:0]];
   longint payload_r_cycles [$];
   longint codec_r_cycles [$];
   longint payload_writes;
@@ -571,6 +574,7 @@ module pepino_rfc_tb;
                                       m_axi_awcache, m_axi_awprot, m_axi_awqos);
           if (m_axi_awaddr[0] != 0 || m_axi_awlen != 0)
             fail($sformatf("header AW addr %h len %0d", m_axi_awaddr, m_axi_awlen));
+          header_write_group[m_axi_awid] = m_axi_awaddr & ~40'h1F;
         end
         default: fail($sformatf("NoC AW with id %h of no traffic kind", m_axi_awid));
       endcase
@@ -594,6 +598,12 @@ module pepino_rfc_tb;
           if (m_axi_arid[5:2] != 0 || m_axi_araddr[4:0] != 0 || m_axi_arlen != 0 || m_axi_arsize != 3'd5)
             fail($sformatf("fill AR id %h addr %h len %0d size %0d", m_axi_arid, m_axi_araddr, m_axi_arlen,
                            m_axi_arsize));
+
+          // A fill waits for the B of every header write of its group
+          foreach (header_write_group[id])
+            if (header_write_group[id] == m_axi_araddr)
+              fail($sformatf("fill of header group %h issued while header write id %h to it waits for its B",
+                             m_axi_araddr, id));
         end
         default: fail($sformatf("NoC AR with id %h of no traffic kind", m_axi_arid));
       endcase
@@ -607,6 +617,9 @@ module pepino_rfc_tb;
       else
         fail($sformatf("NoC AR id %h addr %h issued while the core was in reset", m_axi_arid, m_axi_araddr));
     end
+
+    if (m_axi_bvalid && m_axi_bready && m_axi_bid[7:6] == 2'b11)
+      header_write_group.delete(m_axi_bid);
 
     if (m_axi_rvalid && m_axi_rready && m_axi_rid[7:6] == 2'b10)
       payload_r_cycles.push_back(cycle);
@@ -1222,8 +1235,55 @@ module pepino_rfc_tb;
              lanes, WINDOW, w_end - w_start, beats_end - beats_start, r_end - r_start);
     $display("FIGURE encode_samples_per_lane_cycle %0.3f", encode_rate);
     $display("FIGURE decode_samples_per_lane_cycle %0.3f", decode_rate);
+
+    // The queues are sized for full rate up to a NoC latency of 43 cycles
+    if (noc.read_latency <= 43 && noc.write_latency <= 43
+        && (encode_rate < MIN_SAMPLES_PER_CYCLE || decode_rate < MIN_SAMPLES_PER_CYCLE))
+      fail($sformatf("encoded %0.3f and decoded %0.3f samples a lane cycle, want at least %0.1f each", encode_rate,
+                     decode_rate, MIN_SAMPLES_PER_CYCLE));
     for (int k = 0; k < 8; k++)
       check_block_memory(0, block_address(0, k), cases[k % cases.size()], 1'b0);
+  endtask
+
+  // Compressed writes behind a slow NoC write response, into buffer 5. The
+  // header slots run out, the payload writer waits, and the encoder's
+  // selection queue fills to all four of its places before the first B
+  // returns.
+
+  task automatic write_stall();
+    localparam int BURSTS = 24;
+    int cases[$];
+    int list[$];
+    codec_write writes[$];
+
+    $display("write stall: %0d four-block bursts behind a NoC write latency of 300 cycles", BURSTS);
+    setup_buffer(5, 3'b101);
+    wait_configured();
+    cases_of(3'b101, cases);
+    noc.write_latency = 300;
+    for (int k = 0; k < BURSTS; k++) begin
+      list.delete();
+      for (int j = 0; j < 4; j++)
+        list.push_back(cases[(4 * k + j) % cases.size()]);
+      while (codec.aw_queue.size() > 3)
+        @(posedge clk);
+      writes.push_back(compressed_write(6'(8 + k % 4), block_address(5, 4 * k), list, $sformatf("stall burst %0d", k)));
+      codec.send_write(writes[$]);
+    end
+    foreach (writes[i])
+      wait_write(writes[i]);
+    note_progress();
+    noc.restore_latency();
+
+    for (int k = 0; k < BURSTS; k++) begin
+      list.delete();
+      for (int j = 0; j < 4; j++)
+        list.push_back(cases[(4 * k + j) % cases.size()]);
+      expect_written(block_address(5, 4 * k), list);
+    end
+    read_blocks(5, 0, 4 * BURSTS);
+    for (int k = 0; k < 4 * BURSTS; k++)
+      check_block_memory(5, block_address(5, k), cases[k % cases.size()], 1'b0);
   endtask
 
   // Run 2: decode latency with the header in the cache
@@ -1282,6 +1342,8 @@ module pepino_rfc_tb;
       end
     end
     $display("FIGURE decode_latency_cycles %0d", worst);
+    if (worst > MAX_DECODE_LATENCY)
+      fail($sformatf("decode latency %0d cycles, want at most %0d", worst, MAX_DECODE_LATENCY));
 
     // Sixteen blocks at 384 bits in one burst, headers cached
     picked.delete();
@@ -1304,6 +1366,9 @@ module pepino_rfc_tb;
       first_payload = payload_r_cycles[0];
       $display("long burst: %0d cycles from the first payload beat to RLAST", codec_r_cycles[$] - first_payload);
       $display("FIGURE decode_latency_long_burst_cycles %0d", codec_r_cycles[0] - first_payload);
+      if (codec_r_cycles[0] - first_payload > MAX_DECODE_LATENCY)
+        fail($sformatf("long burst latency %0d cycles, want at most %0d", codec_r_cycles[0] - first_payload,
+                       MAX_DECODE_LATENCY));
     end
   endtask
 
@@ -1378,6 +1443,80 @@ module pepino_rfc_tb;
                        decode_beats[i]));
     end
     $display("%0d block cases and %0d decode cases run", block_cases, decode_cases);
+
+    test_long_prefixes();
+  endtask
+
+  // A 10-bit block of mapped residuals u, all zero but for the listed groups,
+  // whose four prefixes take the given lengths. The residuals stay small
+  // enough for k = 0 and split 0, so the block is stored losslessly.
+  function automatic block_t prefix_block(int groups[$], int prefixes[$]);
+    int u [64];
+    int m;
+    block_t block;
+
+    foreach (u[i])
+      u[i] = 0;
+    foreach (groups[g])
+      for (int j = 0; j < 4; j++)
+        u[4 * groups[g] + 1 + j] = prefixes[4 * g + j];
+    m = 512;
+    block = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (i > 0)
+        m = (m + (u[i] % 2 == 0 ? u[i] / 2 : -(u[i] + 1) / 2) + 1024) % 1024;
+      block[16*i +: 16] = 16'(m);
+    end
+    return block;
+  endfunction
+
+  // Long prefixes, whose closing zeros fall on every bit of the parser's
+  // window from 11 to 23 and on some beyond it, with an escape among them.
+  // Written and read back through buffer 3 (10 bits, 256 bits).
+  task automatic test_long_prefixes();
+    localparam int FIRST = 3000;
+    int groups[$];
+    int prefixes[$];
+    block_t block;
+    codec_write write;
+    codec_read read;
+    bit [39:0] addr;
+    bit [15:0] header;
+
+    for (int j = 0; j < 9; j++) begin
+      addr = block_address(3, FIRST + j);
+      if (j < 6) begin
+        groups = '{3, 9};
+        prefixes = '{11, 2 * j, 0, 0, 11, 2 * j + 1, 0, 0};
+      end else if (j == 6) begin
+        groups = '{5, 12};
+        prefixes = '{11, 11, 11, 0, 5, 6, 7, 8};
+      end else if (j == 7) begin
+        groups = '{5, 12};
+        prefixes = '{12, 10, 0, 0, 11, 11, 0, 0};
+      end else begin
+        groups = '{2, 7};
+        prefixes = '{5, 5, 9, 1, 0, 11, 10, 0};
+      end
+      block = prefix_block(groups, prefixes);
+      write = new();
+      write.id = 6'd1;
+      write.addr = addr;
+      write.len = 8'd3;
+      write.note = $sformatf("long prefixes %0d", j);
+      for (int b = 0; b < 4; b++)
+        write.data.push_back(block_beat(block, b));
+      write.exp_resp = OKAY;
+      codec.send_write(write);
+      wait_write(write);
+      header = noc.peek_half(header_address(3, addr));
+      if (header[7:0] != 8'h00)
+        fail($sformatf("long-prefix block %0d stored with header %h, want split 0 and k 0", j, header));
+      expect_block[addr] = block;
+      read = compressed_read(6'd2, addr, 1, write.note);
+      codec.send_read(read);
+    end
+    wait_all();
   endtask
 
   // Run 4: bypass traffic
@@ -1628,8 +1767,53 @@ module pepino_rfc_tb;
         fail("the line of a failed fill was not fetched again");
     end
     wait_all();
+    test_join_failed_fill();
     if (noc.rules_left() != 0)
       fail($sformatf("%0d injected errors never met their transaction", noc.rules_left()));
+  endtask
+
+  // A second block of a group whose fill fails, sent at every cycle across
+  // the fill's return. It joins the fill while the slot still holds it, or
+  // starts a fill of its own, and reads as zero with the error either way.
+  // A failed fill is not installed, so its slot is held only a few cycles
+  // after the beat.
+  task automatic test_join_failed_fill();
+    localparam int FIRST = 128;
+    codec_read first;
+    codec_read second;
+    bit [39:0] addr;
+    bit [39:0] group;
+    bit [1:0] resp;
+    int ar_mark;
+
+    set_random_handshakes(100);
+    addr = block_address(0, FIRST);
+    group = header_address(0, addr) & ~40'h1F;
+    for (int delay = 20; delay < 56; delay++) begin
+      resp = delay % 2 == 0 ? SLVERR : DECERR;
+      noc.inject(1'b1, 8'hC0, 8'hC0, group, group + 32, resp, 2);
+      ar_mark = noc.ar_log.size();
+      first = compressed_read(6'd6, addr, 1, "first block of a failing fill");
+      second = compressed_read(6'd7, addr + 128, 1, $sformatf("second block %0d cycles after the fill", delay));
+      foreach (first.exp_resp[b]) begin
+        first.exp_resp[b] = resp;
+        first.exp_data[b] = '0;
+        second.exp_resp[b] = resp;
+        second.exp_data[b] = '0;
+      end
+      codec.send_read(first);
+      wait_fill_issued(0, addr, ar_mark, "a failing fill");
+      repeat (delay) @(posedge clk);
+      codec.send_read(second);
+      wait_read(first);
+      wait_read(second);
+      wait_all();
+
+      // A second block that joined the failing fill leaves its rule unused
+      foreach (noc.rules[i])
+        if (noc.rules[i].low == group)
+          noc.rules[i].count = 0;
+    end
   endtask
 
   // Run 6: core reset alone in mid-traffic
@@ -2160,6 +2344,7 @@ module pepino_rfc_tb;
       fail("a read after an enable did not fetch its header line again");
 
     test_header_writes_behind_fill(cases);
+    test_fill_behind_header_write(cases);
     test_enable_during_fill(cases);
     test_more_groups_than_fills(cases);
 
@@ -2186,6 +2371,7 @@ module pepino_rfc_tb;
     wait_all();
 
     test_tag_compare();
+    write_stall();
   endtask
 
   // Wait for the header fill of a block's group to reach the NoC
@@ -2246,6 +2432,37 @@ module pepino_rfc_tb;
     read = compressed_read(6'd14, block_address(0, FIRST), WRITTEN + 2, "group after the held fill");
     codec.send_read(read);
     wait_all();
+  endtask
+
+  // A read that misses on a group while a header write of that group waits
+  // for its B. The fill must wait for the B, which the NoC monitor checks, so
+  // that it cannot bring back the line as it was before the write.
+  task automatic test_fill_behind_header_write(int cases[$]);
+    localparam int FIRST = 448;
+    codec_write write;
+    codec_read read;
+    bit [39:0] group;
+    int aw_mark;
+
+    for (int k = 0; k < 2; k++) begin
+      group = header_address(0, block_address(0, FIRST + 16 * k)) & ~40'h1F;
+      aw_mark = noc.aw_log.size();
+      write = compressed_write(6'd20, block_address(0, FIRST + 16 * k), '{cases[(100 + k) % cases.size()]},
+                               "header write that a miss meets");
+      codec.send_write(write);
+      for (int i = 0; i < 2000 && writes_to(group, group + 32, aw_mark) == 0; i++)
+        @(posedge clk);
+      if (writes_to(group, group + 32, aw_mark) == 0)
+        fail("no header write for the group that a miss meets");
+      repeat (4 * k) @(posedge clk);
+      read = compressed_read(6'd21, block_address(0, FIRST + 16 * k + 1), 1, "miss while a header write waits for its B");
+      codec.send_read(read);
+      wait_all();
+      expect_written(block_address(0, FIRST + 16 * k), '{cases[(100 + k) % cases.size()]});
+      read = compressed_read(6'd21, block_address(0, FIRST + 16 * k), 2, "group after the header write");
+      codec.send_read(read);
+      wait_all();
+    end
   endtask
 
   // One-block reads of header groups of buffer 0, 16 blocks apart
@@ -2805,6 +3022,7 @@ module pepino_rfc_tb;
       "hazards": test_hazards();
       "malformed": test_malformed();
       "ring_link": test_ring_link();
+      "write_stall": write_stall();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     end_of_run();
