@@ -6,6 +6,9 @@ SIGNOFF_CORES := 8
 # A whole run holds several layout sessions at once; four jobs stay within
 # the machine's 48 GB at this size.
 SIGNOFF_WHOLE_CORES := 4
+# A whole run records its figures in runs/signoff.csv, which is then
+# committed; a release adds --release
+SIGNOFF_FLAGS := --record
 
 include tools/equivalence.mk
 include tools/scan_shift.mk
@@ -59,7 +62,7 @@ xcheck:
 # part runs, and the target fails if any of them failed.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-route check-layout scan-shift xcheck equivalence; do \
 		$(MAKE) $$check || status=1; \
 	done; \

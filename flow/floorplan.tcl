@@ -38,10 +38,15 @@ set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "outline at %.0f%%: core %.3f x %.3f um" [expr {100 * $target_utilization}] $core_width $core_height]
+if {[llength $frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
-puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "cell area %.1f um2, macro area %.1f um2, utilization %.2f%%" $cell_area $macro_area \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \

@@ -17,6 +17,10 @@ set func_sdc $::env(FUNC_SDC)
 # Floorplan
 set target_utilization 0.62
 set aspect_ratio 1.6
+# Core of the RTL freeze, from its synthesis at 62% and 1.6:1. A later RTL
+# change keeps it, so that the macro rows and the grid stay where they were
+# derived.
+set frozen_core {241.164 151.200}
 set core_margin 2.16
 set site_name asap7sc7p5t
 set north_strip 15.0

@@ -100,25 +100,11 @@ text = ["lane_q <= lane_q == LANE_WIDTH'(LANES - 1) ? '0 : lane_q + 1'b1;"]
 reason = "With LANES = 1 the lane turn counter is a single bit that only ever holds lane 0, and its increment arm cannot be reached. With more lanes it is reached."
 
 # Register pairing
-# The register-by-register comparison with the RTL fails on these registers.
-# Synthesis names the bits of an array of vectors by their declared indices
-# (fill_group_q[0][39:5]), where the comparison numbers them from zero, and it
-# simplifies some next-state logic by conditions that hold from reset on.
-# The project's equivalence check (make equivalence) proves the routed
-# netlist equal to the RTL from reset, so these rest on the random runs.
+# With LANES = 1 the lane bit of pd_slot_index_q always holds 0. The
+# register pairing's reading of the RTL drops that bit, while synthesis keeps
+# it as a constant register, which the pairing then takes as free. A write
+# to slot_resp_q past its last entry is dropped in the RTL and lands on the
+# low four index bits in the netlist, a case that never arises from reset.
 [[retimed]]
-registers = [
-  "gen_lane[0].u_lane.u_decoder.b_sum", "gen_lane[0].u_lane.u_decoder.b_window_inverted",
-  "gen_lane[0].u_lane.u_encoder.u_packer.prefix_end", "gen_lane[0].u_lane.u_encoder.u_packer.remainder_total",
-  "gen_lane[0].u_lane.u_encoder.u_pass2.fits", "gen_lane[0].u_lane.u_encoder.u_pass2.pick_best",
-  "gen_lane[0].u_lane.u_encoder.u_pass2.pick_k", "gen_lane[0].u_lane.u_encoder.u_pass2.pick_round",
-  "gen_lane[0].u_lane.u_encoder.u_pass2.pick_split", "gen_lane[0].u_lane.u_encoder.u_pass2.pick_width",
-  "u_axi_master.u_ar_slice.out_data_q", "u_axi_master.u_ar_slice.skid_data_q", "u_axi_master.u_aw_slice.out_data_q",
-  "u_axi_slave.u_ar_classify.slots_q", "u_axi_slave.u_ar_classify.u_request_fifo.gen_head.head_q",
-  "u_axi_slave.u_sequencer.lane1_q", "u_axi_slave.u_sequencer.lane2_q",
-  "u_header_cache.fill_group_q", "u_header_cache.h2_filling_q", "u_header_cache.l3_join_any_q",
-  "u_header_cache.l3_join_fill_q", "u_header_cache.pd_slot_index_q", "u_header_cache.slot_resp_q",
-  "u_header_cache.u_table.group_match_q", "u_header_cache.u_table.valid_q",
-  "u_range_table.stage1_match_q", "u_ring_node.out_data_q"
-]
-reason = "named or simplified by synthesis in ways the register pairing cannot follow; the project's own equivalence check proves the netlist equal to the RTL from reset"
+registers = ["u_header_cache.slot_resp_q"]
+reason = "its write index has a lane bit that is constant 0 at one lane, which the pairing reads as free in the netlist and drops in the RTL; the project's own equivalence check proves the netlist equal to the RTL from reset"
