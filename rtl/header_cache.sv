@@ -1307,16 +1307,19 @@ module header_cache #(
     end
   end
 
-  // Slot responses
+  // Slot responses. The index has only the bits that the slots need, so that
+  // at one lane a lane bit from the NoC can never write past the last slot.
+  localparam int SLOT_BITS = $clog2(16 * LANES);
+
   logic [1:0] slot_resp_q [16*LANES];
   logic [1:0] pd_slot_resp;
   logic       pd_update_valid_q;
   logic       pd_update_last_q;
   logic [1:0] pd_update_resp_q;
   logic [5:0] pd_update_entry_q;
-  logic [LANE_WIDTH+3:0] pd_slot_index_q;
-  logic [LANE_WIDTH+3:0] iss_slot_index;
-  logic [LANE_WIDTH+3:0] free_slot_index;
+  logic [SLOT_BITS-1:0] pd_slot_index_q;
+  logic [SLOT_BITS-1:0] iss_slot_index;
+  logic [SLOT_BITS-1:0] free_slot_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1330,11 +1333,11 @@ module header_cache #(
     pd_update_last_q <= pd_stage_last_q;
     pd_update_resp_q <= pd_stage_resp_q;
     pd_update_entry_q <= pd_head_entry[pd_stage_lane_q];
-    pd_slot_index_q <= {pd_stage_lane_q, pd_head_slot[pd_stage_lane_q]};
+    pd_slot_index_q <= SLOT_BITS'({pd_stage_lane_q, pd_head_slot[pd_stage_lane_q]});
   end
 
-  assign iss_slot_index = {iss_q.lane, iss_q.slot};
-  assign free_slot_index = {slot_free_lane[LANE_WIDTH-1:0], slot_free_slot};
+  assign iss_slot_index = SLOT_BITS'({iss_q.lane, iss_q.slot});
+  assign free_slot_index = SLOT_BITS'({slot_free_lane[LANE_WIDTH-1:0], slot_free_slot});
   assign pd_slot_resp = slot_resp_q[pd_slot_index_q] > pd_update_resp_q ? slot_resp_q[pd_slot_index_q] : pd_update_resp_q;
 
   always_ff @(posedge clk) begin

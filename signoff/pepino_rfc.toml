@@ -98,13 +98,3 @@ reason = "A context takes at most two payload beats, and dec_data_last (the NoC'
 module = "slave_*"
 text = ["lane_q <= lane_q == LANE_WIDTH'(LANES - 1) ? '0 : lane_q + 1'b1;"]
 reason = "With LANES = 1 the lane turn counter is a single bit that only ever holds lane 0, and its increment arm cannot be reached. With more lanes it is reached."
-
-# Register pairing
-# With LANES = 1 the lane bit of pd_slot_index_q always holds 0. The
-# register pairing's reading of the RTL drops that bit, while synthesis keeps
-# it as a constant register, which the pairing then takes as free. A write
-# to slot_resp_q past its last entry is dropped in the RTL and lands on the
-# low four index bits in the netlist, a case that never arises from reset.
-[[retimed]]
-registers = ["u_header_cache.slot_resp_q"]
-reason = "its write index has a lane bit that is constant 0 at one lane, which the pairing reads as free in the netlist and drops in the RTL; the project's own equivalence check proves the netlist equal to the RTL from reset"
