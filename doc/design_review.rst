@@ -307,7 +307,7 @@ is in the README or in ``runs/``.
    * - R3
      - decoder unit bench; layout timing at SS
      - one group a cycle with two blocks alternating; setup slack of the parser loop
-     - not run here; layout run 31 closes setup with +1.3 ps
+     - not run here; layout run 34 closes setup with +15.8 ps (flow) and sign-off S4 at SS
    * - R4
      - run ``workload``
      - 3.992 samples a lane cycle decoded

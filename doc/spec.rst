@@ -868,19 +868,19 @@ Test
 ====
 
 Every flop except the link stages, the synchronizers and the reset
-synchronizers is a scan flop, 23,084 of the 23,702 flops at one lane. There
+synchronizers is a scan flop, 23,249 of the 23,867 flops at one lane. There
 are 16 chains. Chain 15 holds the ``ring_clk`` domain alone, because the
 library has no lockup latch and no chain may cross clocks, so the chains are
-not balanced. The flow's chain report at one lane gives:
+not balanced. The flow's chain report of layout run 34 gives:
 
 ==========  ============  ===============================
 Chains      Clock         Flops
 ==========  ============  ===============================
-0 to 14     ``clk``       1,422 or 1,423 each, 21,334 in all
+0 to 14     ``clk``       1,433 or 1,434 each, 21,499 in all
 15          ``ring_clk``  1,750
 ==========  ============  ===============================
 
-Chain 15 is 327 flops (23%) longer than the others and sets the shift time
+Chain 15 is 316 flops (22%) longer than the others and sets the shift time
 of 1,750 cycles a load. ``scan_en`` drives every scan enable through a
 buffer tree, and ``test_mode`` bypasses the reset synchronizers. The kit's
 scan flop has only an inverted output, so a chain inverts at every flop that

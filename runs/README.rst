@@ -51,6 +51,10 @@ L4e  4      placement    -149.1    -166,296    \-         \-    \-   7.8%  269,6
 29   1      final        -4.5      -4.5        +9.2       n/r   0    8.7%  120,405  36,464      layout.rst
 30   1      final        +2.2      0.0         +9.7       2     0    8.7%  120,486  36,464      layout.rst
 31   1      final        +1.3      0.0         +7.1       1     0    9.2%  119,496  36,464      layout.rst
+32   1      final        +22.6     0.0         +8.1       1     0    9.5%  120,161  36,464      layout.rst
+33   1      final        +14.7     0.0         +9.9       1     0    9.7%  121,717  36,317      layout.rst
+34   1      final        +15.8     0.0         +8.0       1     0    9.4%  121,041  36,464      layout.rst
+35   1      final        +22.7     0.0         +8.2       2     0    8.4%  120,213  36,464      layout.rst
 ===  =====  ===========  ========  ==========  =========  ====  ===  ====  =======  ==========  =============
 
 Run 9 is the CI flow on a clean clone of d6217bc, whose RTL and flow equal
@@ -58,12 +62,40 @@ run 8's; it repeats run 8 exactly. Runs 10 to 31 are the one-lane runs that
 took the block through the clock tree and routing (``layout.rst``); run 11
 only moved settings and repeated run 10, and is left out. Runs 20 and 22
 stopped early: run 20 at the router's pin access, run 22 at hold repair
-(its slack is global route's). The committed picture
-(``pepino_rfc_placed.png``) is of run 31's placement. Runs 30 and 31 are
-the flow at the frozen RTL (commits f244a3d and 40cbb19). Cells are placed
+(its slack is global route's). Runs 30 and 31 are the flow at the RTL
+freeze (commits f244a3d and 40cbb19). Run 32 routes
+signals from M2 and doubles the M8 straps (commit d2b0c87). Run 33 adds the
+register rename of synthesis and the encoder fix of review row Q26, and run
+34 keeps the frozen outline on top of them (commit 638cf6b). Run 35 adds
+the slot-response index of commit f0af2b4; it is the layout of release 1.0,
+which ``make signoff`` built byte for byte from a clean checkout in
+sign-off run S5. The committed picture is of run 35's placement. Cells are placed
 instances without taps, fillers and macros, after placement up to run 24
 and at the end of the flow from run 25 on. Core is the core
 area of the run's floorplan, where it was recorded (n/r where it was not). The synthesis counts
 behind the choice of ``LANES`` are in ``sizing.rst``, the whole sign-off
-runs in ``signoff_1.rst`` and ``signoff_2.rst``, and the own checks of
-scan and reset in ``dft_checks.rst``.
+runs in ``signoff_1.rst``, ``signoff_2.rst`` and ``signoff_4.rst``, and
+the own checks of scan and reset in ``dft_checks.rst``.
+
+Sign-off runs
+=============
+
+Each sign-off run judged one layout run of the table above. A whole run
+judges every check; the others judged the groups named.
+
+===  ==========  =======  ======================================  =============
+Run  Layout run  Commit   Checks                                  Record
+===  ==========  =======  ======================================  =============
+S1   25          \-       whole, ``-j 4``                         signoff_1.rst
+S2   30          40232b7  whole, ``-j 8 --record``, stopped       signoff_2.rst
+S3   32          d2b0c87  drc, ir, slack, electrical              signoff_3.rst
+S4   34          638cf6b  whole, ``make signoff``, ``--record``   signoff_4.rst
+S5   35          f0af2b4  whole, ``make signoff``, ``--record``   signoff_4.rst
+R    35          c8c0daa  whole, ``make signoff``, ``--release``  signoff_4.rst
+===  ==========  =======  ======================================  =============
+
+Besides these, ``noc_latency.rst`` records the bench's NoC latency sweep
+(with the commit of its bench). The power check at SS ran alone with
+``signoff/pepino_rfc_power_ss.toml`` on layout runs 34 (117.9 mW) and 35
+(118.0 mW), and the DRC deck ran alone on layout run 35 with ``--seed 7``,
+which samples 80 other windows, and passed.

@@ -135,3 +135,32 @@ Cells (final)          \-       \-       \-       117,661  119,169  119,727
 Runs 17 to 22 report global-route slack, runs 26 to 28 the final slack
 after extraction. The edges over capacity count against the derated
 capacity and all had free tracks, so no run had a real overflow.
+
+Closure
+=======
+
+Run 32 answers the two misses that the second whole run left. Signals now
+route on M2 to M7, so the router leaves no segment or patch on M1 beside a
+cell's V0 (rule V0.M1.AUX.3), and the M8 straps repeat at 10.8 um instead of
+21.6 um, which halves every M5 run to a stack (static drop on VSS from 3.07%
+to 1.46%). Neither cost timing: setup after extraction rose from +1.3 to
++22.6 ps, because the router no longer detours around M1 pin shapes. The
+sign-off figures are in ``signoff_3.rst``.
+
+Run 33 takes the register rename of synthesis and the encoder fix of review
+row Q26 (105,416 synthesized cells, 371 more than at the freeze). The
+floorplan computes its core from the synthesized area, so the core lost a
+row (241.056 x 150.660 um). Run 34 keeps the core of the RTL freeze, as the
+specification's *Floorplan* section gives it, at 61.73% utilization. Run 35
+takes the slot-response index of commit f0af2b4 (105,334 cells), which the
+closing sign-off run S5 signed off.
+
+=====================  =======  =======  =======  =======  =======
+Figure                 Run 31   Run 32   Run 33   Run 34   Run 35
+=====================  =======  =======  =======  =======  =======
+Setup WNS (ps)         +1.3     +22.6    +14.7    +15.8    +22.7
+Hold FF (ps)           +7.1     +8.1     +9.9     +8.0     +8.2
+Router violations      0        0        0        0        0
+Hold buffers           \-       2,759    3,813    3,302    3,117
+Cells (final)          119,496  120,161  121,717  121,041  120,213
+=====================  =======  =======  =======  =======  =======

@@ -11,47 +11,58 @@ register stages. The block is implemented flat on ASAP7 with a restricted
 cell list, at 1.4 GHz, with `LANES` = 1 encode/decode lane and 10 SRAM
 macros.
 
-![Placed layout, run 31](runs/pepino_rfc_placed.png)
+![Placed layout, run 35](runs/pepino_rfc_placed.png)
 
-**Status: not signed off.** The block is routed and streamed at full size,
-and two whole sign-off runs have been made on routed layouts
-(`runs/signoff_1.rst`, `runs/signoff_2.rst`); their misses and the items
-still open are listed below and in `signoff/pending`.
+**Release 1.0** is commit c8c0daa. **Signed off:** `make signoff` from a
+clean checkout of f0af2b4 (the design and flow of c8c0daa) gave
+`SIGNOFF PASS pepino_rfc: 28 passed` (sign-off run S5), and the project's
+own checks passed in the same run. The release run (`--release`, on
+c8c0daa) had passed every check up to mutants and was still running when
+this README was written.
 
-**RTL freeze.** The RTL is frozen at commit 342fff9. Outline: die 245.484 x
-155.520 um (38,178 um2), core 241.164 x 151.200 um (36,464 um2), from
-(cell area 15,204.7 + macro area 7,325.6 um2) / 0.62 at 1.6:1.
+The closing sign-off run S5 (`runs/signoff_4.rst`) judged layout run 35,
+built by `make signoff` from a clean checkout of commit f0af2b4. The RTL
+was frozen at 342fff9 and changed twice since, each time for a failing
+test or report: review row Q26 (a hang of the encoder behind a slow NoC
+write side, commit 4731ef8) and the slot-response index that the closing
+run S4 found past its end (commit f0af2b4). The outline stays that of the
+freeze: die 245.484 x 155.520 um (38,178 um2), core 241.164 x 151.200 um.
 
 ## Targets
 
-Layout figures are from run 31 of `runs/README.rst` (commit 40cbb19, the
-flow as CI runs it) or run 30 where a row says so, sign-off figures from
-the second whole sign-off run on layout run 30 (`runs/signoff_2.rst`), and
-bench figures from the bench at commit 342fff9, unless a row says
-otherwise.
+Every figure names its run. S5 is the closing sign-off run (commit
+f0af2b4, layout run 35), and "flow 35" the flow's own reports and the
+project's own checks on that layout, run by the same `make signoff`. Bench
+figures are sign-off's bench check in S5. The runs are listed in
+`runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 714 ps, slack >= 0 | +1.3 ps after extraction (flow, run 31); sign-off's slack check passes in both modes at SS, TT and FF on run 30 | `make check-route`; sign-off run 2 |
-| Hold at SS and FF | slack >= 0 | FF +7.1 ps, SS +29.5 ps (run 31); run 30 had 3,399 hold buffers, 183 before memory inputs; sign-off's hold and removal pass on run 30 | `make check-route`; sign-off run 2 |
-| Ring clock | 10 ns, asynchronous | crossings listed and passing in sign-off | sign-off run 2 |
-| Uncertainty, derates, port budgets, driver and load | as the limits | sdc, constrained and exceptions pass on the placed design | `make early` in CI |
-| Modes | `func`, `shift` | both timed at SS, TT and FF | sign-off run 2 |
-| Outline | near 1.6:1, 62% | core 1.595:1, 61.79% at the floorplan (69 to 70% after placement, repair and the tree) | `make check-layout` |
-| Layers | signals M1 to M7, power M8 and M9 | routing passes with the top layer at M7; supply pins on M9 | sign-off run 1; `make check-layout` |
-| Static IR drop | 3% per rail | VSS 3.07% on run 30, over the limit (run 25 read VDD 2.01%, VSS 2.49%); estimates, since the macros' power is the 2.5 mW each that the limits give | sign-off runs 1 and 2 |
-| Decode latency | at most 18 cycles | 18 cycles (17 for a 16-block burst) | bench run `latency` |
-| Encode throughput | at least 3.8 samples a lane cycle | 4.000 | bench run `workload` |
-| Decode throughput | at least 3.8 samples a lane cycle | 3.992 | bench run `workload` |
-| SLVT share | at most 32% | 8.67% of 120,486 instances (run 30) | `make audit-cells` |
-| Off-list instances | 0 in the routed netlist | 0 (run 30) | `make audit-cells` |
-| Clock insertion and skew | port registers within 30 ps of the mean | `clk` 247.8 to 276.8 ps at SS (mean 256.1), 153.3 to 174.2 ps at FF (run 30); memories 15 to 30 ps early by plan; sign-off's clocks check passed on run 25 | `make check-clocks` |
-| Size | about 80,000 placed instances | 119,496 at the end of the flow, 105,045 synthesized, at `LANES` = 1 | run 31 |
-| Equivalence | routed netlist equal to the RTL | proved | `make equivalence` in CI; sign-off equiv passes |
-| Scan | 16 chains | 15 chains of 1,433 or 1,434 flops on `clk`, `ring_clk` alone on chain 15 (1,750) | `make check-floorplan` |
-| Coverage | 90% of lines and branches | 99.40% of lines, 99.48% of branches | CI on a clean clone of 40232b7 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI on a clean clone of 40232b7 |
-| DRC and LVS | clean | LVS passes; DRC: 5 V0.M1.AUX.3 markers open (the M6.W.2 markers of run 25 are gone) | sign-off run 2 |
+| Setup at SS, `func` | 714 ps, slack >= 0 | +26.7 ps, TNS 0 (worst path `m_axi_arready` to `u_axi_master.u_ar_slice.out_data_q[65]`); the flow read +22.7 ps after extraction | S5; flow 35 |
+| Hold, `func` | slack >= 0 | FF +7.3 ps, TT +14.3 ps, SS +23.9 ps (worst path `scan_in[13]` to a scan flop's SI); the flow read FF +8.2 ps | S5; flow 35 |
+| Both modes, all corners | slack >= 0 | slack 42 of 42 items pass; WNS, TNS and worst hold of each mode and corner in `runs/signoff_4.rst` | S5 |
+| Ring clock | 10 ns, asynchronous | crossings 8 of 8 items pass (synchronizers, qualified fields, resets) | S5 |
+| Constraints | uncertainty, derates, port budgets, driver and load as the limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (23 exceptions, each with its reason) and clocks 16 of 16 items pass in both modes; port skew 4.8 ps at SS | S5 |
+| Static IR drop | 3% per rail | VDD 1.47% (10.3 mV), VSS 1.46% (10.2 mV), with each macro at its view's power plus 2.5 mW (estimates) | S5 |
+| DRC and LVS | clean | DRC 3 of 3 items pass on the deck's 80 sampled windows of 400, and no signal shape lies on M1 anywhere (route gates); LVS 7 of 7 items pass, by tracing metal and vias to the cells' pins, since ASAP7 has no LVS deck | S5; flow 35 |
+| Electrical | slew, capacitance and port buffers as the limits | 13 of 13 items pass | S5 |
+| Off-list instances | 0 in the routed netlist | 0 | `make check-layout`, flow 35 |
+| SLVT share | at most 32% | 8.44% of 120,213 instances | `make check-layout`, flow 35 |
+| Utilization | 62% at the floorplan | 61.85% (frozen core) | `make check-layout`, flow 35 |
+| Clock insertion and skew, `clk` | registers within 30 ps of their mean | SS 228.0 to 247.2 ps (mean 234.2, skew 19.3); FF 138.5 to 155.0 ps (skew 16.5); memories 22 to 32 ps before the registers' mean at SS, by plan | `make check-clocks`, flow 35 |
+| Clock insertion and skew, `ring_clk` | as `clk` | SS 225.3 to 229.1 ps (skew 3.7); FF skew 4.6 ps | `make check-clocks`, flow 35 |
+| Outline | near 1.6:1, long side east-west | core 1.595:1, die 38,178 um2 (goal at most 38,178) | `make check-layout`, flow 35 |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (none on M1), supply pins on M9 | `make check-route`, flow 35 |
+| Decode latency | at most 18 cycles | 18 cycles (17 for a 16-block burst) | S5 |
+| Encode throughput | at least 3.8 samples a lane cycle | 4.000 | S5 |
+| Decode throughput | at least 3.8 samples a lane cycle | 3.992 at the NoC latency of 40 cycles; 3.8 is held up to 47 cycles (`runs/noc_latency.rst`) | S5 |
+| Coverage | 90% of lines and branches | 99.40% of lines (2,170 of 2,183), 99.58% of branches (955 of 959) | S5 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 19 of 20 in control | S5 |
+| Equivalence | routed netlist equal to the RTL | proved by the project's equivalence check; sign-off's equiv 6 of 6 items pass | `make signoff` of S5; S5 |
+| Register pairing | every register paired with the RTL | rtl 7 of 7 items pass with `[[retimed]]` empty; 110 of 73,787 compare points rest on its random runs | S5 |
+| Power at TT and SS | estimate | TT 130.7 mW, SS 118.0 mW, each with 64.2 mW in the macros (typical-only views plus 2.5 mW each) | S5 (TT); the power check alone with the SS corner on layout run 35 (SS) |
+| Size | about 80,000 placed instances (requirements' estimate) | 120,213 placed instances at `LANES` = 1, 105,334 synthesized; the specification's *Sizing* section gives 1.14 x (63,400 + 41,700 x `LANES`) | flow 35 |
+| Scan | 16 chains | 15 chains of 1,433 or 1,434 flops on `clk`, `ring_clk` alone on chain 15 (1,750); shift through every chain passes | `make scan-shift`, flow 35 |
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
@@ -59,41 +70,48 @@ Flat timing across a hierarchy does not apply: the block is one level.
 
 Closed:
 
-- Specification, interface, design review tables (rows R1 to R12, P1 to
-  P6, Q1 to Q25) and protocol models; reference model and vectors.
-- Full RTL at `LANES` = 1 with its queues sized for one lane
-  (`runs/sizing.rst`), frozen; the self-checking bench passes all twelve
-  runs from reset and from random starts (gate simulation in sign-off).
-- Flow from synthesis to GDS at full size: clock tree, hold repair, routing
-  with no overflow and no router violation, extraction, KLayout merge;
-  route gates and equivalence of the routed netlist in CI.
-- Hand-off views (`make handoff`) and `doc/integration.rst`.
-- Own checks: cell list, model vectors, floorplan and scan targets, scan
-  shift through every chain, four-state reset, routed-netlist audit,
-  utilization, clocks, outline, route gates.
+- Specification, interface, design review (rows R1 to R12, P1 to P6, Q1
+  to Q26, each with its test in *Pepino-RFC design review*, section
+  *Tests*), protocol models, reference model and vectors.
+- RTL at `LANES` = 1 with its queues sized for one lane, and the
+  self-checking bench: twelve runs from reset and from random starts, unit
+  benches, scan shift and the four-state reset check.
+- Flow from synthesis to GDS at full size with no overflow, no router
+  violation and no signal on M1; the route gates and equivalence run in CI.
+- Sign-off misses of the earlier whole runs: DRC V0.M1.AUX.3 (signals from
+  M2), static IR drop (M8 at 10.8 um), scan-enable slew, port buffers, M6
+  pads, register pairing (a rename after synthesis, and the slot-response
+  index that run S4 found past its end; `[[retimed]]` is empty), review rows
+  Q19 and Q20 (unit tests), the four surviving mutants (new bench checks)
+  and the encoder hang that the NoC latency sweep found (Q26).
+- Hand-off views from layout run 35 (`make handoff`) and
+  `doc/integration.rst` with the port timing, the NoC latency envelope,
+  power, the two instances and scan.
 
-Open (each also in `signoff/pending`, with its figure):
+Open (each in `signoff/pending` with its figure):
 
-- Sign-off on the final layout: the second whole run (layout run 30)
-  failed on electrical slew (43 scan-enable pins, mended in run 31 and
-  passing there), static IR drop on VSS (3.07% against 3%) and DRC
-  V0.M1.AUX.3 (5 markers inside standard cells where the router's M1 meets
-  a cell's V0). Its rtl check passed; its clocks, sdc, constrained and
-  exceptions checks had not ended when this README was written, and the
-  first run passed clocks, sdc and constrained on run 25.
-- Size: 119,496 instances against the planned 80,000, with `LANES` below
-  its range.
-- Review rows Q18 (payload buffer margin above a NoC latency of about 45
-  cycles), Q19 and Q20 (fill starvation and install merge, which the RTL
-  appears to prevent but no test shows).
+- Payload buffer margin (Q1, Q18): the block holds 3.8 samples a lane cycle
+  in both directions up to a NoC latency of 47 cycles, against the design
+  latency of 40. The chip NoC's latency is not known here.
+- Mutant 93 of the control draw survives, because it changes no output; the
+  reason is in `signoff/pending`.
 
-Notes:
+Notes and weaknesses:
 
 - Decode latency sits exactly at its limit of 18 cycles.
-- Setup at the end of the flow has 1.3 ps of margin.
-- A slew gate in `make check-route` (scan-enable tree free) crashed OpenROAD
-  when tried, so the route gates do not check slew; sign-off's electrical
-  check does.
+- The memories have typical timing and power views only, so every path and
+  figure that touches them is an estimate.
+- A slew gate in `make check-route` crashed OpenROAD when tried, so the
+  route gates do not check slew; sign-off's electrical check does.
+- The register rename after synthesis covers two arrays by name; a new
+  array with a non-zero low index would need adding (synthesis then fails,
+  it does not pass quietly).
+- The new bench checks for mutants 2, 19, 101 and 102 were first seen to
+  catch a hand-made copy of each, and sign-off's mutants check in S5 then
+  caught all four.
+- Neither `tb/run.sh` nor sign-off's bench build compiles the RTL's
+  assertions (no `--assert`), so the bench runs do not check them. They
+  held in one build with assertions, of the workload run.
 
 ## Layout of the repository
 
@@ -131,21 +149,23 @@ the placed design to the floorplan and scan targets (`make check-floorplan`),
 runs `signoff run --early` on the placed design, runs the route gates
 (`make check-route`: unconstrained endpoints, unmatched constraints, macros,
 supplies, unrouted nets, router violations and slack, against
-`signoff/pending`), and proves the routed netlist equal to the RTL. On a
-clean clone of f9cffbe with an empty HOME it passed in 30 minutes on this
-machine. Other
-targets: `make model` (protocol models, outside CI), `make unit` (unit
+`signoff/pending`, and that no signal lies below M2), and proves the routed
+netlist equal to the RTL. On a clean clone of 638cf6b with an empty HOME it
+passed in 32 minutes on this machine. Other targets: `make model` (protocol models, outside CI), `make unit` (unit
 benches), `make picture`, `make handoff` (the hand-off views into
 `build/handoff/`, with their port timing), `make check-views-selftest` (the
 views check on bad copies), `make handoff-doc` (the port timing into
 `doc/integration.rst`), `make check-layout` (audit, utilization, clocks,
-outline), `make signoff` (the whole sign-off run and the own checks).
+outline), `make signoff` (the whole sign-off run with `--record`, then the
+own checks; `make signoff SIGNOFF_FLAGS=--release` for a release, and
+`signoff run signoff/pepino_rfc_power_ss.toml --only power` for the power
+at SS).
 
 The hand-off views name the layout they were written from in
 `build/handoff/manifest.txt` and `README.txt`: its DEF, stage, run, commit,
 and whether it is the signed-off layout. `HANDOFF_RESULTS` takes the views
 from a layout folder built elsewhere, and `HANDOFF_RUN`, `HANDOFF_COMMIT` and
 `HANDOFF_SOURCE_NOTE` (by default "best routed layout, not signed off") name
-it. The views made so far, and the port timing in `doc/integration.rst`,
-are from the final stage of layout run 31 (commit 40cbb19), the best routed
-layout, not signed off.
+it. The views of release 1.0, and the port timing in `doc/integration.rst`,
+are from the final stage of layout run 35 (commit f0af2b4), the layout
+that S5 signed off.
