@@ -609,14 +609,14 @@ synchronizers is a scan flop, stitched into 16 chains from ``scan_in[k]`` to
 ===========================  ============  ==========
 Chains                       Clock         Scan flops
 ===========================  ============  ==========
-0 to 2, 4 to 6, 8 to 10,      ``clk``       1,433 each
-12 and 13 (11 chains)
-3, 7, 11 and 14              ``clk``       1,434 each
+0 to 3, 5 to 8, 10 to 13     ``clk``       1,433 each
+(12 chains)
+4, 9 and 14                  ``clk``       1,434 each
 15                           ``ring_clk``  1,750
-all 16                                     23,249
+all 16                                     23,248
 ===========================  ============  ==========
 
-The lengths are from the flow's chain report of layout run 34, which the
+The lengths are from the flow's chain report of layout run 35, which the
 hand-off copies as ``scan_chains.txt``. Chain 15 holds the ``ring_clk`` domain alone, because the library
 has no lockup latch and no chain crosses clocks. The chains are therefore
 not balanced, and chain 15 sets the shift length at 1,750 cycles, 17.5 us a

@@ -868,15 +868,15 @@ Test
 ====
 
 Every flop except the link stages, the synchronizers and the reset
-synchronizers is a scan flop, 23,249 of the 23,867 flops at one lane. There
+synchronizers is a scan flop, 23,248 of the 23,866 flops at one lane. There
 are 16 chains. Chain 15 holds the ``ring_clk`` domain alone, because the
 library has no lockup latch and no chain may cross clocks, so the chains are
-not balanced. The flow's chain report of layout run 34 gives:
+not balanced. The flow's chain report of layout run 35 gives:
 
 ==========  ============  ===============================
 Chains      Clock         Flops
 ==========  ============  ===============================
-0 to 14     ``clk``       1,433 or 1,434 each, 21,499 in all
+0 to 14     ``clk``       1,433 or 1,434 each, 21,498 in all
 15          ``ring_clk``  1,750
 ==========  ============  ===============================
 
