@@ -140,7 +140,16 @@ Release run
 ===========
 
 The release run ``make signoff SIGNOFF_FLAGS=--release`` started from a
-clean checkout of c8c0daa (f0af2b4 with S4's record, since a run cannot
-record and release at once) and was still running when this record was
-written: every check up to mutants had passed, and the audit of the
-constraints had not ended.
+clean checkout of c8c0daa: f0af2b4 with S4's record, since a run cannot
+record and release at once and S5's record did not exist yet. It built
+layout run 35 again and passed every check but the comparison with that
+record::
+
+    FAIL  record       18 of 19 items passed
+          fail excepted_endpoints: 31918, recorded as 31558 (within 0.02)
+    SIGNOFF FAIL pepino_rfc (not signed off): 28 passed; failed: record
+
+The 31,558 excepted endpoints were S4's, on layout run 34; layout run 35
+has 31,918. Every figure of the release run equals S5's, which
+``runs/signoff.csv`` now holds, so the record check would pass against it,
+but the release run was not repeated.

@@ -16,9 +16,14 @@ macros.
 **Release 1.0** is commit c8c0daa. **Signed off:** `make signoff` from a
 clean checkout of f0af2b4 (the design and flow of c8c0daa) gave
 `SIGNOFF PASS pepino_rfc: 28 passed` (sign-off run S5), and the project's
-own checks passed in the same run. The release run (`--release`, on
-c8c0daa) had passed every check up to mutants and was still running when
-this README was written.
+own checks passed in the same run. The release run
+(`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of c8c0daa)
+ended `SIGNOFF FAIL pepino_rfc (not signed off): 28 passed; failed: record`:
+its one failing item was `excepted_endpoints: 31918, recorded as 31558`.
+A run cannot record and release at once, so that checkout still held the
+record of S4, made on the older layout run 34. The record now holds S5's
+figures, which equal the release run's in every figure, but the release run
+was not repeated with it.
 
 The closing sign-off run S5 (`runs/signoff_4.rst`) judged layout run 35,
 built by `make signoff` from a clean checkout of commit f0af2b4. The RTL
@@ -151,7 +156,8 @@ runs `signoff run --early` on the placed design, runs the route gates
 supplies, unrouted nets, router violations and slack, against
 `signoff/pending`, and that no signal lies below M2), and proves the routed
 netlist equal to the RTL. On a clean clone of 638cf6b with an empty HOME it
-passed in 32 minutes on this machine. Other targets: `make model` (protocol models, outside CI), `make unit` (unit
+passed in 32 minutes on this machine, and on a clean clone of 6d31364 in
+27 minutes. Other targets: `make model` (protocol models, outside CI), `make unit` (unit
 benches), `make picture`, `make handoff` (the hand-off views into
 `build/handoff/`, with their port timing), `make check-views-selftest` (the
 views check on bad copies), `make handoff-doc` (the port timing into
