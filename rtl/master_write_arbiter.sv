@@ -106,6 +106,18 @@ module master_write_arbiter #(
   // both share the header cache's retire port.
   assign drop_beat = block_start & block_drop & !(enc_out_last[block_lane_index] & retire_busy);
   assign drop_done_valid = drop_beat & enc_out_last[block_lane_index];
+
+  // The drain's ready is formed lane by lane from that lane's own valid,
+  // pending and last, so that no path runs from one lane's outputs into
+  // another lane's enc_out_ready across the spine.
+  logic [LANES-1:0] drop_lane;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      drop_lane[l] = block_valid & block_drop & block_lane_index == LANE_WIDTH'(l) & enc_out_valid[l]
+                   & !pending_q[l] & !(enc_out_last[l] & retire_busy);
+    end
+  end
   assign drop_done_tag = block_tag;
   assign drop_done_entry = block_entry;
 
@@ -266,10 +278,7 @@ module master_write_arbiter #(
   assign bypass_w_ready = !order_empty_raw & !absorbing & head_source == SOURCE_BYPASS & w_ready;
 
   always_comb begin
-    enc_out_ready = '0;
-    if (drop_beat) begin
-      enc_out_ready[block_lane_index] = 1'b1;
-    end
+    enc_out_ready = drop_lane;
     if (!order_empty_raw && !absorbing && head_source == SOURCE_PAYLOAD && w_ready) begin
       enc_out_ready[head_lane] = 1'b1;
     end
@@ -299,6 +308,8 @@ module master_write_arbiter #(
         else $error("master_write_arbiter: payload beat count does not match its AW");
       assert (!(drop_beat && pending_q[block_lane_index]))
         else $error("master_write_arbiter: drop drained from a lane with payload beats pending");
+      assert (drop_lane == (drop_beat ? LANES'(1) << block_lane_index : '0))
+        else $error("master_write_arbiter: lane drain ready differs from the drained lane");
     end
   end
 

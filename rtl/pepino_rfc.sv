@@ -104,8 +104,21 @@ module pepino_rfc #(
   output logic [15:0]  scan_out
 );
 
-  // Scan chains are stitched in the layout
-  assign scan_out = 16'd0;
+  // Scan chains through the top's own flops are stitched in the layout.
+  // With hardened lanes, chains 4i to 4i+3 run through lane i.
+  localparam int LANE_CHAINS = HARDENED_LANES ? 4 * LANES : 0;
+
+  logic [15:0] lane_scan_out;
+
+  assign scan_out = lane_scan_out;
+
+  for (genvar chain = LANE_CHAINS; chain < 16; chain++) begin : gen_scan_tie
+    assign lane_scan_out[chain] = 1'b0;
+  end
+
+  if (LANE_CHAINS > 16) begin : gen_scan_check
+    $error("pepino_rfc: hardened lanes need four scan chains each, at most 16 in all");
+  end
 
   // Resets
   logic core_rst;
@@ -653,8 +666,7 @@ module pepino_rfc #(
     );
   end
 
-  // Hardened lanes. Their scan ports are joined to the chains in the top's
-  // layout.
+  // Hardened lanes
   for (genvar i = 0; i < (HARDENED_LANES ? LANES : 0); i++) begin : gen_lane_block
     pepino_lane u_lane (
       .clk              (clk),
@@ -694,8 +706,8 @@ module pepino_rfc #(
       .rs_free_valid    (rs_free_valid[i]),
       .rs_free_slot     (rs_free_slot),
       .scan_en          (scan_en),
-      .scan_in          (4'd0),
-      .scan_out         ()
+      .scan_in          (scan_in[4*i +: 4]),
+      .scan_out         (lane_scan_out[4*i +: 4])
     );
   end
 

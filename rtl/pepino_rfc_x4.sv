@@ -102,9 +102,11 @@ module pepino_rfc_x4 #(
   output logic [31:0]  scan_out
 );
 
-  // Chains 0 to 15 run through the lanes, four a lane, and the rest through
-  // the top's own flops. All are stitched in the layout.
-  assign scan_out = 32'd0;
+  // Chains 0 to 15 run through the lanes, four a lane. Chains 16 to 31 run
+  // through the top's own flops and are stitched in the layout.
+  logic [15:0] lane_scan_out;
+
+  assign scan_out = {16'd0, lane_scan_out};
 
   pepino_rfc #(
     .LANES          (LANES),
@@ -196,8 +198,8 @@ module pepino_rfc_x4 #(
     .ring_out_data   (ring_out_data),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (16'd0),
-    .scan_out        ()
+    .scan_in         (scan_in[15:0]),
+    .scan_out        (lane_scan_out)
   );
 
 endmodule
