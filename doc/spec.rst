@@ -1690,8 +1690,10 @@ Every lane flop is a scan flop, since the lane has no synchronizer and no
 link stage. The lane has four chains on its scan ports, inserted and
 stitched in the lane's flow. The ports are in the lane's RTL wrapper, which
 ties ``scan_out`` to zero, so that the RTL, the netlist, the abstract and the
-timing models agree. At the top each lane chain is a separate chain, and
-``scan_en`` reaches the lanes through the top's enable tree.
+timing models agree. At the top each lane chain is a separate chain, wired
+in the top's RTL from ``scan_in[k]`` through lane k/4's chain k mod 4 to
+``scan_out[k]``, so that the top's RTL, netlist and layout agree at the lanes'
+pins. ``scan_en`` reaches the lanes through the top's enable tree.
 
 ==========  ====================  ============  ==================================
 Chains      Where                 Clock         Flops
@@ -1706,9 +1708,9 @@ The lane's chains are those of its layout runs (*Lane block: layout runs*)
 and the top's those of its first placement (commit 15ec517). The top's 21,867
 registers less the 618 of the link stages and the synchronizers, which are on
 no chain, and the 1,750 of the ring domain leave 19,499 for chains 16 to 30.
-With the top changes the top synthesizes to 24,389 registers, which would
-leave 22,021 for those chains, about 1,470 a chain, until a placement of
-that netlist gives the chains. The lanes' chains are the longest, so they set
+With the top changes the top synthesizes to 24,389 registers, and its
+placement (layout run T6) puts 22,021 of them on chains 16 to 30, 1,468 or
+1,469 a chain. The lanes' chains are the longest, so they set
 the shift length at 2,239 cycles, 22.4 us a load at 100 MHz, against 1,750
 in release 1.0. The target is that no top chain is longer than a lane chain,
 which holds while the top's ``clk`` chains have fewer than

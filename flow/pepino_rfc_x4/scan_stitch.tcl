@@ -1,4 +1,4 @@
-# Scan chains stitched by location, the lanes' chains joined to their ports,
+# Scan chains stitched by location, the lanes' chains checked at their ports,
 # and the scan_en buffer tree
 
 source [file join [file dirname [info script]] load.tcl]
@@ -123,8 +123,8 @@ proc port_net {name} {
 
 # Constants of the RTL
 # Synthesis drives the tied scan_out ports through buffers from shared tie
-# cells and ties the lanes' scan inputs to one tie net. A net left with no
-# load goes, with the tie or buffer that drives it, down to the tie.
+# cells. A net left with no load goes, with the tie or buffer that drives it,
+# down to the tie.
 proc drop_unloaded {net} {
     if {[llength [$net getBTerms]]} {
         return
@@ -168,16 +168,6 @@ proc drop_constant_driver {net} {
     }
 }
 
-# A pin taken off its net, which goes if nothing else reads it
-proc release_pin {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return
-    }
-    $iterm disconnect
-    drop_unloaded $net
-}
-
 # Chains
 # SDFH has only QN, so every stage inverts. A chain of odd length ends in an
 # inverter and one of even length in a buffer, so that scan_out repeats
@@ -217,23 +207,20 @@ close $report
 
 # Lane chains
 # Lane i carries chains 4i to 4i+3 on its own scan ports, stitched in the
-# lane's layout. In the RTL the lanes' scan inputs are tied low and their
-# scan outputs open: each lane chain now runs from the top's scan_in port of
-# its number to the scan_out port of the same number.
+# lane's layout and wired to the top's ports of the same numbers in the RTL.
+# A lane pin on any other net stops the run.
 set report [open $results_dir/scan_chains.rpt a]
 puts $report "# chain clock lane lane_chain"
 set lane 0
 foreach block_inst [lane_blocks] {
     for {set lane_chain 0} {$lane_chain < $lane_chains} {incr lane_chain} {
         set chain [expr {$lane * $lane_chains + $lane_chain}]
-        set scan_in [$block_inst findITerm "scan_in\[$lane_chain\]"]
-        set scan_out [$block_inst findITerm "scan_out\[$lane_chain\]"]
-        release_pin $scan_in
-        $scan_in connect [port_net "scan_in\[$chain\]"]
-        set out_net [port_net "scan_out\[$chain\]"]
-        drop_constant_driver $out_net
-        release_pin $scan_out
-        $scan_out connect $out_net
+        foreach {pin port} [list scan_in "scan_in\[$chain\]" scan_out "scan_out\[$chain\]"] {
+            set iterm [$block_inst findITerm "$pin\[$lane_chain\]"]
+            if {[$iterm getNet] ne [port_net $port]} {
+                error "[plain_name $block_inst] $pin\[$lane_chain\] is not on the net of port $port"
+            }
+        }
         puts $report "lane_chain $chain clk [plain_name $block_inst] $lane_chain"
     }
     incr lane

@@ -43,11 +43,14 @@ set tap_distance 25
 # Power grid
 # Spine as release 1.0: M1 and M2 rails, M5 and M6 straps. M8 and M9 carry
 # the mesh over the whole core, and M7 straps over the lanes join it to the
-# lanes' own M6 straps, which are their supply pins.
+# lanes' own M6 straps, which are their supply pins. The drop analysis
+# feeds each lane's current into its M6 straps at the lane's centre line,
+# 67.986 um from its edge, so one pair of M7 straps straddles that line
+# (offset 2.738 puts them 0.448 um either side of it).
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 1.0}
+set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 2.738}
 set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.1}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 
