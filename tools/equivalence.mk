@@ -7,10 +7,9 @@
 
 MACRO_LIB_FLAGS := $(foreach lib,$(MACRO_LIBERTY),--lib $(lib))
 BLACKBOX_FLAGS := $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module))
-# A hardened block is compared at its pins. The RTL ties the lanes' scan
-# inputs low, where the layout joins the lanes' chains to the top's scan_in,
-# so scan_in is held at 0 as well; in functional mode nothing else reads it.
-HELD_BUSES := $(if $(SYNTH_BLACKBOXES),--hold scan_in --reference in/ref.v)
+# A hardened block is compared at its pins, its scan pins included, which
+# the RTL wires to the top's ports as the layout does.
+HELD_BUSES :=
 # The lane has one clock, a synchronous reset asserted high, and no test_mode
 ifeq ($(DESIGN),pepino_lane)
 LEVEL_PORTS := --clock clk --constant scan_en=0 --reset rst=1
