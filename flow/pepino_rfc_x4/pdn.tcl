@@ -47,14 +47,115 @@ add_pdn_stripe -grid lanes -layer M7 -width [dict get $m7_strap width] -spacing 
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch {0.34 0.08}
 
+# Strips beside the lanes
+# The rows between a lane and the core's north or south edge have M5 straps
+# only in the band between the lane's halo and the edge, about 6 um. The M8
+# mesh does not cross the north band for either net, and those rows then
+# reach the spine only along one M6 strap, about 140 um (a 4% static drop in
+# layout run T6). A band without an M8 strap of each net inside it gets a
+# pair of its own, clear of the mesh's straps.
+set core [$block getCoreArea]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set regions [floorplan_regions]
+set north_y0 [expr {double([lindex [dict get $regions north] 1]) / $dbu + $lane_halo}]
+set south_y1 [expr {double([lindex [dict get $regions south] 3]) / $dbu - $lane_halo}]
+set band_strap 1.0
+set band_clearance 1.0
+set band_margin 1.2
+
+# The mesh's M8 straps as {net low high} in um, the ground first in each pair
+proc mesh_straps {} {
+    global m8_strap core_y0 core_y1
+    set width [dict get $m8_strap width]
+    set straps {}
+    for {set center [expr {$core_y0 + [dict get $m8_strap offset]}]} {$center < $core_y1} \
+        {set center [expr {$center + [dict get $m8_strap pitch]}]} {
+        foreach net {VSS VDD} shift [list 0 [expr {$width + [dict get $m8_strap spacing]}]] {
+            set low [expr {$center + $shift - $width / 2}]
+            if {$low + $width <= $core_y1} {
+                lappend straps [list $net $low [expr {$low + $width}]]
+            }
+        }
+    }
+    return $straps
+}
+
+set taken [mesh_straps]
+set pair [expr {2 * $band_strap + $band_clearance}]
+foreach {band band_y0 band_y1} [list north $north_y0 $core_y1 south $core_y0 $south_y1] {
+    set missing {}
+    foreach net {VSS VDD} {
+        set covered 0
+        foreach strap $taken {
+            lassign $strap strap_net low high
+            if {$strap_net eq $net && $low >= $band_y0 && $high <= $band_y1} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend missing $net
+        }
+    }
+    if {![llength $missing]} {
+        continue
+    }
+    set placed ""
+    for {set low [expr {$band_y0 + $band_margin}]} {$low + $pair <= $band_y1 - $band_margin} {set low [expr {$low + 0.1}]} {
+        set high [expr {$low + $pair}]
+        set clear 1
+        foreach strap $taken {
+            lassign $strap - other_low other_high
+            if {$low < $other_high + $band_clearance && $high > $other_low - $band_clearance} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            set placed $low
+            break
+        }
+    }
+    if {$placed eq ""} {
+        error "no room for a pair of M8 straps in the $band band ($band_y0 to $band_y1 um)"
+    }
+
+    # One pair, ground first as in the mesh. Each band's pair has a pitch of
+    # its own, since the grid keeps only one of two stripe sets that are
+    # alike on a layer.
+    add_pdn_stripe -grid core -layer M8 -width $band_strap -spacing $band_clearance -number_of_straps 1 \
+        -pitch [expr {$core_y1 - $core_y0 + [llength $taken]}] -offset [expr {$placed + $band_strap / 2 - $core_y0}]
+    lappend taken [list VSS $placed [expr {$placed + $band_strap}]] \
+        [list VDD [expr {$placed + $band_strap + $band_clearance}] [expr {$placed + $pair}]]
+    puts [format "M8 pair in the %s band from %.2f to %.2f um, for %s" $band $placed [expr {$placed + $pair}] $missing]
+}
+
 pdngen
+
+# Each band must now hold an M8 strap of each net
+foreach {band band_y0 band_y1} [list north $north_y0 $core_y1 south $core_y0 $south_y1] {
+    foreach net {VSS VDD} {
+        set found 0
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" \
+                        && [$box yMin] >= round($band_y0 * $dbu) && [$box yMax] <= round($band_y1 * $dbu)} {
+                    set found 1
+                }
+            }
+        }
+        if {!$found} {
+            error "no M8 strap of $net inside the $band band"
+        }
+    }
+}
 
 # Link channel
 # The link crosses the full width on M6 as well as M2 and M4, so the M6
 # straps and their M5 vias are taken out of the channel. The stacks under the
 # M8 straps keep their M6 pads, which join the cuts above and below them into
 # one rectangle, and the M5 straps still reach the mesh through them.
-lassign [dict get [floorplan_regions] channel] channel_x0 channel_y0 channel_x1 channel_y1
+lassign [dict get $regions channel] channel_x0 channel_y0 channel_x1 channel_y1
 
 proc in_channel {box} {
     expr {[$box yMax] > $::channel_y0 && [$box yMin] < $::channel_y1}
