@@ -1431,17 +1431,70 @@ Run                Encode, a lane  Decode, a lane  Encode, block   Decode, block
 The ``latency`` run gives 18 cycles, which meets the goal. The throughput
 misses the goals of 3.8 a lane and 15.2 for the block in both directions.
 At a NoC latency of 43 cycles the workload falls to 3.60 and 3.14 a lane.
+Commit 19db580 gives the same figures in these three runs, and the counts
+below are from it.
 
-Decoding is held by the header fills, not by the table. Reads of a freshly
-written frame wait on header fills at four lanes, about 78 cycles a read,
-which keeps the decoders short of payload and the lanes' 16 read-staging
-slots near full. Decoding stays near 3.3 whatever the cap, the parked
-blocks, the payload credits or the read-staging ready. Reaching 3.8 needs
-a change to the read path, such as fetching the next header group early,
-or the tag option of review row X1, which takes the table entry out of the
-NoC ID. Neither has been done, and both rates stand open as misses.
-Encoding rises with the cap and reaches 3.8 only at about 50 entries, where
-decoding falls to about 3.0.
+Decoding is held by two limits of about the same size, so that lifting
+either one alone leaves it near 3.3. We found them by counting stalls over
+the workload run's measuring window, in a copy of the RTL with counters
+added.
+
+The first is the reads' share of the conflict table. Header writes allocate
+nothing in the cache, so reads of a freshly written frame miss once a
+group, and about half the blocks of each group then hold their entries
+through the fill. A read holds its entry for 78 cycles on average, and the
+reads' 17 entries then carry about 0.22 blocks a cycle, or 13.9 samples a
+cycle for the block. The reads hold 16.3 entries on average, and a read
+waits at the table insert in 1,294 of 1,750 cycles. The fills themselves
+are not short. Each is issued four cycles after its miss, none waits on a
+header write, and no block finds every fill slot taken, so more fill slots
+or parked places cannot help.
+
+The second is the lanes' read staging. Its single port takes the decoder's
+writes first, and the sequencer reads one lane at a time in request order,
+so a decoder write on the lane being read stops the whole output for a
+cycle. A lane near full rate writes a beat about every four cycles, and the
+output then loses about one cycle in five. In the window the sequencer was
+stopped this way in 302 of 1,750 cycles and never waited for a beat to be
+decoded, which puts the block at 16 x 1,448 / 1,750 = 13.2 samples a cycle.
+
+We tried the candidate changes on copies outside the repository. The
+figures are the workload run's, a lane, with the bench's NoC latency of 40
+cycles:
+
+====================================================  ======  ======
+Change                                                Encode  Decode
+====================================================  ======  ======
+none                                                  3.680   3.296
+an issue register for each lane in the header cache   3.680   3.304
+read staging with a separate read port                3.680   3.352
+prefetch of the next header group                     3.712   3.264
+prefetch and the separate read port                   3.680   4.000
+as above, and the cap at 47                           3.776   4.000
+as above, and the header write sent to the NoC when   3.808   4.000
+its read-modify-write starts
+====================================================  ======  ======
+
+The prefetch looks up the next header group when a lookup reaches the
+first block of a group, within the same 4 KB page, and starts its fill if
+the group is neither cached nor filling and two fill slots are free. It
+cuts a read's mean hold to about 61 cycles and the reads' entries to 12.4,
+but the output then stops on the staging port as before. The decode goal
+therefore needs both the prefetch and a read-staging path on which a
+decoder write does not stop the sequencer, which lies in the lane or in the
+sequencer. The prefetch also changes the fills that the ``hazards`` run
+sees, and that run then fails its checks that a header line is fetched
+exactly once. More fill slots need a wider fill index at the header
+cache's ports, a header write could install its line only together with
+the other 15 headers of its group, and the tag option needs new NoC IDs.
+None of the three was tried, since the fills are not short and the table
+is only one of the two limits. None of these changes has been made, and
+both rates stand open as misses.
+
+Encoding is held by the write cap. It rises with the cap and reaches 3.8
+only at about 50 entries, where decoding falls to about 3.0 on the
+committed RTL. Once the reads' holds are shortened, a cap of 47 and the
+earlier header write together reach 3.8, as the last row shows.
 
 Release 1.0
 -----------
