@@ -14,6 +14,7 @@ import blockcodec as codec
 SEED = 20240611
 DEPTHS = (8, 10)
 BUDGET_CODES = (0, 1, 2)
+ESCAPE_RUN = codec.ESCAPE_PREFIX
 COMMAND = "python3 model/gen_cases.py"
 DEFAULT_OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)),
                            "..", "tests", "cases")
@@ -285,6 +286,89 @@ def wellformed_header(rng, depth, budget):
         return split | (k << 4) | (msb_bytes << 8) | (1 << 14)
 
 
+def prefix_terms(runs):
+    """Start terms of the decoder's prefix finder that a group's prefix field
+    uses: prefix i starts at bit a of the field with a run of n ones, where a
+    run of twelve is an escape."""
+    terms = set()
+    start = 0
+    for i, n in enumerate(runs):
+        terms.add((i, start, n))
+        start += n + 1
+    return terms
+
+
+def prefix_groups():
+    """Prefix runs of groups that between them use every start term of the
+    finder. Prefix i can start at bits i to 13i of the field, with a run of
+    any length from 0 to 12. Each group takes one start and run of its fourth
+    prefix, and its first three prefixes are picked to reach the most terms
+    still missing."""
+    wanted = {(i, a, n) for i in range(4) for a in range(i, 13 * i + 1)
+              for n in range(ESCAPE_RUN + 1)}
+    groups = []
+
+    def take(runs):
+        groups.append(runs)
+        wanted.difference_update(prefix_terms(runs))
+
+    for a in range(3, 40):
+        for n in range(ESCAPE_RUN + 1):
+            heads = [(n0, n1, a - 3 - n0 - n1)
+                     for n0 in range(ESCAPE_RUN + 1)
+                     for n1 in range(ESCAPE_RUN + 1)
+                     if 0 <= a - 3 - n0 - n1 <= ESCAPE_RUN]
+            take(max(heads, key=lambda head: len(
+                prefix_terms(head + (n,)) & wanted)) + (n,))
+    if wanted:
+        raise SystemExit("prefix groups miss %d start terms" % len(wanted))
+    return groups
+
+
+def prefix_field(rng, runs, width):
+    """Bits of a group with the given prefix runs at k = 0, and its length.
+    The bit after an escape's twelve ones is random, since it closes the
+    prefix whatever it holds."""
+    bits = 0
+    length = 0
+    for n in runs:
+        closing = rng.getrandbits(1) if n == ESCAPE_RUN else 0
+        bits |= (((1 << n) - 1) | (closing << n)) << length
+        length += n + 1
+    for n in runs:
+        if n == ESCAPE_RUN:
+            bits |= rng.getrandbits(width) << length
+            length += width
+    return bits, length
+
+
+def prefix_payloads(rng):
+    """Payloads at split 0 and k = 0 over 384 bits that hold the prefix
+    groups, longest first and each in the first block with room. A block
+    takes at most 15, so that none is its last group, which has only three
+    prefixes."""
+    def length_of(runs):
+        return sum(n + 1 for n in runs) + runs.count(ESCAPE_RUN) * max(DEPTHS)
+
+    blocks = []
+    for index, runs in enumerate(sorted(prefix_groups(), key=length_of,
+                                        reverse=True)):
+        depth = DEPTHS[index % len(DEPTHS)]
+        field, length = prefix_field(rng, runs, depth)
+        for block in blocks:
+            if (block["depth"] == depth and len(block["groups"]) < 15
+                    and block["length"] + length <= codec.PAYLOAD_BITS):
+                break
+        else:
+            block = dict(depth=depth, groups=[], length=depth,
+                         payload=rng.getrandbits(depth))
+            blocks.append(block)
+        block["payload"] |= field << block["length"]
+        block["length"] += length
+        block["groups"].append(runs)
+    return blocks
+
+
 def decode_cases(rng, blocks):
     cases = []
 
@@ -344,6 +428,14 @@ def decode_cases(rng, blocks):
         add("parse past the payload", depth, code,
             (1 << 4) | (budget // 8 << 8) | (1 << 14),
             (1 << codec.PAYLOAD_BITS) - 1)
+
+    # Prefix fields that put a run of every length at every start of the
+    # decoder's prefix finder
+    code = 2
+    budget = codec.budget_bits(code)
+    for block in prefix_payloads(rng):
+        add("prefix starts", block["depth"], code,
+            (budget // 8 << 8) | (1 << 14), block["payload"])
 
     return cases
 
