@@ -1473,6 +1473,9 @@ prefetch and the separate read port                   3.680   4.000
 as above, and the cap at 47                           3.776   4.000
 as above, and the header write sent to the NoC when   3.808   4.000
 its read-modify-write starts
+prefetch, and a one-beat buffer in the lane that      3.680   3.976
+holds a decoder write while the sequencer reads
+as above, the cap at 47 and the earlier header write  3.808   3.736
 ====================================================  ======  ======
 
 The prefetch looks up the next header group when a lookup reaches the
@@ -1482,9 +1485,12 @@ cuts a read's mean hold to about 61 cycles and the reads' entries to 12.4,
 but the output then stops on the staging port as before. The decode goal
 therefore needs both the prefetch and a read-staging path on which a
 decoder write does not stop the sequencer, which lies in the lane or in the
-sequencer. The prefetch also changes the fills that the ``hazards`` run
-sees, and that run then fails its checks that a header line is fetched
-exactly once. More fill slots need a wider fill index at the header
+sequencer. A separate read port is only a bound. The one-beat buffer is a
+change that could be built, and with it the cap of 47 that encoding needs
+leaves the reads too few entries again, so the two directions still trade
+against each other at 64 entries. The prefetch also changes the fills that
+the ``hazards`` run sees, and that run then fails its checks that a header
+line is fetched exactly once. More fill slots need a wider fill index at the header
 cache's ports, a header write could install its line only together with
 the other 15 headers of its group, and the tag option needs new NoC IDs.
 None of the three was tried, since the fills are not short and the table
@@ -1494,7 +1500,7 @@ both rates stand open as misses.
 Encoding is held by the write cap. It rises with the cap and reaches 3.8
 only at about 50 entries, where decoding falls to about 3.0 on the
 committed RTL. Once the reads' holds are shortened, a cap of 47 and the
-earlier header write together reach 3.8, as the last row shows.
+earlier header write together bring encoding to 3.808.
 
 Release 1.0
 -----------
