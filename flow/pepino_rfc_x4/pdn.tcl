@@ -82,6 +82,7 @@ proc mesh_straps {} {
 }
 
 set taken [mesh_straps]
+set band_pairs {}
 set pair [expr {2 * $band_strap + $band_clearance}]
 foreach {band band_y0 band_y1} [list north $north_y0 $core_y1 south $core_y0 $south_y1] {
     set missing {}
@@ -127,10 +128,62 @@ foreach {band band_y0 band_y1} [list north $north_y0 $core_y1 south $core_y0 $so
         -pitch [expr {$core_y1 - $core_y0 + [llength $taken]}] -offset [expr {$placed + $band_strap / 2 - $core_y0}]
     lappend taken [list VSS $placed [expr {$placed + $band_strap}]] \
         [list VDD [expr {$placed + $band_strap + $band_clearance}] [expr {$placed + $pair}]]
+    lappend band_pairs [list $placed [expr {$placed + $pair}]]
     puts [format "M8 pair in the %s band from %.2f to %.2f um, for %s" $band $placed [expr {$placed + $pair}] $missing]
 }
 
 pdngen
+
+# Lowest and highest metal of a via
+proc via_layers {box} {
+    if {[set via [$box getTechVia]] ne "NULL"} {
+        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    set via [$box getBlockVia]
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+# Over the spine the AXI slices and their pins fill the strips, and the
+# spine's own straps reach the mesh there, so each band pair is cut back to
+# the lanes' sides, its vias and their pads with it.
+lassign [dict get $regions spine] spine_x0 - spine_x1 -
+set cut_vias 0
+set cut_pads 0
+foreach band_pair $band_pairs {
+    lassign [lmap value $band_pair { expr {round($value * $dbu)} }] pair_y0 pair_y1
+    foreach net_name {VSS VDD} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box yMin] < $pair_y0 || [$box yMax] > $pair_y1 || [$box xMax] <= $spine_x0 || [$box xMin] >= $spine_x1} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1 && [lindex [via_layers $box] 0] in {M5 M6 M7 M8}} {
+                        odb::dbSBox_destroy $box
+                        incr cut_vias
+                    }
+                    continue
+                }
+                if {[[$box getTechLayer] getName] in {M6 M7}} {
+                    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} {
+                        odb::dbSBox_destroy $box
+                        incr cut_pads
+                    }
+                    continue
+                }
+                if {[[$box getTechLayer] getName] ne "M8"} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $wire $layer $x0 $y0 $spine_x0 $y1 STRIPE
+                odb::dbSBox_create $wire $layer $spine_x1 $y0 $x1 $y1 STRIPE
+            }
+        }
+    }
+}
+puts "band pairs cut back over the spine, $cut_vias vias and $cut_pads pads removed"
 
 # Each band must now hold an M8 strap of each net
 foreach {band band_y0 band_y1} [list north $north_y0 $core_y1 south $core_y0 $south_y1] {
@@ -161,13 +214,6 @@ proc in_channel {box} {
     expr {[$box yMax] > $::channel_y0 && [$box yMin] < $::channel_y1}
 }
 
-proc via_layers {box} {
-    if {[set via [$box getTechVia]] ne "NULL"} {
-        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-    }
-    set via [$box getBlockVia]
-    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-}
 
 set removed 0
 foreach net_name {VDD VSS} {
