@@ -596,7 +596,7 @@ the whole block's.
    * - X1
      - ``make model`` with the write cap; runs ``workload``, ``hazards`` and ``single_blocks``; the cap sweep
      - no deadlock or lost order with the cap; reads enter the table at four lanes and decode at 3.8 a lane and 15.2 in all
-     - The rule passes and the rate fails. ``make model`` on 4 threads passes both models with the cap (transactions 655,075 states in 26 to 28 s, pipeline 12,181 states in 10 s), and ``WRITES_CAPPED`` and ``COUNT_SAME_CYCLE`` each make their model fail when turned off. All twelve runs pass on commit c152b7a, and ``workload`` encodes 3.680 and decodes 3.296 a lane (14.72 and 13.22 in all), against 3.8 and 15.2. Decoding does not rise when the cap is lowered (3.27 at 40), because reads of a freshly written frame wait about 78 cycles on header fills. The count's assertions run only when the count moves (commit 26e09e2), since the lane's first sign-off run failed every gate-level run from a random start on them before the first reset. Open: decoding needs a read-path change, such as fetching the next header group early, or the tag option, and neither is done
+     - The rule passes and the rate fails. ``make model`` on 4 threads passes both models with the cap (transactions 655,075 states in 26 to 28 s, pipeline 12,181 states in 10 s), and ``WRITES_CAPPED`` and ``COUNT_SAME_CYCLE`` each make their model fail when turned off. All twelve runs pass on commit c152b7a, and ``workload`` encodes 3.680 and decodes 3.296 a lane (14.72 and 13.22 in all), against 3.8 and 15.2. Decoding does not rise when the cap is lowered (3.27 at 40). It is held by the reads' share of the table, whose entries reads of a freshly written frame hold about 78 cycles through their group's fill, together with the lanes' read staging, whose single port stops the output sequencer when the decoder writes the lane being read (specification, *Throughput at four lanes*). The count's assertions run only when the count moves (commit 26e09e2), since the lane's first sign-off run failed every gate-level run from a random start on them before the first reset. Open: trials on copies of the RTL decode 4.0 only with both an early fetch of the next header group and a staging read that a decoder write does not stop, and encoding then needs a cap of 47 with an earlier header write, or the tag option; none is in the RTL
    * - X2
      - floorplan check and first global route of the top
      - ring node in the spine, overflow and use of the link channel
@@ -608,7 +608,7 @@ the whole block's.
    * - X4
      - run ``single_blocks``
      - single-block reads and writes at 3.8 a lane and 15.2 in all
-     - Fails. ``single_blocks`` passes its checks on commit c152b7a but reaches 3.712 encode and 3.296 decode a lane (14.85 and 13.20 in all), against 3.8 and 15.2. Encoding rises with the write cap (3.81 at 48, sizing record, *Write cap*), and decoding is held by the header fills as in X1. Open with X1
+     - Fails. ``single_blocks`` passes its checks on commit c152b7a but reaches 3.712 encode and 3.296 decode a lane (14.85 and 13.20 in all), against 3.8 and 15.2. Encoding rises with the write cap (3.81 at 48, sizing record, *Write cap*), and decoding is held as in X1. Open with X1
    * - X5
      - lane sign-off timing; ``make flat-timing``
      - slack of the feedthrough inside the lane and through both levels
@@ -664,9 +664,10 @@ These stay open after the top's changes for four lanes:
 
 - Throughput (X1, X4). The bench misses 3.8 samples a lane cycle and 15.2
   for the block in both directions, at 3.68 and 3.30 a lane in the
-  workload. Decoding waits on header fills for fresh-frame reads, and it
-  needs a read-path change, such as an early fetch of the next header
-  group, or the tag option. Neither has been done.
+  workload. Decoding is held by the reads' share of the table and by the
+  lanes' read staging together, and needs an early fetch of the next
+  header group and a staging read that a decoder write does not stop.
+  Neither has been done.
 - Size (X9). The top's own logic is at 111,561 cells, above the 105,000 at
   which the header cache is hardened as a second block, and that block has
   not been made.

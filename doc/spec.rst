@@ -1349,9 +1349,11 @@ A sweep of the cap in the bench confirmed it (sizing record, *Write cap*).
 A larger cap raises encoding and lowers decoding, a smaller one lowers
 encoding and does not help decoding, and 46 gives the best figure in the
 worse of the two directions. On the plan's mean read hold of 55 cycles the
-reads' 17 entries would allow 17 x 64 / 55 = 19.8 samples a cycle, and the
-sweep shows that the table does not limit decoding (see *Throughput at four
-lanes*).
+reads' 17 entries would allow 17 x 64 / 55 = 19.8 samples a cycle. In the
+bench a read holds its entry for 78 cycles, because header writes leave
+their line out of the cache and about half the blocks of a fresh frame hold
+their entries through a fill, and the reads' share then limits decoding
+together with the lanes' read staging (see *Throughput at four lanes*).
 
 The sequencer's burst places and the slave's write tracker hold 16 in
 release 1.0. At four lanes a single-block read holds a burst place for about

@@ -149,5 +149,9 @@ gains nothing, and a cap of 40 still decodes only 3.27. The worse direction
 is best at 46, where no figure falls below 3.29, so the RTL keeps 46. That
 agrees with the writes' hold of about 194 cycles at this latency, which at
 3.8 samples a lane cycle needs about 46 entries. Decoding stays near 3.3
-at every cap because reads of a freshly written frame wait on header fills,
-as the specification's *Throughput at four lanes* describes.
+at every cap because two limits of about the same size hold it: the reads'
+share of the table, whose entries a read of a freshly written frame holds
+for about 78 cycles through its group's fill, and the lanes' read staging,
+whose single port stops the output sequencer whenever the decoder writes
+the lane being read. The specification's *Throughput at four lanes* gives
+the counts and the trial changes.

@@ -192,9 +192,15 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 
 - Throughput at four lanes: 3.68 and 3.30 samples a lane cycle against 3.8.
-  Fresh-frame reads wait about 78 cycles a read on header fills. A
-  read-path change (an early fetch of the next header group, or the
-  conflict entry out of the NoC ID) is needed.
+  Decoding is held by two limits of about the same size: the reads' share
+  of the conflict table (a read of a freshly written frame holds its entry
+  about 78 cycles through its group's fill) and the lanes' read staging,
+  whose single port stops the output whenever the decoder writes the lane
+  being read. Trials on copies of the RTL reached 4.0 only with both an
+  early fetch of the next header group and a staging read that a decoder
+  write does not stop; encoding needs a larger write cap or the conflict
+  entry out of the NoC ID as well (specification, *Throughput at four
+  lanes*). None of these is in the RTL.
 - The top's own logic is 111,561 cells, above 105,000, so the header cache
   with the conflict table and its eight memories is to be hardened as a
   second block. That has not been started.
