@@ -1623,6 +1623,24 @@
                        decode_beats[i]));
     end
 
+    // Two-beat decode cases with LSB planes, read one at a time and each
+    // through the next lane. An idle decoder aligns group 0 in the very cycle
+    // in which the first beat arrives, so a group that needs LSBs from the
+    // second beat must be held for it. In a batch this shows only by chance.
+    if (lanes > 1)
+      align_turns(pass);
+    for (int i = 0; i < decode_cases; i++) begin
+      if (decode_beats[i] != 8'd2 || decode_header[i][3:0] == 4'd0)
+        continue;
+      n = 0;
+      while (desc_config[n] != decode_cfg[i][2:0])
+        n++;
+      read = compressed_read(6'd3, block_address(n, first_decode_block + i), 1, $sformatf("decode case %0d alone", i));
+      codec.send_read(read);
+      wait_read(read);
+      repeat (2) @(posedge clk);
+    end
+
     if (lanes > 1)
       align_turns(pass);
     test_long_prefixes(first_block);
