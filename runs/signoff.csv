@@ -1,4 +1,27 @@
 name,figure,value
+pepino_lane,bench_decode_latency_cycles,18
+pepino_lane,bench_decode_latency_long_burst_cycles,17
+pepino_lane,bench_decode_samples_per_cycle,13.216
+pepino_lane,bench_decode_samples_per_lane_cycle,3.296
+pepino_lane,bench_encode_samples_per_cycle,14.72
+pepino_lane,bench_encode_samples_per_lane_cycle,3.68
+pepino_lane,bench_single_block_decode_samples_per_cycle,13.2
+pepino_lane,bench_single_block_decode_samples_per_lane_cycle,3.296
+pepino_lane,bench_single_block_encode_samples_per_cycle,14.848
+pepino_lane,bench_single_block_encode_samples_per_lane_cycle,3.712
+pepino_lane,cell_area_um2,7071.68
+pepino_lane,core_area_um2,13934
+pepino_lane,die_area_um2,14978.7
+pepino_lane,excepted_endpoints,8
+pepino_lane,exceptions,4
+pepino_lane,hold_slack_ns,0.009034
+pepino_lane,max_delays_ns,4
+pepino_lane,period_ns,0.714
+pepino_lane,power_mw,40.7355
+pepino_lane,setup_slack_ns,0.018675
+pepino_lane,synth_cells,42232
+pepino_lane,timed_endpoints,37802
+pepino_lane,wire_length_um,281113
 pepino_rfc,bench_decode_latency_cycles,18
 pepino_rfc,bench_decode_latency_long_burst_cycles,17
 pepino_rfc,bench_decode_samples_per_lane_cycle,3.992
