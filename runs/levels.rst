@@ -116,6 +116,47 @@ the lanes' tile buffers by 20.3 to 45.6 ps.
    chains: 32 chains, 21249 of the top's scan flops and 8956 in each of 4 lanes, 0 empty models ()
    scan shift: PASS
 
+Lane run L4 and top run T9
+==========================
+
+The same checks ran on lane run L4 and top layout run T9 (the flow and RTL
+of commit 97b32c2, lane chains wired in the RTL), by ``make
+DESIGN=pepino_rfc_x4 flat-timing check-level-clocks audit-levels scan-shift
+xcheck`` in the working tree.
+
+================================  ==========================================  ======
+Check                             Result                                      Verdict
+================================  ==========================================  ======
+Flat timing, ``func`` setup, SS   worst -28.2 ps, 2,233 endpoints below zero  FAIL
+Flat timing, ``func`` hold, FF    worst +5.3 ps                               pass
+Flat timing, ``shift`` setup, SS  worst +1,087.2 ps                           pass
+Flat timing, ``shift`` hold, FF   worst +5.3 ps                               pass
+Clocks at SS                      356.2 to 395.7 ps over 58,459 registers,    pass
+                                  farthest 23.0 ps from the mean
+Clocks at FF                      217.0 to 248.4 ps, farthest 18.7 ps         pass
+Cell audit                        0 off the list, 0 SLVT on clock nets,       pass
+                                  SLVT 17.35% of 339,170 cells
+Scan shift                        32 chains, 4,096 bits each, 0 mismatches    pass
+Reset check (RTL of 97b32c2)      0 failures with inputs at 0 and at X        pass
+================================  ==========================================  ======
+
+The drain path between lanes is gone, and the misses are now the core
+reset into the lanes' decoders (worst, -28.2 ps from ``u_core_reset_sync``
+into lane 3) and ``dec_data`` into the decoder's window. The worst path
+through each decode crossing, at SS in ``func`` (ps):
+
+====  ============  ===========  ============  ==============  =================
+Lane  ``dec_data``  ``rs_done``  Staging read  ``rs_rd_data``  ``dec_data_used``
+====  ============  ===========  ============  ==============  =================
+0     -16.1         +281.4       -3.9          +20.9           +23.9
+1     -11.6         +297.8       +21.9         +17.9           +36.1
+2     -9.7          +183.9       +36.1         +17.2           +12.6
+3     -25.6         +292.7       +59.5         +34.8           +3.0
+====  ============  ===========  ============  ==============  =================
+
+At FF every crossing holds by +59.3 ps or more. The top's flow read -25.5
+ps on the same layout, with the lanes as their Liberty.
+
 Bad inputs
 ==========
 
@@ -151,6 +192,7 @@ Not checked
 
 The whole sign-off runs of the two levels and their route gates and
 equivalence, which ``make DESIGN=pepino_rfc_x4 signoff`` runs first, were
-not run here. The flat timing reads the flow's own extraction of each level
+not run with these checks by that target; on T9 the route gates and the
+equivalence check ran separately (``runs/pepino_rfc_x4_layout.rst``). The flat timing reads the flow's own extraction of each level
 (``final.spef``) and not sign-off's, and it judges setup at SS and hold at FF
 only. The top's ``ring_clk`` registers are left out of the clock check.

@@ -1,6 +1,6 @@
-===============================
-Lane block: first sign-off run
-===============================
+=========================
+Lane block: sign-off runs
+=========================
 
 Sign-off run LS1 was the first whole run of the lane block
 (``signoff run signoff/pepino_lane.toml -j 4``, 47 minutes), on lane layout
@@ -63,3 +63,50 @@ Failed
 
 The bench figures of this run came from the uncommitted top RTL and are
 not quoted as the four-lane block's.
+
+Run LS2
+=======
+
+Sign-off run LS2 was the lane's second whole run (``signoff run
+signoff/pepino_lane.toml -j 6 --record``, 51 minutes), from a clean clone of
+commit b2002e8 with the lane's build copied in. The layout is still run L4,
+whose stages the flow found up to date, and the top's RTL around the lane
+is committed: the write cap with its count checked only when it moves
+(26e09e2), the lane chains wired at the top (d572b5a) and the bench's new
+decode vectors (b2002e8). The verdict::
+
+    SIGNOFF FAIL pepino_lane (not signed off): 25 passed; failed: mutants, record; open: gatesim
+
+========  ======================================  =======================================
+Check     LS1                                     LS2
+========  ======================================  =======================================
+slack     hold in shift -8.9 ps at FF             passes, with the 20 ps input floor
+mutants   25 of 30, 19 of 20 in control           28 of 30 (one more proved equivalent),
+                                                  19 of 20 in control
+gatesim   every run, from every start             from random start seed3 only
+record    not written                             23 figures written
+========  ======================================  =======================================
+
+The mutants and record checks failed only on the pending rows that LS1
+had left, since nothing failed under them (``fail pending/*: nothing fails
+under the pending row``). Both rows are gone. The survivors are mutants 0
+(``wr_error`` stuck at 0) and 26 (the context swap stuck at 1) in the whole
+draw and 100 (``ctx_wanting[1]`` stuck at 0) in control.
+
+Gate-level simulation now fails only from one of its three random starts.
+With seed 3 every test stops at time 0 on an assertion of the conflict
+table in the top's RTL around the lane::
+
+    [0] %Error: conflict_table.sv:315: Assertion failed in pepino_rfc_x4_tb.dut.u_rfc.u_header_cache.u_table.unnamedblk10: conflict_table: retirement of the wrong kind of entry
+
+The runs from zeros, from ones and from the other two seeds pass every
+test. The assertion reads the table's random state before the first reset
+has reached it, as the count check did in LS1. The lane's own netlist is
+not at fault. The bench is to hold the design's assertions off until the
+core reset has been applied, which covers every module at once, and the row
+``pepino_lane:gatesim`` stays in ``signoff/pending`` until a whole lane run
+passes.
+
+The figures of this run (power 40.7 mW, setup +18.7 ps, hold +9.0 ps,
+42,232 synthesized cells) are those of LS1. The bench figures in the record
+are the four-lane block's, since the lane is tested where it stands.

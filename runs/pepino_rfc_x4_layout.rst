@@ -252,3 +252,72 @@ Lane  dec_data    rs_done  staging read  rs_rd_data
 ``dec_data`` misses into every lane, as on run T4, for the same reason.
 The flat timing, the clock and cell checks across both levels and a whole
 sign-off run have not been made on this layout.
+
+Runs T6 to T9: lane chains in the RTL, the drain ready and the grid
+===================================================================
+
+Runs T6 to T9 were built by ``make DESIGN=pepino_rfc_x4`` on 8 threads in
+the working tree, each from synthesis, on the lane views of run L4. Their
+RTL is that of commit d572b5a, except for run T7: the lanes' scan chains
+wired to the top's ports in the RTL, and the write arbiter's drain ready
+formed lane by lane. Synthesis gave 111,448 cells and 24,389 registers.
+Die and core are as on T5 (421.63 x 265.14 um and 417.31 x 260.82 um),
+the spine 145.4 um wide at 62.0% of its free area after placement, and the
+floorplan check passed on each run, the 16 lane chains now checked at the
+lanes' pins.
+
+===  ==========================================  =========  =========  ==========  ========
+Run  Change                                      Placed     Final      Final TNS   Hold FF
+                                                 WNS (ps)   WNS (ps)   (ps)        (ps)
+===  ==========================================  =========  =========  ==========  ========
+T6   RTL of d572b5a, M7 straps over each lane's  -8.2       -18.6      -123.0      +6.6
+     centre line (5ebcf32)
+T7   a copy of the R slice's register for each   -75.7      -58.9      -14,078.7   -6.8
+     lane (not kept)
+T8   T6 and an M8 pair across the north strip    -16.0      -41.4      -7,686.4    +5.0
+T9   T8 with the pair cut back over the spine    -2.3       -25.5      -352.0      +5.3
+     (97b32c2)
+===  ==========================================  =========  =========  ==========  ========
+
+The drain ready no longer couples the lanes: the path from one lane's
+``enc_out_last`` into another's ``enc_out_ready`` (-30.0 ps on T4) is gone
+from every run. Each run passed the route gates with setup pending, and the
+equivalence check proved T6, T8 and T9 equal to the RTL with the lanes
+compared at all their pins, the scan pins included (35 s each).
+
+Run T7 tried one copy of the NoC R slice's output register for each lane
+(4 x 257 registers, 115,520 cells in synthesis), each copy free to stand
+near its lane. The lanes' side improved little and the port side failed:
+``m_axi_rdata`` into the copies missed by up to 58.9 ps within its 380 ps,
+since the NoC pins sit on the south edge and the north lanes some 230 um
+away. The change was taken out of the RTL again.
+
+A sign-off probe on T6 (``--only power,ir``) read the lanes at 9.3 to 9.9
+mV on VDD, down from 12.8 mV on T4 with the M7 pair across each lane's
+centre line, but found 4.0% on VDD and 4.2% on VSS at output buffers in the
+north strip above lane 2. The M5 straps there stand only between the
+lane's halo and the core's edge, no M8 strap of either net crossed that
+band, and the rows drew their current along one M6 strap from the spine.
+Run T8 added an M8 pair in the band across the whole width. Its via stacks
+also stood among the codec slices over the spine, and the top ended at
+-41.4 ps with the staging read and ``rs_rd_data`` crossings failing as
+well. Run T9 cuts the pair back to the lanes' sides.
+
+The ``dec_data`` crossings stay the worst paths, and they move by up to
+20 ps between runs that differ only in the grid. On T9, in ps:
+
+====  ==========  =======  ============  ============
+Lane  dec_data    rs_done  staging read  rs_rd_data
+====  ==========  =======  ============  ============
+0     -23.6       +275.6   -1.6          +14.9
+1     -20.2       +292.4   +24.1         +11.4
+2     -7.9        +178.3   +38.4         +10.3
+3     -25.5       +287.0   +61.9         +28.6
+====  ==========  =======  ============  ============
+
+The slice sits in the band between the two rows of ``dec_data`` pins, about
+67 um from each row and 60 to 85 um across, and on T8 the port side into
+the same registers missed by 12.9 ps as well, so moving the slice trades
+one side for the other. Closing the crossing needs time that neither
+budget has: a lane that reads ``dec_data`` sooner than its 250 ps budget
+allows, or ``dec_data`` pins nearer the channel on all four lanes.
