@@ -120,6 +120,122 @@ These survive:
   and 104 (lane 0's flag for a block without payload; such a block decodes
   from an empty stream to the same zeros).
 
+Mutants in the lane
+-------------------
+
+The lane's sign-off configuration (``signoff/pepino_lane.toml``) draws its
+mutants from the lane alone and judges them by this bench, with the lane
+in its four places. A mutant of the module is therefore in all four lanes.
+The lane's first whole sign-off run caught 25 of 30 against the bar of 26.
+We ran the lane's check (``signoff run signoff/pepino_lane.toml --only
+mutants -j 4``) twice and the top's twice more, with these results. The
+mutant numbers are those of each check's own draw, so the lane's mutant 0
+and the top's are different faults.
+
+=====  ===========  =======  ===========  ========  ===========================
+Run    Check        Commit   Whole draw   Control   Survivors
+=====  ===========  =======  ===========  ========  ===========================
+LS1    lane         ba4f654  25 of 30     19 of 20  0, 6, 14, 16, 26; 100
+7      lane         6a81ec1  28 of 30     19 of 20  0, 26; 100
+8      lane         b2002e8  28 of 30     19 of 20  0, 26; 100
+9      top          363bc34  27 of 30     17 of 20  0, 5, 6; 91, 99, 104
+10     top          6d09333  28 of 30     17 of 20  5, 6; 91, 99, 104
+=====  ===========  =======  ===========  ========  ===========================
+
+LS1 is the lane's whole sign-off run, taken from its record, with the
+control survivor after the semicolon. Run 7 was started on commit 6a81ec1,
+but the new decode vectors were written into the working tree before its
+bench ran a single case, so it already judged the mutants with them. Run 8
+is the same check on the commit that holds them. Both pass the lane's
+bars, and sign-off now reports that nothing fails under the lane's open
+item for mutants, which can be closed. Runs 9 and 10 are the top's check
+(``signoff run signoff/pepino_rfc_x4.toml --only mutants -j 4``). Commit
+363bc34 differs from b2002e8 only in the specification.
+
+Three survivors of LS1 sit in the prefix finder (``dec_prefix``). It marks
+where each of a group's four prefixes starts with a one-hot vector over the
+52-bit field, and for every start and run length it has one term. A mutant
+in one of those terms shows only in a group whose prefixes reach exactly
+that start with exactly that run:
+
+- Mutant 6 (``run[35][0]``, the run of zero ones at bit 35, stuck at 0)
+  needs a fourth prefix of no ones at bit 35, behind three prefixes of 32
+  ones in all.
+- Mutant 14 drops bit 37 from the run of eleven ones at bit 31, so it needs
+  a fourth prefix of eleven ones at bit 31.
+- Mutant 16 drops the term for a second prefix of nine ones at bit 5, behind
+  a first prefix of four.
+
+No case of the vectors held any of these, and the long-prefix blocks of the
+vectors run put their runs of eleven at other starts. Rather than add three
+blocks for three terms, we had the vector generator write decode cases that
+hold a run of every length from 0 to 12 at every start the four prefixes can
+reach (bit 0, bits 1 to 13, 2 to 26 and 3 to 39), 988 start and run pairs
+in 481 groups and 49 cases. The vectors run sends them through every lane.
+With them, ``tb/run.sh`` timed the vectors run at 4.4 s (3.9 s in the table
+above) and all twelve runs at 18.7 s on commit b2002e8, on a shared
+machine. A hand-made copy
+of each of the three faults, placed in lane 0 only, fails the vectors run
+with the new vectors and passes it with the old ones::
+
+    ERROR: codec read 803 (decode case 79) id 01 addr 1005092780: 3 beats differ, first beat 1
+    ERROR: codec read 378 (decode case 88) id 03 addr 1005082c00: 4 beats differ, first beat 0
+    ERROR: codec read 1277 (decode case 118) id 05 addr 10050a3b00: 3 beats differ, first beat 1
+
+The decoder's unit test catches all three with the new vectors as well.
+
+Two survivors change no output of the top, so we left them:
+
+- Mutant 0 holds ``wr_error`` at 0, so the lane never sets ``rs_error``.
+  The lane flags a nonzero header that fails its header check, and the
+  header cache applies the same check before the command leaves and has
+  then already set the slot's response to SLVERR. The output sequencer only
+  raises a beat's response to SLVERR where ``rs_error`` is set, so every
+  read answers the same (this is the argument for release 1.0's mutant 93).
+  A hand-made copy passes all twelve runs. It fails the decoder's unit
+  test at the first malformed header, because that test checks the
+  decoder's error output directly.
+- Mutant 26 loads ``stream_b`` from stage A's stream also in a cycle in
+  which stage A keeps its context, which overwrites the other context's
+  stream. We found no legal input under which that stream is still needed.
+  Stage A keeps its context only when no group goes from it, and a block
+  that has all its payload beats always goes, so a block that stays in
+  stage A is waiting for a beat. Beats go to the older block first. If the
+  block in stage A is the older one, the other has no beat yet, and its
+  first beat rewrites the whole stream. If it is the younger one, the older
+  block would take stage A if it still had groups to parse. Stage B reads
+  ``stream_b`` only in the cycle after a swap. A hand-made copy passes all
+  twelve runs and the decoder's unit test. The
+  sign-off check's proof at the lane's ports ran out of time without a
+  verdict either way.
+
+Control mutant 100 (``ctx_wanting[1]`` stuck at 0 in the done condition)
+survives too. It was not analysed further, since the control draw passes
+at 19 of 20.
+
+The top's draw lost a mutant with the new vectors (run 9). Its mutant 0,
+in lane 0, drops bit 3 from the lane's test for split 0, so a block at
+split 8 is taken as one without LSB planes and its groups no longer wait
+for the second payload beat. Group 0 then reads the second beat's LSBs as
+zero if it is aligned in the very cycle in which the first beat arrives,
+and the batched decode reads make that a matter of chance. An earlier run
+of the top's check caught it in one pass only, on decode case 66 (the only
+two-beat case at split 8). With the new cases the timing of the later
+passes moved, and run 9 missed it. The
+vectors run now also reads every two-beat decode case that has LSB planes
+on its own, each through the next lane, so over the four passes every lane
+decodes each of them while idle. An idle decoder keeps the waiting block
+in stage A, so group 0 is aligned in the cycle of the first beat every
+time. Run 10 catches mutant 0 there::
+
+    ERROR: codec read 427 (decode case 66 alone) id 03 addr 1004082100: 1 beats differ, first beat 0
+
+These 15 reads in each pass add 5 us of simulated time to the vectors
+run's 36 us. In the sign-off check's own bench runs, made four at a time
+on the shared machine, the twelve runs took 34.4 s in run 10 against
+30.1 s in run 9. Reading them four at a time, one for each lane, would win
+most of that back, but that form has not been through the check yet.
+
 Not checked
 ===========
 
@@ -127,3 +243,11 @@ The sign-off build of the bench does not compile the RTL's assertions. A
 build with them, by the simulator with Verilator's semantics, passed every
 run. The netlists were not simulated (sign-off's gatesim check), and
 coverage was not measured at either level.
+
+On commit 6d09333 the four-lane bench was run only as the sign-off check's
+own bench runs before its mutants (all twelve pass), not by ``tb/run.sh``,
+and the lane's check was not run again on it. The hand-made copies of the
+prefix-finder faults were built against the vectors of b2002e8, and the
+fault of the top's mutant 0 was checked only as sign-off's own mutant. Other commits to the top's RTL landed while
+these runs were made (the scan wiring and the write arbiter's drain ready,
+commit d572b5a), and runs 8 to 10 include them.
