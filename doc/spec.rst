@@ -1296,12 +1296,17 @@ share for the wire and the R arbiter. The encode path and the handshakes
 without a latency target (``enc_in_*``, ``enc_out_*``, ``dec_cmd_*``,
 ``rs_free_*``) may take a register slice in the top where a wire needs one.
 
-The flat timing of lane run L4 and the top's first routed layout
-(*Checks across both levels of the four-lane top*) does not close yet. At SS
-``dec_data`` misses by up to 15.5 ps in lanes 0, 1 and 3, the staging read
-by 10.2 ps in lane 0 and ``rs_rd_data`` by 0.2 ps in lane 1, while
-``rs_done`` keeps at least +221 ps and the feedthrough +19.9 ps. Every
-crossing holds by +40.3 ps or more at FF.
+The flat timing of lane run L4 and the top's layout run T9 (*Checks across
+both levels of the four-lane top*) does not close yet. At SS ``dec_data``
+misses by up to 25.6 ps (lane 3) and the staging read by 3.9 ps (lane 0),
+while ``rs_done`` keeps at least +183 ps, ``rs_rd_data`` +17 ps and the
+feedthrough +3.0 ps. The core reset into the lanes' decoders misses by up
+to 28.2 ps. Every crossing holds by +59 ps or more at FF. The NoC R slice
+stands halfway between the two rows of ``dec_data`` pins, and its port side
+has no time to spare either, so the crossing needs a lane that reads
+``dec_data`` sooner than its budget, or ``dec_data`` pins nearer the channel
+in every lane. A copy of the slice's register for each lane (run T7) moved
+the miss to the port side and was taken out again.
 
 Top changes for four lanes
 --------------------------
