@@ -123,7 +123,16 @@ $(eval $(call flow_stage,cts,place,$(RESULTS)/place.odb))
 $(eval $(call flow_stage,hold,cts,$(RESULTS)/cts.odb))
 $(eval $(call flow_stage,global_route,hold,$(RESULTS)/hold.odb))
 $(eval $(call flow_stage,detail_route,global_route,$(RESULTS)/global_route.odb))
+# The top repairs setup on its routed layout before the final stage, and its
+# last route is the repair's
+ifeq ($(DESIGN),pepino_rfc_x4)
+$(eval $(call flow_stage,eco,detail_route,$(RESULTS)/detail_route.odb))
+$(eval $(call flow_stage,final,eco,$(RESULTS)/eco.odb))
+LAST_ROUTE := eco
+else
 $(eval $(call flow_stage,final,detail_route,$(RESULTS)/detail_route.odb))
+LAST_ROUTE := detail_route
+endif
 
 floorplan: $(RESULTS)/scan_swap.odb
 
@@ -163,7 +172,7 @@ gds: $(RESULTS)/final.gds
 # Gates of the routed flow, with the pending list
 check-route: $(RESULTS)/final.odb scripts/check_route.tcl
 	FINAL_DEF=$(RESULTS_DIR)/final.def FINAL_SPEF=$(RESULTS_DIR)/final.spef FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl \
-		ROUTER_DRC=$(RESULTS_DIR)/detail_route_drc.rpt PENDING=$(abspath signoff/pending) \
+		ROUTER_DRC=$(RESULTS_DIR)/$(LAST_ROUTE)_drc.rpt PENDING=$(abspath signoff/pending) \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_route.tcl
 
 # Picture and floorplan check, both with OpenROAD

@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
-load_checkpoint detail_route
+load_checkpoint eco
 
 filler_placement $filler_cells
 global_connect
