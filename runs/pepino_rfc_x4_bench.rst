@@ -246,7 +246,9 @@ coverage was not measured at either level.
 
 On commit 6d09333 the four-lane bench was run only as the sign-off check's
 own bench runs before its mutants (all twelve pass), not by ``tb/run.sh``,
-and the lane's check was not run again on it. The hand-made copies of the
+and the lane's check was not run again on it. Release 1.0's bench was not
+run on these commits, because its build did not finish in the time we had,
+although it shares the vectors run and the new cases. The hand-made copies of the
 prefix-finder faults were built against the vectors of b2002e8, and the
 fault of the top's mutant 0 was checked only as sign-off's own mutant. Other commits to the top's RTL landed while
 these runs were made (the scan wiring and the write arbiter's drain ready,
