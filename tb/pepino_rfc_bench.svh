@@ -301,7 +301,11 @@
 
   // Clocks, link and reset checks
 
+  // The design's assertions stay off until the power-on reset has reached
+  // its registers. From a random start the state before that reset is not
+  // the design's, and an invariant read from it would fail at time 0.
   initial begin
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1218,6 +1222,7 @@
     test_mode = 1'b0;
     scan_in = '0;
     repeat (4) @(posedge ring_clk);
+    $asserton;
     #(period_ns * 0.3 * 1ns);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
