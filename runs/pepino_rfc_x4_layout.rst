@@ -321,3 +321,30 @@ the same registers missed by 12.9 ps as well, so moving the slice trades
 one side for the other. Closing the crossing needs time that neither
 budget has: a lane that reads ``dec_data`` sooner than its 250 ps budget
 allows, or ``dec_data`` pins nearer the channel on all four lanes.
+
+Run T10: the ECO stage
+======================
+
+Run T10 is run T9 with the top flow's new ECO stage (commit 7016ffc)
+between detailed routing and the final stage. It extracts the routed
+layout, repairs setup and hold on those parasitics with margins of 5 ps,
+legalizes only the new and resized cells, removes the wires of every net on
+a changed cell and routes those nets again. On T9 it changed 601 cells and
+routed 1,181 nets again, with no router violation left.
+
+=================  ==========  ==========
+Figure             T9          T10
+=================  ==========  ==========
+Final WNS (ps)     -25.5       -21.5
+Final TNS (ps)     -352.0      -270.5
+Hold at FF (ps)    +5.3        +9.7
+Cells              151,042     151,503
+Route gate (ps)    -26.5       -22.4
+=================  ==========  ==========
+
+The repair resized only 11 cells for setup. The ``dec_data`` crossings
+(-15.6, -21.5, -7.4 and -19.4 ps into lanes 0 to 3) are wire paths, and
+most of the 461 new buffers pad hold within the 5 ps margin. The route
+gates passed with setup pending, and the equivalence check proved the
+result equal to the RTL. The top's sign-off run TS2 judges T9, which it
+had started on before the stage was added.
