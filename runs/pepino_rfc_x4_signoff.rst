@@ -1,6 +1,6 @@
-=============================
-Four-lane top: first sign-off
-=============================
+============================
+Four-lane top: sign-off runs
+============================
 
 Sign-off run TS1 was the first whole run of the top
 (``signoff run signoff/pepino_rfc_x4.toml -j 4``), on top layout run T4 and
@@ -61,3 +61,52 @@ are not judged here. Levels and goals would fail, since the lane's run LS1
 failed and the bench's throughput misses its goals (``signoff/pending``),
 and record would fail because the top's figures are not recorded yet. The
 run therefore has no verdict line.
+
+Run TS2
+=======
+
+Sign-off run TS2 (``signoff run signoff/pepino_rfc_x4.toml -j 8 --record``)
+judged top layout run T9 (the RTL of d572b5a, with the lane chains wired,
+and the flow of 97b32c2) and the views of lane layout run L4, from a clean
+clone of commit a31ee13 with those layouts and lane run LS2's report copied
+into its build folder. The machine was shut down while the run was still
+going (its DRC check alone had taken 6,458 s), before the report was
+written, so the run has no verdict line and no report file. The lines below
+are those that its console had printed by then.
+
+================  =========  ===========================================================
+Check             Items      Result
+================  =========  ===========================================================
+equiv             6 of 6     pass, with the lanes' scan pins compared
+crossings         10 of 10   pass
+bench             16 of 16   pass
+coverage          4 of 4     pass
+rtl               6 of 6     pass
+gatesim           24 of 24   pass
+lvs               7 of 7     pass
+electrical        13 of 13   pass
+corners           17 of 17   pass
+macros            15 of 15   pass
+power             4 of 4     pass, each lane at LS2's 40.74 mW
+ir                2 of 2     VDD 1.43% (9.98 mV), VSS 1.50% (10.5 mV), against 2.0%
+mutants           2 of 2     pass; survivors 5 and 6, and 91 and 99 in the control draw
+drc               3 of 3     pass on 233 windows, in 6,458 s
+slack             41 of 42   setup in func at SS -25.0 ps, 83 of 50,860 endpoints
+================  =========  ===========================================================
+
+Lock, design, size, structure, placement, grid and parasitics passed too.
+The one slack miss was setup in func at SS, -25.0 ps at 83 of 50,860
+endpoints, with the worst path from ``u_rfc.u_core_reset_sync.sync_q1`` to
+lane 3's ``dec_data_valid`` pin.
+
+The wiring of the lane chains in the RTL cleared TS1's equivalence and rtl
+misses, the two new configuration entries cleared crossings, and with the
+grid changes of 5ebcf32, 69f6b4d and 97b32c2 the drop on VSS fell from 2.05%
+to 1.50%. TS1's setup miss on the write arbiter's drain is gone, and the
+worst path is now the core reset into lane 3's ``dec_data_valid``, beside
+the ``dec_data`` crossings that the flow's route gate reports.
+
+Not judged: routing, exceptions, clocks, constrained, sdc (their timing
+audits in func and shift at SS had run over 70 minutes), levels, goals,
+faults and record. Levels would have failed, since LS2 failed, and goals,
+since the bench's throughput misses its goals.
