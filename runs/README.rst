@@ -127,6 +127,7 @@ LS1  L4          ba4f654  whole lane, ``-j 4``                    pepino_lane_si
 TS1  T4          ecbfc1d  whole top, ``-j 4``                     pepino_rfc_x4_signoff.rst
 LS2  L4          b2002e8  whole lane, ``-j 6 --record``           pepino_lane_signoff.rst
 TS2  T9          a31ee13  whole top, ``-j 8 --record``, stopped   pepino_rfc_x4_signoff.rst
+LS3  L4          111016e  whole lane, ``make``, ``--record``      pepino_lane_signoff.rst
 ===  ==========  =======  ======================================  =============
 
 Besides these, ``noc_latency.rst`` records the bench's NoC latency sweep

@@ -21,17 +21,17 @@ equivalence, crossings, power, RTL pairing, the constraint checks, routing,
 the bench (15 of 15), coverage (100% of lines and branches at the lane),
 static drop and DRC.
 
-==========================  ==========================  ==================
-Figure                      Value                       Bar
-==========================  ==========================  ==================
-Setup, func, SS             +18.7 ps                    >= 0
-Hold, func, FF              +9.0 ps                     >= 0
-Static drop                 0.59% (4.1 mV)              lane's 1.0%
-DRC                         0 on the sampled windows    clean
-Clock latency and skew      174 ps, 14.5 ps             \-
-Port skew                   6.9 ps                      \-
-Power at TT                 40.7 mW (tile buffers est.)  \-
-==========================  ==========================  ==================
+==========================  ==============================  ==================
+Figure                      Value                           Bar
+==========================  ==============================  ==================
+Setup, func, SS             +18.7 ps                        >= 0
+Hold, func, FF              +9.0 ps                         >= 0
+Static drop                 0.59% (4.1 mV)                  lane's 1.0%
+DRC                         0 on the sampled windows        clean
+Clock latency and skew      174 ps, 14.5 ps                 \-
+Port skew                   6.9 ps                          \-
+Power at TT                 40.7 mW (tile buffers est.)     \-
+==========================  ==============================  ==================
 
 Failed
 ======
@@ -110,3 +110,38 @@ passes.
 The figures of this run (power 40.7 mW, setup +18.7 ps, hold +9.0 ps,
 42,232 synthesized cells) are those of LS1. The bench figures in the record
 are the four-lane block's, since the lane is tested where it stands.
+
+Run LS3
+=======
+
+Sign-off run LS3 was the lane's third whole run, ``make DESIGN=pepino_lane
+signoff-level SIGNOFF_FLAGS=--record`` (``-j 4``, 38 minutes), on a clean
+clone of commit 111016e whose build folder started empty. The flow rebuilt
+the lane at four threads to the same figures as run L4 (setup +18.2 ps at
+SS, hold +9.9 ps at FF, 191 hold buffers), and the run judged that layout.
+It is the first whole lane run since the bench holds the design's
+assertions off until the power-on reset has reached its registers
+(bf8f355). The verdict::
+
+    SIGNOFF PASS pepino_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Gate-level simulation passed 24 of 24 items, the random starts included,
+which closes the one check that LS2 left open. Every other figure equals
+LS2's, and the record that the run wrote is the committed one.
+
+=========================  ================================
+Figure                     LS3
+=========================  ================================
+Setup, func, SS            +18.7 ps
+Hold, func, FF             +9.0 ps
+Static drop                0.59% (4.1 mV)
+Power at TT                40.7 mW (tile buffers estimated)
+Mutants                    28 of 30, 19 of 20 in control
+Lines and branches         100% and 100%
+DRC                        0 on 36 sampled windows of 168
+Synthesized, placed        42,232 cells, 47,032 instances
+=========================  ================================
+
+The survivors are those of LS2 (mutants 0 and 26, and 100 in control).
+The route gates and the equivalence check, which the same target runs
+after sign-off, passed too (setup +18.0 ps at SS, hold +8.1 ps at FF).
