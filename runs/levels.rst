@@ -157,6 +157,60 @@ Lane  ``dec_data``  ``rs_done``  Staging read  ``rs_rd_data``  ``dec_data_used``
 At FF every crossing holds by +59.3 ps or more. The top's flow read -25.5
 ps on the same layout, with the lanes as their Liberty.
 
+Lane run L4 and top run T10
+===========================
+
+The same checks ran on a clean clone of commit 111016e whose build folder
+started empty, after ``make`` had rebuilt lane run L4 and top run T10 (T9
+with the ECO stage) to the figures of their records. The target was
+``make DESIGN=pepino_rfc_x4 flat-timing check-level-clocks audit-levels
+scan-shift xcheck``, run beside the top's whole sign-off run TS3.
+
+================================  ==========================================  ======
+Check                             Result                                      Verdict
+================================  ==========================================  ======
+Flat timing, ``func`` setup, SS   worst -28.9 ps, 1,807 endpoints below zero  FAIL
+Flat timing, ``func`` hold, FF    worst +9.7 ps                               pass
+Flat timing, ``shift`` setup, SS  worst +1,087.2 ps                           pass
+Flat timing, ``shift`` hold, FF   worst +9.7 ps                               pass
+Clocks at SS                      356.6 to 396.0 ps over 58,459 registers,    pass
+                                  farthest 22.8 ps from the mean
+Clocks at FF                      217.3 to 248.2 ps, farthest 18.5 ps         pass
+Cell audit                        0 off the list, 0 SLVT on clock nets,       pass
+                                  SLVT 17.32% of 339,631 cells
+Scan shift                        32 chains, 4,096 bits each, 0 mismatches    pass
+Reset check (RTL of 111016e)      0 failures with inputs at 0 and at X        pass
+================================  ==========================================  ======
+
+The ECO stage took the ``dec_data`` crossings from -25.6 to -15.0 ps, and
+the misses now start almost all at the two reset synchronizers. Of the 1,807
+endpoints, 1,782 are lane decoder registers reached from
+``u_core_reset_sync.sync_q1`` (worst -23.9 ps, lane 1), through the port
+guard's ``absorbing`` term, which ORs in the core reset, and on through
+``dec_data_valid``. The five worst are NoC master outputs reached from
+``u_guard_reset_sync.sync_q1`` (``m_axi_rready`` -28.9 ps, ``m_axi_arvalid``
+-25.1, ``m_axi_bready`` -24.8, ``m_axi_awvalid`` -19.8 and ``m_axi_wvalid``
+-18.0), through the slices' ``!rst`` terms that drop VALID and READY at the
+asynchronous assertion of the reset. These paths leave a single
+asynchronous-set flop (72 ps from clock to output at SS) and pass five to
+ten gates on the way. The flow's timing repair, that of the ECO stage
+included, left them, so the fix lies in the RTL: their combinational uses of
+the reset are to move off the synchronizers' last stages onto registers of
+their own. That change is planned and not made. The worst path through each
+decode crossing, at SS in ``func`` (ps):
+
+====  ============  ===========  ============  ==============  =================
+Lane  ``dec_data``  ``rs_done``  Staging read  ``rs_rd_data``  ``dec_data_used``
+====  ============  ===========  ============  ==============  =================
+0     +1.7          +281.4       -4.4          +21.4           +32.1
+1     -11.5         +297.6       +21.6         +18.3           +35.3
+2     -9.8          +184.2       +36.1         +17.7           +13.1
+3     -15.0         +292.3       +60.4         +34.4           +8.5
+====  ============  ===========  ============  ==============  =================
+
+At FF every crossing holds by +59.3 ps or more. The top's flow read
+-21.5 ps on the same layout, with the lanes as their Liberty.
+
 Bad inputs
 ==========
 
