@@ -148,3 +148,8 @@ and the equivalence check proves the routed netlist equal to the RTL in
 No whole sign-off run has judged the lane yet, so its drop, DRC, LVS,
 power and electrical checks are still open, as are the flat timing with
 the top and the scan-shift simulation of its chains.
+
+A clean clone of commit 111016e, whose build folder started empty, rebuilt
+run L4 at four threads with the same figures (setup +18.2 ps at SS, hold
++9.9 ps at FF, 191 hold buffers), and lane sign-off run LS3 judged that
+rebuild.

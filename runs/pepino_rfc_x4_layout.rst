@@ -348,3 +348,12 @@ most of the 461 new buffers pad hold within the 5 ps margin. The route
 gates passed with setup pending, and the equivalence check proved the
 result equal to the RTL. The top's sign-off run TS2 judges T9, which it
 had started on before the stage was added.
+
+A clean clone of commit 111016e, whose build folder started empty, rebuilt
+T10 with the same figures (WNS -21.5 ps, TNS -270.5 ps, hold +9.7 ps,
+151,503 cells). Its paths correct the reading above. The worst path into
+each lane's ``dec_data`` pins is that of ``dec_data_valid``, from
+``u_core_reset_sync.sync_q1`` through the port guard's ``absorbing`` term
+(-21.5 ps into lane 1), and not a wire path. The NoC R slice's data bits
+miss by at most 11.8 ps (lane 3) at the slow corner. The top's sign-off run
+TS3 judges this rebuild.
