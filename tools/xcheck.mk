@@ -26,3 +26,16 @@ define run_xcheck
 		else grep -h "^FAIL" $$log | head -10; echo "xcheck inputs=$$inputs: FAIL (exit $$code)"; status=1; fi; \
 	done; exit $$status
 endef
+
+# Conflict table unit test in poppy, where the tags of entries never written
+# since power-on are unknown
+TABLE_XCHECK_DIR := $(BUILD)/unit/table
+
+define run_table_xcheck
+	mkdir -p $(TABLE_XCHECK_DIR)
+	log=$(TABLE_XCHECK_DIR)/four_state.log; \
+	timeout 300 $(SIM_TOOL) sim --timescale 1ps/1ps --top conflict_table_tb rtl/conflict_table.sv \
+		tb/unit/conflict_table_tb.sv > $$log 2>&1; code=$$?; \
+	grep -h "^PASS\|^FAIL\|^ERROR" $$log | head -20; \
+	[ $$code -eq 0 ] && grep -q '^PASS conflict_table_tb' $$log && ! grep -q '^FAIL\|^ERROR' $$log
+endef
