@@ -21,7 +21,7 @@ include tools/equivalence.mk
 include tools/scan_shift.mk
 include tools/xcheck.mk
 
-.PHONY: check-model model unit bench early equivalence scan-shift xcheck signoff ci
+.PHONY: check-model model unit unit-table bench early equivalence scan-shift xcheck xcheck-table signoff ci
 
 # Reference model and its vectors
 check-model:
@@ -71,6 +71,14 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_SHIFT_DIR)/cells.v
 
 xcheck:
 	$(run_xcheck)
+
+# Conflict table unit test in both simulators. Release 1.0's table fails
+# both, as its compare in the cycle after the other port's insert is stale.
+unit-table:
+	$(MAKE) -f tb/unit/Makefile.table run BUILD=$(abspath $(BUILD))/unit/table
+
+xcheck-table:
+	$(run_table_xcheck)
 
 # Whole sign-off run from the GDS up, then the own checks, outside CI. Every
 # part runs, and the target fails if any of them failed. The derivative's
