@@ -131,8 +131,10 @@ LS3  L4          111016e  whole lane, ``make``, ``--record``      pepino_lane_si
 ===  ==========  =======  ======================================  =============
 
 Besides these, ``noc_latency.rst`` records the bench's NoC latency sweep
-(with the commit of its bench), and ``pepino_rfc_x4_bench.rst`` the
-four-lane top's bench and its mutant runs. The power check at SS ran alone with
+(with the commit of its bench), ``pepino_rfc_x4_bench.rst`` the
+four-lane top's bench and its mutant runs, and ``four_state_bench.rst`` the
+release bench in the four-state simulator and the conflict table's unknown
+write ready behind its failures. The power check at SS ran alone with
 ``signoff/pepino_rfc_power_ss.toml`` on layout runs 34 (117.9 mW) and 35
 (118.0 mW), and the DRC deck ran alone on layout run 35 with ``--seed 7``,
 which samples 80 other windows, and passed.

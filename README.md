@@ -222,9 +222,15 @@ Weaknesses of the four-lane bench (`runs/pepino_rfc_x4_bench.rst`):
   needs a lane's write staging filled, which four lanes never reach, and
   survivor 6 (a fill leaving in the cycle of an enable) is not told apart at
   the ports.
-- In the four-state simulator, release 1.0's workload trips the conflict
-  table's and the write tracker's assertions and hangs, while the four-lane
-  workload passes there. The cause is not known yet.
+- In the four-state simulator, release 1.0's workload, core_reset and
+  hazards runs fail, and so does the four-lane single_blocks run. The
+  conflict table compares a write against an entry's old tag in the cycle
+  after a read's insert (and a read after a write's), and that tag is unknown
+  for an entry never written since power-on, so the write ready is unknown.
+  Silicon can only wait one cycle there, and the Verilator workload never
+  did. The evidence, a candidate fix tried on a copy and the unit test that
+  shows both effects (`make unit-table`, `make xcheck-table`) are in
+  `runs/four_state_bench.rst`. The RTL is unchanged.
 
 ## Layout of the repository
 
