@@ -85,8 +85,9 @@ of the registered compare, since that pair is compared separately:
    assign rd_conflict = |(rd_match_q & valid_q & ~wr_took_mask) | (wr_took_q & same_q)
                         | (wr_checked_q & wr_valid & same_q);
 
-The change was tried on a copy of the RTL only. Release 1.0 is signed off and
-fails in no silicon, so its RTL is unchanged. A reset of ``block_tag_q``
+The change was tried on a copy of the RTL only. Release 1.0 is signed off,
+and the stale compare can cost it no more than a cycle, so its RTL is
+unchanged. A reset of ``block_tag_q``
 would remove the unknown but not the wait behind a reused entry's old tag.
 The unit test ``tb/unit/conflict_table_tb.sv`` (``make unit-table`` and
 ``make xcheck-table``) fails on release 1.0's table in both simulators and
