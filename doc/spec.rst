@@ -1509,6 +1509,71 @@ only at about 50 entries, where decoding falls to about 3.0 on the
 committed RTL. Once the reads' holds are shortened, a cap of 47 and the
 earlier header write together bring encoding to 3.808.
 
+Changes that meet both goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes together bring both directions to the goal in the bench. They
+are kept on the branch ``throughput`` of this repository and are not in the
+RTL of the main line, for the reasons at the end of this section. Each is
+switched off at one lane.
+
+- The lane holds up to two decoder writes (``HOLD_WRITES`` of ``lane``,
+  which ``pepino_lane`` sets to 2). A staging read wins the port, and a
+  decoder write that meets it waits in a hold register and goes into the
+  macro in the next cycle without a read. One hold place gave only 3.744
+  decode at a cap of 48.
+- The header cache looks header groups up ahead of their reads, in cycles
+  in which its bank port is free: the group of the read that waits at the
+  table insert, and the next group in the same 4 KB page once a lookup
+  reaches the second block of a group. A miss starts the fill only while
+  two fill slots are free. With the first block as the trigger the
+  ``hazards`` run fails, since single-block reads then see a second header
+  read or none.
+- The header write goes to the NoC when its read-modify-write starts, and
+  the writes' cap is 48 of the 64 entries.
+- Where the cap binds, a read takes no entry beyond the 16 that the cap
+  leaves the reads while a write waits with room under its cap.
+
+=================  ==============  ==============  ==============  ==============
+Run                Encode, a lane  Decode, a lane  Encode, block   Decode, block
+=================  ==============  ==============  ==============  ==============
+``workload``       3.904           4.000           15.62           16.00
+``single_blocks``  3.904           4.000           15.71           16.00
+=================  ==============  ==============  ==============  ==============
+
+All twelve runs of the four-lane bench pass on the branch, the ``latency``
+run gives 18 cycles, and release 1.0's bench passes its twelve runs at
+4.000, 3.992 and 18 cycles. At a NoC latency of 43 cycles the workload
+gives 3.808 and 3.968 a lane. ``make equivalence-release`` proves release
+1.0's routed netlist, as ``make`` rebuilds it from commit c8c0daa, equal to the branch's RTL
+at one lane. Synthesis gives 44,502 cells for the lane (42,232 on the main
+line) and 112,463 for the top's own logic (111,448). The lane's layout at
+four threads routes with +3.9 ps of setup at SS and +4.7 ps of hold at FF,
+against +18.2 and +9.9 ps, and the larger lane changes the top's outline so
+that the top's grid stage stops with no room for the M8 pair in the north
+strip.
+
+The changes stay off the main line until these are done:
+
+- The reads' share rule, the prefetch's fills that no read asked for yet,
+  and the earlier header write change the protocol of the conflict table
+  and the header cache, so the protocol models must be extended and pass
+  first, as for the write cap.
+- The header cache's unit bench fails at four lanes with 233 errors. Its
+  ``miss_hit`` test counts no fill for reads of a cached group, where the
+  next-group prefetch fetches group 1 on the read of block 1, and its
+  ``join`` test writes group 1's headers into the memory model behind the
+  cache, so that the reads see the headers that the prefetch had fetched.
+  At the ports, header memory changes only through the block's own header
+  writes or under the disable-and-enable rule of *Requests that meet*, so
+  the failures point at the bench's direct writes. That is not shown yet,
+  and the change does not count as tested until the bench passes.
+- The next-group prefetch can read one header group past the end of a
+  buffer's header table, within the same 4 KB page, which the interface
+  must state.
+- The top's floorplan must be derived again for the larger lane, and both
+  levels laid out and signed off again.
+
 Release 1.0
 -----------
 
