@@ -236,6 +236,59 @@ on the shared machine, the twelve runs took 34.4 s in run 10 against
 30.1 s in run 9. Reading them four at a time, one for each lane, would win
 most of that back, but that form has not been through the check yet.
 
+Survivors of runs 9 and 10
+==========================
+
+We made each survivor of run 10 by hand in a copy of the RTL outside the
+repository. A lane mutant goes only into the lane that the draw names (the
+copy checks its own instance path), and mutant 6 is in the header cache,
+of which there is one. On the bench of commit ffb9278 all five copies pass
+all twelve runs. Two of the draw's one-line descriptions can be read two
+ways, and copies of both readings settled which one survives.
+
+Mutant 6, an enable in the cycle a fill leaves
+----------------------------------------------
+
+Mutant 6 drops bit 0 of the fill slot where the header cache marks the
+fills that an enable finds in flight. A fill of slot 1 (or 3) that leaves
+in the enable's own cycle is then not marked, and slot 0 (or 2) is marked
+in its place. The first half shows only in that one cycle, which the ports
+do not pin down. The second half shows if the lower slot is allocated and
+still waiting to issue: its fill leaves after the enable and brings the
+table as it is now, yet it is neither installed nor joined, so the next
+read of its group fetches the group again. No run ever had a fill waiting
+behind another one at an enable.
+
+hazards now fills the NoC AR slice with two bypass reads, lets fill slot 1
+wait behind them and allocates slot 0 behind slot 1 (the NoC IDs of the
+two fills confirm the slots). Descriptor 1 is then enabled while the NoC
+takes a single AR, one cycle later in each of seven rounds. The rounds
+start 357 ring cycles apart, exactly 5,000 clk cycles, so both clocks are
+in the same phase every time and the enable reaches the cache at the same
+offset. Once the walk is over, the group fetched by slot 0 must hit. The
+hand-made copy fails in round 3, the round in which slot 1 leaves in the
+enable's cycle::
+
+    ERROR: round 3: a group fetched after an enable missed when read again (cycle 30821)
+
+The real RTL passes all seven rounds. The rounds add about 25 us of
+simulated time to the hazards run (39 us before).
+
+With the new rounds, ``tb/run.sh`` on a shared machine took these times
+(seconds, all runs together, the figures unchanged). Release 1.0's bench
+still prints 4.000, 3.992 and 18, and the four-lane bench 3.680, 3.296 and
+18.
+
+==============  ======  =====  =================
+Bench           Before  After  Of which hazards
+==============  ======  =====  =================
+release 1.0     4.1     4.6    0.6 to 1.2
+four lanes      13.6    19.1   3.6 to 7.2
+==============  ======  =====  =================
+
+The four-lane vectors run, which did not change, went from 3.0 to 4.8 s
+between the two timings, so part of the rise is the machine's load.
+
 Not checked
 ===========
 

@@ -2998,6 +2998,7 @@
     test_header_writes_behind_fill(cases);
     test_fill_behind_header_write(cases);
     test_enable_during_fill(cases);
+    test_enable_meets_fill_issue();
     test_more_groups_than_fills(cases);
     if (lanes > 1)
       test_lane_hazards(cases);
@@ -3207,6 +3208,95 @@
         fail($sformatf("read %0d (%s) was answered before the enable it should cross", slow[i].tag, slow[i].note));
     wait_all();
     check_fetched_once(FIRST, '{2, 3, 4, 5}, "after an enable during two of their fills");
+  endtask
+
+  // An enable that lands in the cycle in which a fill leaves the header
+  // cache. Two bypass ARs fill the NoC AR slice, fill slot 1 waits behind
+  // them, and slot 0 is then allocated behind slot 1. The NoC takes one AR
+  // per round, one cycle later against the enable each round, so one round
+  // lets slot 1 leave in the enable's own cycle. Slot 0's fill is issued
+  // after the enable, so once the walk is over its group must be cached.
+  task automatic test_enable_meets_fill_issue();
+    localparam int FIRST = 7680;
+    localparam int ROUNDS = 7;
+
+    // Rounds start 357 ring cycles apart, 5,000 clk cycles, so that both
+    // clocks are in the same phase and the enable reaches the cache the same
+    // number of cycles after every start. Round 3 then hits its cycle.
+    localparam int ROUND_RING_CYCLES = 357;
+    localparam int FIRST_OFFSET = 41;
+    codec_read first;
+    codec_read ahead [2];
+    codec_read held;
+    codec_read behind;
+    codec_read again;
+    bit [39:0] group;
+    int ar_mark;
+    int held_mark;
+    int index;
+
+    for (int r = 0; r < ROUNDS; r++) begin
+      set_enable(1, 1'b0);
+      wait_enables(enabled_mask());
+      repeat (20) @(posedge clk);
+
+      // Slot 0 busy while the held group takes slot 1
+      ar_mark = noc.ar_log.size();
+      first = compressed_read(6'd23, block_address(0, FIRST + 48 * r), 1, "group ahead of the held fill");
+      codec.send_read(first);
+      wait_fill_issued(0, first.addr, ar_mark, "the group ahead of the held fill");
+      noc.ar_ready_pct = 0;
+      held_mark = noc.ar_log.size();
+      for (int b = 0; b < 2; b++) begin
+        ahead[b] = bypass_read(6'(26 + b), 40'h20_0000_0000 + 40'(64 * b), 1, "bypass read ahead of the held fill");
+        codec.send_read(ahead[b]);
+      end
+      repeat (20) @(posedge clk);
+      held = compressed_read(6'd24, block_address(0, FIRST + 48 * r + 16), 1, "group of the fill met by the enable");
+      codec.send_read(held);
+      wait_read(first);
+      repeat (10) @(posedge clk);
+      behind = compressed_read(6'd25, block_address(0, FIRST + 48 * r + 32), 1, "group of the fill behind it");
+      codec.send_read(behind);
+      repeat (30) @(posedge clk);
+
+      // Enable, and one AR taken at this round's offset
+      do
+        @(posedge ring_clk);
+      while (ring_cycle % ROUND_RING_CYCLES != 0);
+      fork
+        set_enable(1, 1'b1);
+        begin
+          repeat (FIRST_OFFSET + r) @(posedge clk);
+          noc.ar_ready_pct = 100;
+          @(posedge clk);
+          noc.ar_ready_pct = 0;
+        end
+      join
+      repeat (200) @(posedge clk);
+      noc.ar_ready_pct = 100;
+      wait_all();
+
+      // Slots as planned
+      group = header_address(0, held.addr) & ~40'h1F;
+      for (index = held_mark; index < noc.ar_log.size() && noc.ar_log[index].addr != group; index++);
+      if (index == noc.ar_log.size() || noc.ar_log[index].id != 8'hC1)
+        fail($sformatf("round %0d: the held group was not fetched by fill slot 1", r));
+      group = header_address(0, behind.addr) & ~40'h1F;
+      for (index = held_mark; index < noc.ar_log.size() && noc.ar_log[index].addr != group; index++);
+      if (index == noc.ar_log.size() || noc.ar_log[index].id != 8'hC0)
+        fail($sformatf("round %0d: the group behind the held fill was not fetched by fill slot 0", r));
+
+      // Past the walk, the later group hits
+      wait_enables(enabled_mask());
+      repeat (300) @(posedge clk);
+      ar_mark = noc.ar_log.size();
+      again = compressed_read(6'd25, behind.addr, 1, "group fetched after the enable, read again");
+      codec.send_read(again);
+      wait_all();
+      if (reads_from(group, group + 32, ar_mark) != 0)
+        fail($sformatf("round %0d: a group fetched after an enable missed when read again", r));
+    end
   endtask
 
   // Reads that miss in six header groups at once, more than there are fill

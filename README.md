@@ -219,9 +219,10 @@ Weaknesses of the four-lane bench (`runs/pepino_rfc_x4_bench.rst`):
 - Its throughput figures are printed, not enforced in the runs; sign-off's
   goals judge them.
 - Mutants: 28 of 30 and 17 of 20 in control. Survivor 5 (the staging count)
-  needs a lane's write staging filled, which four lanes never reach, and
-  survivor 6 (a fill leaving in the cycle of an enable) is not told apart at
-  the ports.
+  needs a lane's write staging filled, which four lanes never reach.
+  Survivor 6 (a fill leaving in the cycle of an enable) is caught by the
+  hazards run on a hand-made copy; sign-off's mutants check has not been
+  run on it since.
 - In the four-state simulator, release 1.0's workload, core_reset and
   hazards runs fail, and so does the four-lane single_blocks run. The
   conflict table compares a write against an entry's old tag in the cycle
