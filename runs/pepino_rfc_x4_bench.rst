@@ -274,6 +274,29 @@ enable's cycle::
 The real RTL passes all seven rounds. The rounds add about 25 us of
 simulated time to the hazards run (39 us before).
 
+Mutant 104, the decoder's error bit
+-----------------------------------
+
+Bit 17 of the decoder's ``block_t`` is ``error``. The zero flag is bit 18,
+so our reading after run 10, a block without payload, was wrong. A copy
+with lane 0's zero flag stuck at 0 hangs the vectors, errors and hazards
+runs::
+
+    ERROR: watchdog, nothing completed for 8000 cycles; NoC idle 1; codec waits for R beat 4 of read 20 (failing fill) id 5;
+
+With the error bit stuck at 0, lane 0 never sets ``rs_error``. That is the
+lane draw's mutant 0 in one lane, and it changes no output for the same
+reason. The decoder flags only a nonzero header that fails its check, and
+the header cache applies the same rule (split against the depth, k against
+its maximum, MSB bytes against the budget, and no MSB bytes below the full
+depth) before the command leaves, so the slot's response is SLVERR
+already. The output sequencer raises a beat to SLVERR only where
+``rs_error`` is set and the slot's response is not DECERR. A copy of the
+real RTL with a monitor in the output sequencer counted 528 beats read
+with ``rs_error`` set in the vectors run, and every one had SLVERR as its
+slot response. The mutant is equivalent, and its copy passes all twelve
+runs.
+
 With the new rounds, ``tb/run.sh`` on a shared machine took these times
 (seconds, all runs together, the figures unchanged). Release 1.0's bench
 still prints 4.000, 3.992 and 18, and the four-lane bench 3.680, 3.296 and

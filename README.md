@@ -222,7 +222,8 @@ Weaknesses of the four-lane bench (`runs/pepino_rfc_x4_bench.rst`):
   needs a lane's write staging filled, which four lanes never reach.
   Survivor 6 (a fill leaving in the cycle of an enable) is caught by the
   hazards run on a hand-made copy; sign-off's mutants check has not been
-  run on it since.
+  run on it since. Control survivor 104 is the decoder's error bit, not its
+  zero flag, and changes no output.
 - In the four-state simulator, release 1.0's workload, core_reset and
   hazards runs fail, and so does the four-lane single_blocks run. The
   conflict table compares a write against an entry's old tag in the cycle
