@@ -297,6 +297,24 @@ with ``rs_error`` set in the vectors run, and every one had SLVERR as its
 slot response. The mutant is equivalent, and its copy passes all twelve
 runs.
 
+Mutant 99, the free of ``rs_error``
+-----------------------------------
+
+Mutant 99 inverts the free condition of ``rs_error`` alone. A copy with
+the whole condition inverted, ``rs_done`` included, hangs eleven of the
+twelve runs, because every slot's done bits then clear in each cycle
+without a write::
+
+    ERROR: watchdog, nothing completed for 8000 cycles; NoC idle 1; codec waits for R beat 4 of read 29 (half the staging) id 9;
+
+With ``rs_error`` alone, lane 1 clears the flag of every slot that is
+neither written nor freed in a cycle, and the freed slot keeps it for one
+cycle more. A slot is read again only after the decoder has written it
+anew, so a stale flag is never read, and a flag lost early is one that the
+slot response already carries (as for mutant 104). This is release 1.0's
+mutant 93 in one lane. The mutant is equivalent, and its copy passes all
+twelve runs.
+
 With the new rounds, ``tb/run.sh`` on a shared machine took these times
 (seconds, all runs together, the figures unchanged). Release 1.0's bench
 still prints 4.000, 3.992 and 18, and the four-lane bench 3.680, 3.296 and

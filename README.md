@@ -223,7 +223,8 @@ Weaknesses of the four-lane bench (`runs/pepino_rfc_x4_bench.rst`):
   Survivor 6 (a fill leaving in the cycle of an enable) is caught by the
   hazards run on a hand-made copy; sign-off's mutants check has not been
   run on it since. Control survivor 104 is the decoder's error bit, not its
-  zero flag, and changes no output.
+  zero flag, and changes no output. Control survivor 99 clears only
+  ``rs_error`` and changes no output either, as release 1.0's mutant 93.
 - In the four-state simulator, release 1.0's workload, core_reset and
   hazards runs fail, and so does the four-lane single_blocks run. The
   conflict table compares a write against an entry's old tag in the cycle
