@@ -315,6 +315,27 @@ slot response already carries (as for mutant 104). This is release 1.0's
 mutant 93 in one lane. The mutant is equivalent, and its copy passes all
 twelve runs.
 
+Mutant 91, lane 3's selection-queue pop
+---------------------------------------
+
+Mutant 91 pops lane 3's selection queue on ``pack_first_2`` alone, without
+``pack_landing_2``. Both are ``pack_read`` two registers later, and the
+first one also needs beat 0, so outside a reset the first implies the
+second. Only the landing registers are reset. The two can differ only in
+the first two cycles after a reset edge that met pass 3 reading beat 0. If
+the reset still holds at the third edge, the extra pop acts on the queue
+pointers, the count and ``pack_valid`` while they are held in reset, and
+the pass 3 registers that it loads are loaded again by the next real pop
+before ``pack_valid`` rises. The interface asks for ``rst_n`` to be held
+for at least four cycles, and the synchronizer keeps the lane's reset one
+edge longer, so the lane always sees at least five reset edges. The mutant
+is therefore equivalent for every reset that the interface allows. A core
+reset of one or two edges, which it does not allow, would underflow the
+queue count; we did not simulate one. A copy of the real RTL with a
+monitor on lane 3 never saw ``pack_first_2`` without ``pack_landing_2`` in
+the core_reset, ring_reset and both_reset runs, and the hand-made copy
+passes all twelve runs.
+
 With the new rounds, ``tb/run.sh`` on a shared machine took these times
 (seconds, all runs together, the figures unchanged). Release 1.0's bench
 still prints 4.000, 3.992 and 18, and the four-lane bench 3.680, 3.296 and

@@ -225,6 +225,9 @@ Weaknesses of the four-lane bench (`runs/pepino_rfc_x4_bench.rst`):
   run on it since. Control survivor 104 is the decoder's error bit, not its
   zero flag, and changes no output. Control survivor 99 clears only
   ``rs_error`` and changes no output either, as release 1.0's mutant 93.
+  Control survivor 91 (lane 3's selection-queue pop) differs only within
+  two edges of a reset, so it changes nothing under the four-cycle reset
+  rule.
 - In the four-state simulator, release 1.0's workload, core_reset and
   hazards runs fail, and so does the four-lane single_blocks run. The
   conflict table compares a write against an entry's old tag in the cycle
