@@ -336,6 +336,23 @@ monitor on lane 3 never saw ``pack_first_2`` without ``pack_landing_2`` in
 the core_reset, ring_reset and both_reset runs, and the hand-made copy
 passes all twelve runs.
 
+Mutant 5, lane 0's count of staged blocks
+-----------------------------------------
+
+Mutant 5 holds bit 1 of lane 0's count of staged blocks at 1. The count
+then never reads 16, so lane 0 would take a 17th block over one that pass
+3 has not yet read. That needs 16 blocks waiting in lane 0, which the top
+cannot send. Blocks go to the lanes strictly in turn, and the payload
+writer takes encoded blocks in the same turn. While lane 0's oldest staged
+block waits for pass 3, every block sent after it, to any lane, therefore
+still holds its conflict-table entry, which it gives back only at its
+header write's B. Sixteen blocks in lane 0 would hold 15 x 4 + 1 = 61
+write entries, and above two lanes the writes are capped at 46. A copy of
+the real RTL with a monitor on every lane saw at most 5 staged blocks in
+the workload and single_blocks runs and 6 in hazards, whose held NoC AW
+and W stop the writes. The mutant is equivalent at the four-lane top, and
+its copy passes all twelve runs.
+
 With the new rounds, ``tb/run.sh`` on a shared machine took these times
 (seconds, all runs together, the figures unchanged). Release 1.0's bench
 still prints 4.000, 3.992 and 18, and the four-lane bench 3.680, 3.296 and

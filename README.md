@@ -219,7 +219,9 @@ Weaknesses of the four-lane bench (`runs/pepino_rfc_x4_bench.rst`):
 - Its throughput figures are printed, not enforced in the runs; sign-off's
   goals judge them.
 - Mutants: 28 of 30 and 17 of 20 in control. Survivor 5 (the staging count)
-  needs a lane's write staging filled, which four lanes never reach.
+  needs 16 blocks in one lane's write staging, which would hold 61 write
+  entries of the conflict table against the cap of 46, so it changes no
+  output of the four-lane top.
   Survivor 6 (a fill leaving in the cycle of an enable) is caught by the
   hazards run on a hand-made copy; sign-off's mutants check has not been
   run on it since. Control survivor 104 is the decoder's error bit, not its
