@@ -128,6 +128,7 @@ TS1  T4          ecbfc1d  whole top, ``-j 4``                     pepino_rfc_x4_
 LS2  L4          b2002e8  whole lane, ``-j 6 --record``           pepino_lane_signoff.rst
 TS2  T9          a31ee13  whole top, ``-j 8 --record``, stopped   pepino_rfc_x4_signoff.rst
 LS3  L4          111016e  whole lane, ``make``, ``--record``      pepino_lane_signoff.rst
+TS3  T10         111016e  whole top, ``make``, ``--record``       pepino_rfc_x4_signoff.rst
 ===  ==========  =======  ======================================  =============
 
 Besides these, ``noc_latency.rst`` records the bench's NoC latency sweep

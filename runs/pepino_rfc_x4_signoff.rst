@@ -110,3 +110,87 @@ Not judged: routing, exceptions, clocks, constrained, sdc (their timing
 audits in func and shift at SS had run over 70 minutes), levels, goals,
 faults and record. Levels would have failed, since LS2 failed, and goals,
 since the bench's throughput misses its goals.
+
+Run TS3
+=======
+
+Sign-off run TS3 was ``make DESIGN=pepino_rfc_x4 signoff-level
+SIGNOFF_FLAGS=--record SIGNOFF_WHOLE_CORES=8`` on a clean clone of commit
+111016e, with the pending list of 30ea72a, whose build folder started
+empty. In that clone ``make`` had rebuilt lane run L4 and top run T10 (T9
+with the ECO stage) to the figures of their records, and lane run LS3 had
+passed there first, so the levels check read LS3's report on the same GDS
+and RTL. The run took about 165 minutes at eight jobs. The verdict::
+
+    SIGNOFF OPEN pepino_rfc_x4 (not signed off): 27 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================  ==========  ================================================================
+Check              Items       Result
+=================  ==========  ================================================================
+equiv              6 of 6      pass, with the lanes' scan pins compared
+crossings          10 of 10    pass
+bench              16 of 16    pass
+coverage           4 of 4      pass
+rtl                6 of 6      pass
+gatesim            24 of 24    pass
+grid               7 of 7      pass
+lvs                7 of 7      pass
+electrical         13 of 13    pass
+corners            17 of 17    pass
+macros             15 of 15    pass
+power              4 of 4      pass, each lane at LS3's 40.74 mW
+ir                 2 of 2      VDD 1.47% (10.3 mV), VSS 1.50% (10.5 mV), against 2.0%
+mutants            2 of 2      28 of 30 (one more equivalent), 17 of 20 in control; survivors 5, 6, and 91, 99, 104
+drc                3 of 3      pass on 233 windows of 1,161
+slack              41 of 42    open: setup in func at SS -19.9 ps, 80 of 50,860 endpoints, TNS -316.5 ps
+routing            6 of 6      pass
+exceptions         3 of 3      pass
+constrained        19 of 19    pass
+clocks             16 of 16    pass
+sdc                21 of 21    pass
+levels             1 of 1      pass, on LS3's report
+goals              1 of 5      open: encode 3.680 and decode 3.296 a lane, 14.72 and 13.22 for the block; latency 18 passes
+=================  ==========  ================================================================
+
+The one timing miss is setup in functional mode at SS, which stands in
+``signoff/pending``::
+
+    fail setup/func/SS: -0.019885 ns (at least 0), u_rfc.u_core_reset_sync.sync_q1$_DFF_PN1_/QN to u_rfc.gen_lane_block[1].u_lane/dec_data_valid; 80 of 50860 endpoints miss, by 0.3165 ns in all
+
+Its 80 endpoints, by group:
+
+================================================================  =========  ==========
+Paths                                                             Endpoints  Worst (ps)
+================================================================  =========  ==========
+``u_core_reset_sync.sync_q1`` to the lanes' ``dec_data_valid``    4          -19.9
+lane 2's ``enc_in_ready`` to the slave's W slice and write steer  54         -8.1
+the NoC R slice's data to the lanes' ``dec_data``                 14         -7.0
+``u_guard_reset_sync.sync_q1`` to the slave's read split          4          -3.8
+lane 2's ``enc_out_data`` to the master's W slice                 1          -3.4
+``u_core_reset_sync.sync_q1`` to the master's W slice             2          -1.8
+the slave's AR classifier to the header cache                     1          -1.6
+================================================================  =========  ==========
+
+The first group is the port guard's ``absorbing`` term, which ORs in the
+core reset on its way to ``dec_data_valid``. Every block that reads
+``dec_data_valid`` (the lanes) and the header cache and slave, which read
+the other response valids, are themselves in core reset whenever the core
+reset is asserted, so the registered part of ``absorbing`` alone would serve those
+valids without a change at the ports, while ``r_ready`` keeps the whole
+term. That change is planned and not made. The other groups miss by 8.1 ps or
+less, most of them on wires between the lanes and the spine's slices.
+
+Lock, design, size, structure, placement and parasitics passed too. The
+route gates that the target runs after sign-off passed with their setup
+gate pending (-22.4 ps at SS, hold +8.6 ps at FF), and the equivalence
+check proved the routed netlist equal to the RTL. Both open checks stand in ``signoff/pending``, so the
+verdict is open rather than failed. The goals are the throughput misses of
+the RTL (specification, *Throughput at four lanes*). Hold at FF is +9.4 ps,
+power at TT 289.2 mW with each lane at 40.74 mW, and the run recorded 23
+figures of the top in ``runs/signoff.csv`` (synthesis 111,436 cells by its
+count, 151,503 placed instances, 279,803 cells over both levels).
+
+Against TS2 on T9, the ECO stage took the worst setup from -25.0 to -19.9
+ps and the failing endpoints from 83 to 80. Of the checks that TS2 had not
+reached, all passed here but goals, which is open, and faults and record,
+which did not apply; levels passed on the lane's passing run.
