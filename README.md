@@ -134,47 +134,64 @@ sizes are in the specification's part *Four-lane derivative*, the review
 rows in *Pepino-RFC design review* (X1 to X10), and the runs in
 `runs/README.rst`.
 
-**Status: not signed off, and the RTL is not frozen.** The first whole
-sign-off run of the lane failed (LS1), and the top's (TS1) had failed five
-checks when it was stopped unfinished.
-The first pass asks for more RTL work: the block misses its throughput
-goals, and the top's own logic has grown past the 105,000 cells at which
-the plan hardens the header cache as a second block.
+![Placement of top layout run T9: the four lanes, the spine with the eight header memories, the link channel and the AXI strips](runs/pepino_rfc_x4_placed.png)
 
-Runs named here: lane layout run L4 (commit ba4f654); top layout run T5
-(`runs/pepino_rfc_x4_layout.rst`), the first on the four-lane RTL, as CI
-built it on a clean clone of 6f5b090; top layout run T4
-(`runs/pepino_rfc_x4_layout.rst`, on the top RTL of 708a5be, that is the
-released top logic at four lanes without the four-lane changes); lane sign-off run
-LS1 (`runs/pepino_lane_signoff.rst`); top sign-off run TS1
-(`runs/pepino_rfc_x4_signoff.rst`, on T4); the checks across both levels
-on L4 and T4 (`runs/levels.rst`); the four-lane bench on the RTL of
-c152b7a; synthesis of the top on c152b7a (`runs/sizing.rst`).
+**Status: the lane block is signed off, the top is not, and the RTL is not
+frozen.** Both levels are built to GDS by `make` from a clean checkout and
+have been through whole sign-off runs. The lane's run LS3 (a clean clone
+of 111016e) gave `SIGNOFF PASS pepino_lane: 27 passed`. The top's run TS3
+(the same clone, with LS3's report for its levels check) gave
+`SIGNOFF OPEN pepino_rfc_x4 (not signed off): 27 passed; open: slack,
+goals`: setup at SS misses by 19.9 ps and the bench misses its throughput
+goals, both listed in `signoff/pending`, and every other check passed,
+levels, DRC and LVS included.
+The first full pass still asks for RTL work, so the RTL is not declared
+frozen: the block misses its throughput goals, which needs changes in the
+header cache and in the lanes' read staging; the top's setup misses start
+at the reset synchronizers' combinational uses; and the top's own logic is
+above the 105,000 cells at which the plan hardens the header cache as a
+second block.
+
+Runs named here: lane layout run L4 and top layout run T10 (T9 with the
+ECO stage), both rebuilt by `make` on a clean clone of 111016e
+(`runs/pepino_lane_layout.rst`, `runs/pepino_rfc_x4_layout.rst`); lane
+sign-off run LS3 (`runs/pepino_lane_signoff.rst`); top sign-off run TS3
+(`runs/pepino_rfc_x4_signoff.rst`); the checks across both levels on L4 and
+T10 from the same clone (`runs/levels.rst`); the bench figures are those of
+LS3's bench check, and the synthesis figures those of the same clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup, `func`, SS | slack >= 0 | +18.7 ps | LS1 |
-| Lane hold, both modes | slack >= 0 | `func` FF +9.0 ps; `shift` missed by 8.9 ps at FF, since its inputs were allowed to arrive at 0 ps; with the 20 ps floor of `func` (commit ecbfc1d) slack passes 36 of 36 items | LS1; slack alone on L4 |
-| Lane static drop | 1.0% (its share) | 0.59% (4.1 mV), tile buffers at 2.5 mW each (estimate) | LS1 |
-| Lane DRC, LVS, electrical, grid | clean | pass | LS1 |
-| Lane size | 80,000 cells (ceiling) | 42,232 synthesized, 47,032 placed instances, core 131.65 x 105.84 um at 65% | LS1; L4 |
-| Top setup, `func`, SS | slack >= 0 | -31.8 ps at 13 endpoints (lane 3 `enc_out_last` through the write arbiter's drop path into lane 2 `enc_out_ready`); the flow read -30.0 ps on T4 and -27.9 ps (TNS -706 ps) on T5, the four-lane RTL | TS1; T4; T5 |
-| Top hold, both modes, all corners | slack >= 0 | all hold items pass; the flow read +3.9 ps at FF on T4 and +5.8 ps on T5 | TS1; T4; T5 |
-| Top static drop | 2.0% (its share) | VDD passes, VSS 2.05% (14.3 mV at lane 3) | TS1 |
-| Top routing, LVS, electrical, grid | clean | router 0 violations on T4 and T5; LVS, electrical and grid pass | TS1; T4; T5 |
-| Flat timing, both levels | slack >= 0 | setup at SS -26.9 ps at 141 endpoints (117 of them `dec_data` into the lanes' decoder window); hold at FF +3.8 ps; shift passes | `make flat-timing`, L4 and T4 |
-| Decode crossings (X6) | one cycle each | `dec_data` -15.5 ps (lane 0), staging read -10.2 ps (lane 0), `rs_rd_data` -0.2 ps (lane 1), `rs_done` +221 ps or more | `make flat-timing`, L4 and T4 |
-| `dec_data_used` feedthrough (X5) | slack >= 0 | +19.9 ps or more | `make flat-timing`, L4 and T4 |
-| Clock skew over both levels | registers within 30 ps of their mean | SS 26.8 ps, FF 29.3 ps, over 55,937 registers | `make check-level-clocks`, L4 and T4 |
-| Off-list cells, SLVT on clocks, SLVT share | 0, 0, at most 32% | 0, 0, 16.85% of 323,776 instances | `make audit-levels`, L4 and T4 |
-| Utilization | 62% | spine 61.9% at synthesis; the whole core about 52% (see open items) | T4 |
-| Outline | near 1.6:1, long side east-west | die 421.63 x 265.14 um, core 417.31 x 260.82 um (1.6:1) with the four-lane RTL; 412.99 x 259.74 um die on T4 | T5; T4 |
-| Encode throughput | 3.8 a lane, 15.2 for the block | 3.680 a lane, 14.72 for the block (single-block writes 3.712) | bench, c152b7a |
-| Decode throughput | 3.8 a lane, 15.2 for the block | 3.296 a lane, 13.22 for the block (single-block reads 3.296) | bench, c152b7a |
-| Decode latency | at most 18 cycles, every lane | 18 cycles | bench, c152b7a |
-| Top size | 105,000 cells, above which the header cache is hardened | 111,561 synthesized (97,571 before the four-lane changes) | synthesis, c152b7a |
-| Scan | lane chains and top chains | 16 lane chains of 2,239 flops and 16 top chains; shift through all 32 passes | `make DESIGN=pepino_rfc_x4 scan-shift`, L4 and T4 |
-| Reset check of the top's RTL | no unknown control output | passes with inputs at 0 and at X | `make DESIGN=pepino_rfc_x4 xcheck` |
+| Lane setup, `func`, SS | slack >= 0 | +18.7 ps (the flow's route gate +18.0 ps) | LS3 |
+| Lane hold, both modes | slack >= 0 | `func` FF +9.0 ps, `shift` FF +9.0 ps | LS3 |
+| Lane static drop | 1.0% (its share) | 0.59% (4.1 mV), tile buffers at 2.5 mW each (estimate) | LS3 |
+| Lane DRC, LVS, electrical, grid, equivalence, register pairing, gate-level simulation | clean | pass (DRC on 36 sampled windows of 168) | LS3 |
+| Lane mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | LS3 |
+| Lane coverage | lines and branches | 100% and 100% | LS3 |
+| Lane size | 80,000 cells (ceiling) | 42,232 synthesized, 47,032 placed instances, core 131.65 x 105.84 um | LS3 |
+| Top setup, `func`, SS | slack >= 0 | -19.9 ps at 80 of 50,860 endpoints (TNS -316.5 ps), worst from the core reset synchronizer to lane 1's `dec_data_valid` | TS3 |
+| Top hold | slack >= 0 | FF +9.4 ps | TS3 |
+| Top static drop | 2.0% (its share) | VDD 1.47% (10.3 mV), VSS 1.50% (10.5 mV) | TS3 |
+| Top DRC, LVS, electrical, grid, crossings, equivalence, register pairing, gate-level simulation, constraints, levels | clean | pass (DRC on 233 sampled windows of 1,161; levels on LS3's report) | TS3 |
+| Top mutants | 85% of 30, 70% of 20 in control | 28 of 30 (one more proved equivalent), 17 of 20 in control; survivors 5 and 6, and 91, 99 and 104 in control | TS3 |
+| Top coverage | lines and branches | 100% of 2,208 lines, 965 of 966 branches (one branch of the write tracker not reached) | TS3 |
+| Power at TT | \- | 289.2 mW, each lane at 40.74 mW and the memories estimated | TS3 |
+| Top setup, `func`, SS, in the flow | slack >= 0 | -21.5 ps (TNS -270.5 ps) after the ECO stage, -25.5 ps before it; hold at FF +9.7 ps | T10 |
+| Flat timing, both levels | slack >= 0 | setup at SS -28.9 ps at 1,807 endpoints, all but 25 of them from the core reset synchronizer into the lanes' decoders, the worst from the guard reset synchronizer to `m_axi_rready`; hold at FF +9.7 ps; shift passes | `make flat-timing`, L4 and T10 |
+| Decode crossings (X6) | one cycle each | `dec_data` -15.0 ps (lane 3), staging read -4.4 ps (lane 0), `rs_rd_data` +17.7 ps or more, `rs_done` +184 ps or more | `make flat-timing`, L4 and T10 |
+| `dec_data_used` feedthrough (X5) | slack >= 0 | +8.5 ps or more | `make flat-timing`, L4 and T10 |
+| Clock skew over both levels | registers within 30 ps of their mean | farthest 22.8 ps at SS and 18.5 ps at FF, over 58,459 registers | `make check-level-clocks`, L4 and T10 |
+| Off-list cells, SLVT on clocks, SLVT share | 0, 0, at most 32% | 0, 0, 17.32% of 339,631 instances | `make audit-levels`, L4 and T10 |
+| Utilization | 62% | spine 62.0% placed; the whole core 52.7% (see open items) | T9 |
+| Outline | near 1.6:1, long side east-west | die 421.63 x 265.14 um, core 417.31 x 260.82 um (1.6:1) | T10 |
+| Encode throughput | 3.8 a lane, 15.2 for the block | 3.680 a lane, 14.72 for the block (single-block writes 3.712) | LS3 bench |
+| Decode throughput | 3.8 a lane, 15.2 for the block | 3.296 a lane, 13.22 for the block (single-block reads 3.296) | LS3 bench |
+| Decode latency | at most 18 cycles, every lane | 18 cycles | LS3 bench |
+| Top size | 105,000 cells, above which the header cache is hardened | 111,448 synthesized, 151,503 cells placed and routed | synthesis; T10 |
+| Scan | lane chains and top chains | 16 lane chains of 2,239 flops, wired in the RTL, and 16 top chains of 1,468 to 1,750 flops; shift through all 32 passes | `make DESIGN=pepino_rfc_x4 scan-shift`, L4 and T10 |
+| Reset check of the top's RTL | no unknown control output | passes with inputs at 0 and at X | `make DESIGN=pepino_rfc_x4 xcheck`, 111016e |
+| Equivalence, top | routed netlist equal to the RTL | proved with the lanes compared at all their pins, scan pins included, on T9 and T10 | `make DESIGN=pepino_rfc_x4 equivalence` |
+| CI | both levels on a clean clone with an empty HOME, under 60 minutes | passed in 54 minutes on ffb9278, beside the top's whole sign-off run | `.ci/run` |
 
 Closed:
 
@@ -182,11 +199,28 @@ Closed:
   derivative; the protocol models of the conflict table's write cap.
 - RTL: `pepino_lane`, `pepino_rfc_x4`, and the top's changes for four lanes
   (write cap of 46 entries, write tracker and sequencer of 16 a lane, queues
-  by lane), each neutral for release 1.0 by `make equivalence-release`.
+  by lane), each neutral for release 1.0 by `make equivalence-release`. The
+  lane chains are wired to the top's scan ports in the RTL, and the write
+  arbiter forms its drain ready lane by lane, which removed the path from one
+  lane's `enc_out_last` into another's `enc_out_ready` (d572b5a).
 - The four-lane bench (twelve runs, all passing) and the lane's flow to
-  GDS with its views; the top's flow to a merged GDS; both levels in
-  `make ci`; the own checks across both levels, each seen to fail on a bad
-  input.
+  GDS with its views; the top's flow to a merged GDS with a scripted ECO
+  stage; both levels in `make ci`; the own checks across both levels, each
+  seen to fail on a bad input.
+- The top's static drop: M7 straps across each lane's centre line and an M8
+  pair in the north strip beside the lanes (5ebcf32, 69f6b4d, 97b32c2).
+- The lane's mutants bar (new decode vectors and single reads in the vectors
+  run) and its record.
+- The lane block's sign-off: run LS3 on a clean clone of 111016e gave
+  `SIGNOFF PASS pepino_lane`, gate-level simulation from random starts
+  included, once the bench held the design's assertions off until the
+  power-on reset (bf8f355).
+- The top's first complete whole sign-off run TS3: 27 checks pass, the
+  levels check on LS3 among them, and it is open only on setup and the
+  throughput goals.
+- Review of the surviving mutants of TS3: a new hazards check catches
+  mutant 6 on a hand-made copy, and the other four are shown to change no
+  output (see the weaknesses).
 - Release 1.0's release run R2 (above).
 
 Open (each in `signoff/pending` with its figure):
@@ -200,45 +234,66 @@ Open (each in `signoff/pending` with its figure):
   early fetch of the next header group and a staging read that a decoder
   write does not stop; encoding needs a larger write cap or the conflict
   entry out of the NoC ID as well (specification, *Throughput at four
-  lanes*). None of these is in the RTL.
-- The top's own logic is 111,561 cells, above 105,000, so the header cache
+  lanes*). Four changes kept on the branch `throughput` reach 3.904 encode
+  and 4.000 decode a lane in the bench, with release 1.0 proved unchanged;
+  they wait for the protocol models, the header cache's unit bench at four
+  lanes and new layouts of both levels (specification, *Changes that meet
+  both goals*), and none is in the RTL of the main line.
+- The top's own logic is 111,448 cells, above 105,000, so the header cache
   with the conflict table and its eight memories is to be hardened as a
   second block. That has not been started.
 - Utilization: with the spine at 62% (review row X3) and the lanes at 65%,
-  the whole core is only about 52% full, because the strips and the link
-  channel over the lanes hold almost nothing.
-- Timing: the top's routed setup (-30.0 ps) and the flat setup (-26.9 ps),
-  mostly `dec_data` into the lanes, whose 250 ps budget a broadcast to four
-  lanes does not meet.
-- The top's layout, the checks across both levels and TS1 are of the top
-  RTL before the four-lane changes; CI builds the top from the changed RTL.
-- Sign-off items of LS1 and TS1 that failed, listed in `signoff/pending`.
+  the whole core is 52.7% full, because the strips and the link channel
+  beside the lanes hold almost nothing. The contents need 92,446 um2 at
+  62%, which at 1.6:1 would be a core of 384.6 x 240.4 um, lower than two
+  lanes stacked with the channel and the strips (about 246 um).
+- Timing: the top's setup and the flat setup. Nearly every flat miss
+  starts at the last stage of the core or guard reset synchronizer, whose
+  output the port guard's `absorbing` term and the AXI slices' reset terms
+  use combinationally on the way to the lanes' `dec_data_valid` and to the
+  NoC master's VALID and READY outputs. The fix planned is in the RTL:
+  those uses move onto registers of their own. The `dec_data` crossings
+  (-15.0 ps) remain beside them; the NoC R slice stands between the two
+  rows of `dec_data` pins.
 
-Weaknesses of the four-lane bench (`runs/pepino_rfc_x4_bench.rst`):
+Weaknesses:
 
-- Its throughput figures are printed, not enforced in the runs; sign-off's
-  goals judge them.
-- Mutants: 28 of 30 and 17 of 20 in control. Survivor 5 (the staging count)
-  needs 16 blocks in one lane's write staging, which would hold 61 write
-  entries of the conflict table against the cap of 46, so it changes no
-  output of the four-lane top.
-  Survivor 6 (a fill leaving in the cycle of an enable) is caught by the
-  hazards run on a hand-made copy; sign-off's mutants check has not been
-  run on it since. Control survivor 104 is the decoder's error bit, not its
-  zero flag, and changes no output. Control survivor 99 clears only
-  ``rs_error`` and changes no output either, as release 1.0's mutant 93.
-  Control survivor 91 (lane 3's selection-queue pop) differs only within
-  two edges of a reset, so it changes nothing under the four-cycle reset
-  rule.
+- Runs that differ only in the power grid moved the `dec_data` crossings by
+  up to 20 ps (T6 to T9), so a single layout's slack is no firm figure.
+- A copy of the NoC R slice's register for each lane (run T7) made timing
+  worse and was taken out again; it is recorded, not in the RTL.
+- The bench's throughput figures are printed, not enforced in the runs;
+  sign-off's goals judge them.
+- Mutants: the lane's survivors 0 (`wr_error` stuck at 0) and 26 (the stream
+  swap) change no output of the top. Of the top's survivors in run TS3,
+  mutant 5 (the staging count) needs 16 blocks in one lane's write staging,
+  which would hold 61 write entries of the conflict table against the cap of
+  46, so it changes no output. Mutant 6 (a fill leaving in the cycle of an
+  enable) is caught by the hazards run on a hand-made copy, and sign-off's
+  mutants check has not been run on it since; that check rests on the
+  enable reaching the cache at a fixed cycle of each round. Control mutants
+  104 (the decoder's error bit) and 99 (the clear of `rs_error` alone)
+  change no output, as release 1.0's mutant 93, and 91 (lane 3's
+  selection-queue pop) differs only within two edges of a reset, so it
+  changes nothing under the four-cycle reset rule. These are argued and
+  watched by monitors in simulation, not proved
+  (`runs/pepino_rfc_x4_bench.rst`).
 - In the four-state simulator, release 1.0's workload, core_reset and
   hazards runs fail, and so does the four-lane single_blocks run. The
   conflict table compares a write against an entry's old tag in the cycle
-  after a read's insert (and a read after a write's), and that tag is unknown
-  for an entry never written since power-on, so the write ready is unknown.
-  Silicon can only wait one cycle there, and the Verilator workload never
-  did. The evidence, a candidate fix tried on a copy and the unit test that
-  shows both effects (`make unit-table`, `make xcheck-table`) are in
-  `runs/four_state_bench.rst`. The RTL is unchanged.
+  after a read's insert (and a read after a write's), and that tag is
+  unknown for an entry never written since power-on, so the write ready is
+  unknown. Silicon can only wait one cycle there, and the Verilator
+  workload never did. The evidence, a candidate fix tried on a copy and
+  the unit test that shows both effects (`make unit-table`,
+  `make xcheck-table`) are in `runs/four_state_bench.rst`. The RTL is unchanged, so the
+  unit test fails on it and stands out of `make unit` and CI as a listed
+  miss.
+- The bench fix for gate-level simulation was checked in a build of the RTL
+  bench with assertions and random starts (seeds 1 to 5 pass, where seeds 3
+  and 5 failed before) and with an injected failing invariant, which still
+  stops the run; in that slower build the vectors and hazards runs needed
+  longer than the script's 60 s and were run alone, and pass.
 
 ## Layout of the repository
 
