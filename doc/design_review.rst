@@ -646,7 +646,7 @@ lanes reach are held against these runs:
      - State
    * - blocks given to lanes 1 to 3 (the one-lane coverage exclusion goes)
      - every run; coverage at both levels
-     - every run passes on commit c152b7a. Coverage is recorded for the lane alone, 100% of lines and branches in its first sign-off run (*Lane block: first sign-off run*), and not yet at the top
+     - every run passes on commit c152b7a. Coverage is 100% of lines and branches at the lane in its sign-off runs LS1 to LS3 (*Lane block: sign-off runs*), and at the top 100% of lines and 965 of 966 branches in run TS3, one branch of the write tracker not reached (*Four-lane top: sign-off runs*)
    * - conflict table and header fills with four lanes in flight, a read beside its line neighbour's write in another lane
      - ``hazards``, ``workload``
      - passes on commit c152b7a

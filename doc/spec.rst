@@ -1342,7 +1342,7 @@ write is inserted at the cap. Both checks run only in a cycle in which the
 count moves. As first written they ran in every cycle with the reset low,
 the cycles before the first reset included, and in the lane's first whole
 sign-off run every gate-level run from a random start failed on them
-(*Lane block: first sign-off run*).
+(*Lane block: sign-off runs*).
 
 The cap is set by the time for which a write holds its entry. At the design
 NoC latency of 40 cycles a write block holds it about 194 cycles in the
