@@ -612,15 +612,15 @@ the whole block's.
    * - X5
      - lane sign-off timing; ``make flat-timing``
      - slack of the feedthrough inside the lane and through both levels
-     - the lane's layout run L4 keeps +32.7 ps of the feedthrough's 193 ps after extraction (*Lane block: layout runs*). The flat check passes it in every lane, +19.9 to +34.4 ps at SS on L4 and the top's first routed layout, and +3.0 to +36.1 ps on L4 and top run T9 (*Checks across both levels of the four-lane top*). The lane's whole sign-off runs LS1 and LS2 passed setup in functional mode at every corner (+18.7 ps at SS; *Lane block: sign-off runs*)
+     - the lane's layout run L4 keeps +32.7 ps of the feedthrough's 193 ps after extraction (*Lane block: layout runs*). The flat check passes it in every lane, +19.9 to +34.4 ps at SS on L4 and the top's first routed layout, and +3.0 to +36.1 ps on L4 and top run T9, +8.5 to +35.3 ps on L4 and T10 (*Checks across both levels of the four-lane top*). The lane's whole sign-off runs LS1 to LS3 passed setup in functional mode at every corner (+18.7 ps at SS; *Lane block: sign-off runs*)
    * - X6
      - ``make flat-timing`` (crossing report); run ``latency``
      - slack of each decode crossing in each lane; at most 18 cycles on every lane
-     - fails so far. The lane's side meets with the 250 ps budget (+11.4 ps placed in run L2, +18.2 ps routed in L4). At the top's global route ``dec_data`` missed by 86.7 ps with the NoC R slice in the south strip and by 25.9 ps with it in the spine between the lanes (commit 7be56fb). The flat check on L4 and the top's first routed layout misses ``dec_data`` by up to 15.5 ps (lanes 0, 1 and 3), the staging read by 10.2 ps (lane 0) and ``rs_rd_data`` by 0.2 ps (lane 1) at SS, and ``rs_done`` keeps at least +221 ps. On L4 and top run T9 ``dec_data`` misses by up to 25.6 ps (lane 3) and the staging read by 3.9 ps (lane 0), ``rs_rd_data`` keeps +17.2 ps and ``rs_done`` +183 ps (*Checks across both levels of the four-lane top*). Run ``latency`` gives 18 cycles on commits c152b7a and d572b5a
+     - fails so far. The lane's side meets with the 250 ps budget (+11.4 ps placed in run L2, +18.2 ps routed in L4). At the top's global route ``dec_data`` missed by 86.7 ps with the NoC R slice in the south strip and by 25.9 ps with it in the spine between the lanes (commit 7be56fb). The flat check on L4 and the top's first routed layout misses ``dec_data`` by up to 15.5 ps (lanes 0, 1 and 3), the staging read by 10.2 ps (lane 0) and ``rs_rd_data`` by 0.2 ps (lane 1) at SS, and ``rs_done`` keeps at least +221 ps. On L4 and top run T9 ``dec_data`` misses by up to 25.6 ps (lane 3) and the staging read by 3.9 ps (lane 0), ``rs_rd_data`` keeps +17.2 ps and ``rs_done`` +183 ps (*Checks across both levels of the four-lane top*). On L4 and T10, with the ECO stage, ``dec_data`` misses by up to 15.0 ps (lane 3) and the staging read by 4.4 ps (lane 0), ``rs_rd_data`` keeps +17.7 ps and ``rs_done`` +184 ps; the worst flat paths into the lanes are ``dec_data_valid`` from the core reset synchronizer. Run ``latency`` gives 18 cycles on commits c152b7a and d572b5a
    * - X7
      - ``make check-level-clocks``; ``make flat-timing`` at FF
      - skew over the flops of both levels; hold across the boundary
-     - passes on L4 and the top's first routed layout: the registers of both levels lie within 26.8 ps of their mean at SS and 29.3 ps at FF, against 30, and flat hold at FF holds by +3.8 ps. On L4 and top run T9 they lie within 23.0 and 18.7 ps, and flat hold holds by +5.3 ps (*Checks across both levels of the four-lane top*). The top's tree leads each lane pin by the lane's insertion from its timing model (114 to 165 ps at SS) and the header SRAMs by 23 to 30 ps (commit e59ea67)
+     - passes on L4 and the top's first routed layout: the registers of both levels lie within 26.8 ps of their mean at SS and 29.3 ps at FF, against 30, and flat hold at FF holds by +3.8 ps. On L4 and top run T9 they lie within 23.0 and 18.7 ps, and flat hold holds by +5.3 ps; on L4 and T10 within 22.8 and 18.5 ps, with flat hold +9.7 ps and hold +9.4 ps at FF in top run TS3 (*Checks across both levels of the four-lane top*). The top's tree leads each lane pin by the lane's insertion from its timing model (114 to 165 ps at SS) and the header SRAMs by 23 to 30 ps (commit e59ea67)
    * - X8
      - lane floorplan and first routing
      - pin edge clear of macros, M4 and M6 use at the pins
