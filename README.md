@@ -191,7 +191,7 @@ LS3's bench check, and the synthesis figures those of the same clone.
 | Scan | lane chains and top chains | 16 lane chains of 2,239 flops, wired in the RTL, and 16 top chains of 1,468 to 1,750 flops; shift through all 32 passes | `make DESIGN=pepino_rfc_x4 scan-shift`, L4 and T10 |
 | Reset check of the top's RTL | no unknown control output | passes with inputs at 0 and at X | `make DESIGN=pepino_rfc_x4 xcheck`, 111016e |
 | Equivalence, top | routed netlist equal to the RTL | proved with the lanes compared at all their pins, scan pins included, on T9 and T10 | `make DESIGN=pepino_rfc_x4 equivalence` |
-| CI | both levels on a clean clone with an empty HOME, under 60 minutes | passed in 54 minutes on ffb9278, beside the top's whole sign-off run | `.ci/run` |
+| CI | both levels on a clean clone with an empty HOME, under 60 minutes | passed in 48 minutes on 596f117, whose later commits change only records and documents (54 minutes on ffb9278, beside a whole sign-off run) | `.ci/run` |
 
 Closed:
 
