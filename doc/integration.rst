@@ -515,13 +515,14 @@ Latency    Read slowed      Write slowed     Both slowed
 =========  ===============  ===============  ===============
 
 At 384 bits the figures are within 0.1 of these. At 256 bits every block is
-one payload beat and decoding holds 3.8 to a read latency of 70 cycles. The
+one payload beat and decoding holds 3.8 to a read latency of 67 cycles (70
+with reads alone). The
 decode latency stays at 18 cycles (17 for a 16-block burst) at every point,
 because it counts from the first payload beat at ``m_axi_r``.
 
 The block sustains 3.8 samples a lane cycle in both directions up to a NoC
 latency of **47 cycles** (33.6 ns) at 320 and 384 bits. With only the write
-side slower, encoding holds to 92 cycles and decoding to 76. The first limit
+side slower, encoding holds to 92 cycles and decoding to 70. The first limit
 on reads is the lane's six-beat payload buffer and its credits, and on
 writes the six header slots.
 

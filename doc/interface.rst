@@ -110,10 +110,13 @@ Address    Bits          Field
 A descriptor covers addresses from its base up to, not including, its limit.
 Bits 6:0 of base and limit and bits 4:0 of the header base are zero. A write
 to any field of a descriptor other than its enable bit is ignored while the
-descriptor is enabled or busy. Busy means that the core still has
-compressed transactions of the descriptor in flight. The busy and enable
-flags are snapshots taken through a handshake, so they are a few
-``ring_clk`` cycles old.
+descriptor is enabled or its busy flag (register 256) is set. Busy means
+that the core still has compressed transactions of the descriptor in
+flight. The busy and enable flags are snapshots taken through a handshake,
+so they are a few ``ring_clk`` cycles old. The busy flag lags a
+classification by a few ``ring_clk`` cycles, and an access keeps the fields
+with which it was classified. Other addresses read as zero and ignore
+writes.
 
 The header of block ``n`` of a buffer (``n = (address - base) / 128``) is at
 ``header_base + 2n``.
@@ -131,7 +134,8 @@ A write to a marked buffer must be an INCR burst of 32-byte beats
 (``awlen + 1`` a multiple of 4), end within the descriptor's limit, not be
 exclusive (``awlock`` 0) and have every strobe set. The block is compressed
 and its payload written at the block's own address, ``used_bytes`` long, and
-its header is written after the payload's B.
+its header is written after the payload's B, as one beat of ``awsize`` 1
+at ``header_base + 2n``.
 
 Anything else gets SLVERR. A burst that breaks a rule of its AW touches no
 memory; its data beats are taken and dropped. A block whose strobes are not
@@ -159,7 +163,8 @@ Responses of one ID return in request order. Bursts of different IDs may
 interleave beat by beat on ``s_axi_r``, as AXI4 allows: the codec master
 must accept interleaved read data. A compressed burst does not interleave
 with another compressed burst. A read whose ID has an outstanding read of
-the other kind waits until that one has completed.
+the other kind waits until the last beat of that one has entered the
+``s_axi_r`` register slice.
 
 Decode latency, without contention and with the header in the cache, is at
 most 18 cycles from the first compressed beat at ``m_axi_r`` to the first
@@ -193,10 +198,17 @@ Descriptor disabled in flight                Accesses classified before the
                                              core saw the change complete as
                                              compressed. Later ones pass
                                              through. Busy stays set until
-                                             the last of them has answered.
+                                             the last beat of the last one's
+                                             codec response has entered the
+                                             codec port's output register
+                                             slice.
 Descriptor enabled                           The header cache is cleared, so
                                              later reads fetch the table
-                                             again.
+                                             again. A header fill in flight
+                                             when the core sees the enable
+                                             is neither installed nor
+                                             joined, so a later miss of its
+                                             group fetches it again.
 Overlapping enabled descriptors              The lowest numbered one wins.
 Malformed or partial access                  SLVERR as above; no memory is
                                              written by a refused burst.
@@ -209,7 +221,8 @@ access                                       After a payload or header
                                              is written again, and a read
                                              may return a mix with OKAY.
 NoC error on a payload read                  Every beat of that block
-                                             carries it.
+                                             carries it, and its data is
+                                             free.
 NoC error on a header fill                   The fill is not installed; the
                                              blocks waiting on it read as
                                              zeros with that error.
@@ -231,17 +244,18 @@ header cache is cleared. On the NoC side, a VALID that was high stays high
 with its payload until it is accepted, an open write burst is completed
 with its remaining beats at WSTRB 0, and the B and R responses still due are
 taken and dropped. No new NoC request leaves until then. The codec engines
-are reset with the core, so no codec transfer spans a core reset.
+are reset with the core, so no codec transfer spans a core reset. A block
+whose compressed write the reset cuts is undefined until it is written
+again.
 
 Ring reset (``ring_rst_n`` alone): every descriptor is disabled and every
-register cleared. ``ring_out_valid`` stays low during the reset, and a frame
-that arrives while ``ring_rst_n`` is low, or whose first word does, is
-dropped whole. A frame whose first word arrives in the first ``ring_clk``
-cycle after the release is served, since the ring has no READY: the node's
-input register is not reset, so the word taken at the release edge reaches
-the served stage just as the synchronized reset ends. A release that lands
-on a clock edge can move that cycle one later. Traffic already in the core completes, and later accesses
-pass through, so firmware must stop the codec engines first.
+register cleared. ``ring_out_valid`` is low from the first ``ring_clk`` edge
+after the assertion until the release, and a frame that arrives while
+``ring_rst_n`` is low, or whose first word does, is dropped whole. A frame
+whose word 0 is taken at the second ``ring_clk`` edge after the release or
+later is served, and one taken at the first edge is dropped. Traffic already in
+the core completes, and later accesses pass through, so firmware must stop
+the codec engines first.
 
 Both resets: everything is reset, the NoC side included, and every VALID
 output is low.
@@ -285,7 +299,7 @@ Each lane encodes and decodes one block every 16 cycles, so the block
 carries 16 samples a cycle in each direction. On the sustained workload at
 the design NoC latency of 40 cycles the slowest lane must reach 3.8 samples a
 cycle and the block 15.2, in each direction, for four-block bursts and for
-single-block bursts alike. At that rate the compressed writes take 95% of the
+single-block bursts alike, at every sample depth and budget. At that rate the compressed writes take 95% of the
 ``s_axi_w`` beats and the expanded reads 95% of the ``s_axi_r`` beats. On the
 NoC side a block costs one or two payload beats and a header write, so at
 320 and 384 bits the compressed writes take up to three ``m_axi_w`` beats in

@@ -207,8 +207,9 @@ Lane
 A lane encodes one block and decodes one block every 16 cycles. Blocks are
 given to lanes in turn: the ``n``-th compressed write block goes to lane
 ``n mod LANES``, and so does the ``n``-th compressed read block, counted
-separately. A lane therefore works as two FIFOs, one per direction, and
-returns each direction's results in the order it got them.
+separately. A core reset starts both counts again at lane 0. A lane
+therefore works as two FIFOs, one per direction, and returns each
+direction's results in the order it got them.
 
 Lane ports
 ----------
@@ -391,7 +392,8 @@ Write path
 5. After an OKAY B the header cache writes the header: it waits while a fill
    that covers the header's line is allocated and not yet installed,
    updates a cached line by
-   read-modify-write, and sends the 2-byte write with ID ``{2'b11, entry}``.
+   read-modify-write, and writes the header as one beat of ``awsize`` 1 at
+   ``header_base + 2n`` with ID ``{2'b11, entry}``.
    A failed payload write skips its header write.
 6. The header write's B retires the entry and counts toward the codec B.
 
@@ -479,8 +481,9 @@ sequencer beats    ``axi_slave``   2            a staging read answers after
                                                 against one expanded beat in
                                                 four
 read IDs           ``axi_slave``   8 IDs,       an ID's read bursts are
-                                   15 bursts    counted from the AR to the
-                                   each         last codec R beat, so that an
+                                   15 bursts    counted from the AR until
+                                   each         the last beat enters the
+                                                codec R slice, so that an
                                                 ID never has bypass and
                                                 compressed reads out at once
 =================  ==============  ===========  ===============================
@@ -699,10 +702,13 @@ The descriptors live in the ``ring_clk`` domain and are written over the
 register ring. The core takes each descriptor's enable through a
 synchronizer and uses the other fields only while the synchronized enable is
 set, and the ring node refuses to change a field of a descriptor that is
-enabled or busy. A rising synchronized enable starts the header-cache walk.
+enabled or whose busy flag is set. The flag lags a classification by a few
+``ring_clk`` cycles, and an access keeps the fields with which it was
+classified. A rising synchronized enable starts the header-cache walk.
 
 Each descriptor has a counter of compressed transactions in flight in the
-core, counted from classification until the codec response's last beat. The
+core, counted from classification until the last beat of its codec
+response has entered the codec port's output register slice. The
 busy flags (counter not zero) return to the ring domain through a
 request-acknowledge snapshot.
 

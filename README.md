@@ -206,8 +206,8 @@ T10, LS3, TS3 on 111016e) are in the same records.
 | Off-list cells, SLVT on clocks, SLVT share | 0, 0, at most 32% | 0, 0, 16.32% of 346,194 instances | `make audit-levels`, L5 and T11 |
 | Utilization | 62% | spine 59.7% at synthesis; the whole core about 52% (see open items) | T11 |
 | Outline | near 1.6:1, long side east-west | die 428.544 x 269.460 um, core 424.224 x 265.140 um (1.6:1) | T11 |
-| Encode throughput | 3.8 a lane, 15.2 for the block | 3.904 a lane, 15.62 for the block (single-block writes 3.904, 15.71) | LS4 bench |
-| Decode throughput | 3.8 a lane, 15.2 for the block | 4.000 a lane, 16.00 for the block (single-block reads 4.000, 16.00) | LS4 bench |
+| Encode throughput | 3.8 a lane, 15.2 for the block, for four-block and single-block bursts at every sample depth and budget | 3.904 a lane, 15.62 for the block (single-block writes 3.904, 15.71) | LS4 bench |
+| Decode throughput | 3.8 a lane, 15.2 for the block, for four-block and single-block bursts at every sample depth and budget | 4.000 a lane, 16.00 for the block (single-block reads 4.000, 16.00) | LS4 bench |
 | Decode latency | at most 18 cycles, every lane | 18 cycles | LS4 bench |
 | Top size | 105,000 cells, above which the header cache is hardened | 113,186 synthesized, 150,962 cells placed and routed | synthesis; T11 |
 | Scan | lane chains and top chains | 16 lane chains of 2,371 flops, wired in the RTL, and 16 top chains of 1,471 to 1,750 flops; shift through all 32 passes | `make DESIGN=pepino_rfc_x4 scan-shift`, L5 and T11 |
