@@ -1215,13 +1215,20 @@
 
   // Resets
 
+  localparam int POWER_ON_BOTH_CYCLES = 1100;
+
+  // The NoC side is reset only once both resets have been held together for
+  // 1,024 clk cycles, counted by a register with no reset. The core reset
+  // leads alone for a few cycles so that the count starts from zero.
   task automatic power_on_reset();
     rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    ring_rst_n = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    repeat (4) @(posedge ring_clk);
+    repeat (8) @(posedge clk);
+    ring_rst_n = 1'b0;
+    repeat (POWER_ON_BOTH_CYCLES) @(posedge clk);
     $asserton;
     #(period_ns * 0.3 * 1ns);
     rst_n = 1'b1;

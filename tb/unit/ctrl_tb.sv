@@ -12,7 +12,7 @@ module ctrl_tb #(
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
 
   always #(CLK_HALF) clk = !clk;
   always #(RING_HALF) ring_clk = !ring_clk;
@@ -481,7 +481,10 @@ module ctrl_tb #(
     scope = "all";
     void'($value$plusargs("scope=%s", scope));
 
-    repeat (4) @(posedge ring_clk);
+    // Power-up: the core reset alone, then both for the NoC side's 1,024 cycles
+    repeat (8) @(posedge clk);
+    ring_rst_n = 1'b0;
+    repeat (1100) @(posedge clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;

@@ -14,7 +14,11 @@ module xcheck_tb;
 
   localparam realtime CLK_PERIOD = 714ps;
   localparam realtime RING_PERIOD = 10ns;
-  localparam int BOTH_RESET_RING_CYCLES = 4;
+  localparam int LEAD_CYCLES = 8;
+  localparam int BOTH_RESET_CYCLES = 1100;
+  // The NoC side takes both resets after 1,024 cycles, two synchronizer
+  // stages and its own register
+  localparam int NOC_RESET_CYCLES = 1024 + 4;
   localparam int CORE_RESET_CYCLES = 12;
   localparam int RING_RESET_RING_CYCLES = 3;
   localparam int RUN_CYCLES = 1000;
@@ -164,12 +168,30 @@ module xcheck_tb;
   // Phase flags, set by the sequence below and by the clocks
   string phase = "power-up";
   bit core_in_reset = 1'b0;
-  bit both_in_reset = 1'b0;
+  bit core_armed = 1'b0;
+  bit ring_armed = 1'b0;
   bit core_edge_seen = 1'b0;
   bit ring_edge_seen = 1'b0;
+  bit noc_in_reset = 1'b0;
+  bit noc_reset_seen = 1'b0;
+  int both_cycles = 0;
 
-  always @(posedge clk) core_edge_seen <= 1'b1;
-  always @(posedge ring_clk) ring_edge_seen <= 1'b1;
+  always @(posedge clk) if (core_armed) core_edge_seen <= 1'b1;
+  always @(posedge ring_clk) if (ring_armed) ring_edge_seen <= 1'b1;
+
+  // Both resets held long enough for the NoC side
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && ring_rst_n === 1'b0) begin
+      both_cycles <= both_cycles + 1;
+    end else begin
+      both_cycles <= 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    noc_in_reset = both_cycles >= NOC_RESET_CYCLES;
+    if (noc_in_reset) noc_reset_seen = 1'b1;
+  end
 
   // Tallies
   int samples = 0;
@@ -196,14 +218,15 @@ module xcheck_tb;
       fail($sformatf("codec VALID/READY {aw,w,b,ar,r} = %b during core reset", codec_handshake));
     end
 
-    // NoC VALIDs are low while both resets are asserted
-    if (both_in_reset && noc_valid[3:1] !== '0) begin
-      fail($sformatf("NoC VALID {aw,w,ar} = %b during both resets", noc_valid[3:1]));
+    // NoC VALIDs are low once the NoC side has taken both resets
+    if (noc_in_reset && noc_valid[3:1] !== '0) begin
+      fail($sformatf("NoC VALID {aw,w,ar} = %b during the NoC side's reset", noc_valid[3:1]));
     end
 
-    // Known from the first edge of the own clock after the assertion
+    // Known from the first edge of the own clock after the assertion, and
+    // on the NoC side from its own reset on
     for (int index = 0; index < 13; index++) begin
-      bit clocked = index == 12 ? ring_edge_seen : core_edge_seen;
+      bit clocked = index == 12 ? ring_edge_seen : index >= 6 ? noc_reset_seen : core_edge_seen;
       if (clocked && $isunknown(control[12 - index])) begin
         // Only the first two samples of each output are printed
         unknown_count[index]++;
@@ -212,11 +235,14 @@ module xcheck_tb;
     end
 
     // Nothing is offered, so nothing may be requested or answered
-    if (core_edge_seen && ring_edge_seen) begin
-      if ({s_axi_bvalid, s_axi_rvalid, noc_valid} !== '0) begin
-        fail($sformatf("VALID without traffic: b=%b r=%b noc {aw,w,ar,ring}=%b", s_axi_bvalid, s_axi_rvalid,
-                       noc_valid));
-      end
+    if (core_edge_seen && {s_axi_bvalid, s_axi_rvalid} !== '0) begin
+      fail($sformatf("VALID without traffic: b=%b r=%b", s_axi_bvalid, s_axi_rvalid));
+    end
+    if (noc_reset_seen && noc_valid[3:1] !== '0) begin
+      fail($sformatf("VALID without traffic: noc {aw,w,ar}=%b", noc_valid[3:1]));
+    end
+    if (ring_edge_seen && ring_out_valid !== 1'b0) begin
+      fail($sformatf("VALID without traffic: ring_out_valid=%b", ring_out_valid));
     end
   endtask
 
@@ -228,15 +254,16 @@ module xcheck_tb;
   // Edges seen from here on count, and the assertion is checked 1 ps later
   task automatic assert_resets(bit core, bit ring);
     if (core) begin
+      core_armed = 1'b1;
       core_edge_seen = 1'b0;
       rst_n = 1'b0;
+      core_in_reset = 1'b1;
     end
     if (ring) begin
+      ring_armed = 1'b1;
       ring_edge_seen = 1'b0;
       ring_rst_n = 1'b0;
     end
-    core_in_reset = core;
-    both_in_reset = core && ring;
     #1ps;
     check_outputs();
   endtask
@@ -271,15 +298,22 @@ module xcheck_tb;
       end
     endcase
 
-    // Power-up: both resets go from X to asserted away from any edge
+    // Power-up: the core reset goes from X to asserted alone, away from any
+    // edge, and ring_rst_n from X to released, so that the NoC side's count
+    // is cleared before both are held
     #(CLK_PERIOD / 5);
+    phase = "core reset at power-up";
+    ring_rst_n = 1'b1;
+    assert_resets(1'b1, 1'b0);
+    wait_cycles(LEAD_CYCLES);
+    #(CLK_PERIOD / 4);
     phase = "both resets";
-    assert_resets(1'b1, 1'b1);
-    repeat (BOTH_RESET_RING_CYCLES) @(posedge ring_clk);
+    assert_resets(1'b0, 1'b1);
+    wait_cycles(BOTH_RESET_CYCLES);
+    if (!noc_reset_seen) fail("both resets not held long enough for the NoC side");
     #(CLK_PERIOD / 3);
     rst_n = 1'b1;
     core_in_reset = 1'b0;
-    both_in_reset = 1'b0;
     phase = "ring reset after release of rst_n";
     watch_ready();
     #(CLK_PERIOD * 2.4);
@@ -296,6 +330,23 @@ module xcheck_tb;
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     phase = "after core reset";
+    wait_cycles(QUIET_CYCLES);
+
+    // Short overlap: the ring reset within a core reset leaves the NoC side
+    // running
+    #(CLK_PERIOD / 5);
+    phase = "short overlap";
+    assert_resets(1'b1, 1'b0);
+    wait_cycles(CORE_RESET_CYCLES);
+    assert_resets(1'b0, 1'b1);
+    repeat (RING_RESET_RING_CYCLES) @(posedge ring_clk);
+    #(RING_PERIOD / 7);
+    ring_rst_n = 1'b1;
+    wait_cycles(CORE_RESET_CYCLES);
+    #(CLK_PERIOD / 3);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    phase = "after short overlap";
     wait_cycles(QUIET_CYCLES);
 
     // Ring reset alone
