@@ -1219,14 +1219,15 @@
 
   // The NoC side is reset only once both resets have been held together for
   // 1,024 clk cycles, counted by a register with no reset. The core reset
-  // leads alone for a few cycles so that the count starts from zero.
+  // leads alone for three ring_clk cycles, so that the ring reset's
+  // synchronizers have settled and the count starts from zero.
   task automatic power_on_reset();
     rst_n = 1'b0;
     ring_rst_n = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    repeat (8) @(posedge clk);
+    repeat (3) @(posedge ring_clk);
     ring_rst_n = 1'b0;
     repeat (POWER_ON_BOTH_CYCLES) @(posedge clk);
     $asserton;

@@ -482,7 +482,7 @@ module ctrl_tb #(
     void'($value$plusargs("scope=%s", scope));
 
     // Power-up: the core reset alone, then both for the NoC side's 1,024 cycles
-    repeat (8) @(posedge clk);
+    repeat (3) @(posedge ring_clk);
     ring_rst_n = 1'b0;
     repeat (1100) @(posedge clk);
     ring_rst_n = 1'b1;

@@ -14,7 +14,7 @@ module xcheck_tb;
 
   localparam realtime CLK_PERIOD = 714ps;
   localparam realtime RING_PERIOD = 10ns;
-  localparam int LEAD_CYCLES = 8;
+  localparam int LEAD_RING_CYCLES = 3;
   localparam int BOTH_RESET_CYCLES = 1100;
   // The NoC side takes both resets after 1,024 cycles, two synchronizer
   // stages and its own register
@@ -299,13 +299,14 @@ module xcheck_tb;
     endcase
 
     // Power-up: the core reset goes from X to asserted alone, away from any
-    // edge, and ring_rst_n from X to released, so that the NoC side's count
-    // is cleared before both are held
+    // edge, and ring_rst_n from X to released. Once the ring reset's
+    // synchronizers have settled, the NoC side's count is cleared, and both
+    // resets are then held.
     #(CLK_PERIOD / 5);
     phase = "core reset at power-up";
     ring_rst_n = 1'b1;
     assert_resets(1'b1, 1'b0);
-    wait_cycles(LEAD_CYCLES);
+    repeat (LEAD_RING_CYCLES) @(posedge ring_clk);
     #(CLK_PERIOD / 4);
     phase = "both resets";
     assert_resets(1'b0, 1'b1);
