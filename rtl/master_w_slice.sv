@@ -3,8 +3,9 @@
 // The beat in the output register is on the port and is held as it is. A
 // beat waiting behind it has not been offered yet, so when the core is reset
 // in the middle of a burst its strobes are cleared and it finishes the burst
-// like the beats that follow. WLAST in bit 0 is reset and loads 0 with an
-// empty beat, so it is never unknown on the port.
+// like the beats that follow. A waiting beat that moves up at the edge where
+// the clear starts loads with its strobes cleared too. WLAST in bit 0 is reset
+// and loads 0 with an empty beat, so it is never unknown on the port.
 module master_w_slice (
   input  logic         clk,
   input  logic         rst,
@@ -66,6 +67,12 @@ module master_w_slice (
           out_data_q[index] <= 1'b0;
         end else if (!out_valid_copy_q[COPY] | out_ready) begin
           out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] : in_valid & in_data[index];
+        end
+      end
+    end else if (index <= 32) begin : gen_out_strobe
+      always_ff @(posedge clk) begin
+        if (!out_valid_copy_q[COPY] | out_ready) begin
+          out_data_q[index] <= skid_valid_copy_q[COPY] ? skid_data_q[index] & !strobe_clear : in_data[index];
         end
       end
     end else begin : gen_word
