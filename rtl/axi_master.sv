@@ -1,10 +1,12 @@
 // NoC-side AXI4 master
 //
 // The five NoC channels are registered in skid buffers that, with the port
-// guard, are reset only when the core and ring resets are both asserted, so
-// a NoC VALID never falls before its READY. Writes and reads from the codec
-// side, the payload writer and the header cache are arbitrated onto the NoC
-// with their own ID ranges, and the responses are routed back by ID.
+// guard and the W order, are reset only once the core and ring resets have
+// been held together for a long time, so a NoC VALID never falls before its
+// READY, and they see the core reset only through its synchronized copy.
+// Writes and reads from the codec side, the payload writer and the header
+// cache are arbitrated onto the NoC with their own ID ranges, and the
+// responses are routed back by ID.
 module axi_master #(
   parameter int LANES = 4,
   parameter int TABLE_ENTRIES = 24 * LANES > 64 ? 64 : 24 * LANES,
@@ -13,6 +15,7 @@ module axi_master #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 guard_rst,
+  input  logic                 core_rst_synced,
 
   // NoC AXI4 master
   output logic [7:0]           m_axi_awid,
@@ -152,6 +155,7 @@ module axi_master #(
   logic         aw_valid;
   logic         aw_ready;
   logic [72:0]  aw_request;
+  logic         aw_load;
   logic         w_valid;
   logic         w_ready;
   logic [288:0] w_beat;
@@ -174,12 +178,14 @@ module axi_master #(
   ) u_aw_slice (
     .clk       (clk),
     .rst       (guard_rst),
+    .drop      (absorbing),
     .in_valid  (aw_valid),
     .in_ready  (aw_ready),
     .in_data   (aw_request),
     .out_valid (m_axi_awvalid),
     .out_ready (m_axi_awready),
-    .out_data  ({m_axi_awqos, m_axi_awprot, m_axi_awcache, m_axi_awlock, m_axi_awburst, m_axi_awsize, m_axi_awlen, m_axi_awaddr, m_axi_awid})
+    .out_data  ({m_axi_awqos, m_axi_awprot, m_axi_awcache, m_axi_awlock, m_axi_awburst, m_axi_awsize, m_axi_awlen, m_axi_awaddr, m_axi_awid}),
+    .out_load  (aw_load)
   );
 
   master_w_slice u_w_slice (
@@ -199,12 +205,14 @@ module axi_master #(
   ) u_b_slice (
     .clk       (clk),
     .rst       (guard_rst),
+    .drop      (1'b0),
     .in_valid  (m_axi_bvalid),
     .in_ready  (m_axi_bready),
     .in_data   ({m_axi_bid, m_axi_bresp}),
     .out_valid (b_valid),
     .out_ready (b_ready),
-    .out_data  ({b_id, b_resp})
+    .out_data  ({b_id, b_resp}),
+    .out_load  ()
   );
 
   axi_skid #(
@@ -212,12 +220,14 @@ module axi_master #(
   ) u_ar_slice (
     .clk       (clk),
     .rst       (guard_rst),
+    .drop      (absorbing),
     .in_valid  (ar_valid),
     .in_ready  (ar_ready),
     .in_data   (ar_request),
     .out_valid (m_axi_arvalid),
     .out_ready (m_axi_arready),
-    .out_data  ({m_axi_arqos, m_axi_arprot, m_axi_arcache, m_axi_arlock, m_axi_arburst, m_axi_arsize, m_axi_arlen, m_axi_araddr, m_axi_arid})
+    .out_data  ({m_axi_arqos, m_axi_arprot, m_axi_arcache, m_axi_arlock, m_axi_arburst, m_axi_arsize, m_axi_arlen, m_axi_araddr, m_axi_arid}),
+    .out_load  ()
   );
 
   axi_skid #(
@@ -225,28 +235,33 @@ module axi_master #(
   ) u_r_slice (
     .clk       (clk),
     .rst       (guard_rst),
+    .drop      (1'b0),
     .in_valid  (m_axi_rvalid),
     .in_ready  (m_axi_rready),
     .in_data   ({m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast}),
     .out_valid (r_valid),
     .out_ready (r_ready),
-    .out_data  ({r_id, r_data, r_resp, r_last})
+    .out_data  ({r_id, r_data, r_resp, r_last}),
+    .out_load  ()
   );
 
-  // Port guard
+  // Port guard. Requests count at the port, and responses once the router
+  // takes them from their slice, so that none is still queued when the guard
+  // goes idle.
   master_port_guard u_port_guard (
-    .clk         (clk),
-    .guard_rst   (guard_rst),
-    .core_rst    (rst),
-    .aw_push     (aw_valid & aw_ready),
-    .b_pop       (b_valid & b_ready),
-    .ar_push     (ar_valid & ar_ready),
-    .r_last_pop  (r_valid & r_ready & r_last),
-    .order_empty (order_empty),
-    .absorbing   (absorbing),
-    .draining    (draining),
-    .write_block (write_block),
-    .read_block  (read_block)
+    .clk             (clk),
+    .guard_rst       (guard_rst),
+    .core_rst_synced (core_rst_synced),
+    .aw_accept       (m_axi_awvalid & m_axi_awready),
+    .b_pop           (b_valid & b_ready),
+    .ar_accept       (m_axi_arvalid & m_axi_arready),
+    .r_last_pop      (r_valid & r_ready & r_last),
+    .order_empty     (order_empty),
+    .request_waiting (m_axi_awvalid | m_axi_arvalid),
+    .absorbing       (absorbing),
+    .draining        (draining),
+    .write_block     (write_block),
+    .read_block      (read_block)
   );
 
   // Writes
@@ -307,6 +322,7 @@ module axi_master #(
     .aw_valid          (aw_valid),
     .aw_ready          (aw_ready),
     .aw_request        (aw_request),
+    .aw_load           (aw_load),
     .w_valid           (w_valid),
     .w_ready           (w_ready),
     .w_beat            (w_beat),

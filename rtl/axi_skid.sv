@@ -6,19 +6,25 @@
 // flags are kept in one copy for each group of data bits to keep their
 // fan-out short across a wide channel. The lowest CONTROL bits (a LAST
 // flag) are reset in the output register and load 0 with an empty beat, so
-// they are never unknown on the port.
+// they are never unknown on the port. While drop is high the skid register's
+// beat is discarded instead of moving up, and no beat is taken in. GATE_IN
+// and GATE_OUT give the sides whose handshake drops with rst.
 module axi_skid #(
   parameter int WIDTH = 8,
-  parameter int CONTROL = 0
+  parameter int CONTROL = 0,
+  parameter bit GATE_IN = 1'b1,
+  parameter bit GATE_OUT = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             drop,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_load
 );
 
   localparam int GROUP = 32;
@@ -34,17 +40,22 @@ module axi_skid #(
   logic              out_free;
   logic              out_valid_next;
   logic              skid_valid_next;
+  logic              skid_keep;
 
   // VALID and READY drop with the asynchronous assertion of rst, one edge
-  // before the synchronous reset clears the flops behind them.
-  assign in_ready = !skid_valid_q & !rst;
-  assign out_valid = out_valid_q & !rst;
+  // before the synchronous reset clears the flops behind them. A side that
+  // faces logic outside the reset is left ungated, so that the assertion
+  // reaches no flop there through gates.
+  assign in_ready = !skid_valid_q & !drop & !(GATE_IN & rst);
+  assign out_valid = out_valid_q & !(GATE_OUT & rst);
   assign out_data = out_data_q;
 
-  assign in_take = in_valid & !skid_valid_q;
+  assign in_take = in_valid & !skid_valid_q & !drop;
+  assign skid_keep = skid_valid_q & !drop;
   assign out_free = !out_valid_q | out_ready;
-  assign out_valid_next = out_free ? (skid_valid_q | in_take) : out_valid_q;
-  assign skid_valid_next = out_free ? 1'b0 : (skid_valid_q | in_take);
+  assign out_valid_next = out_free ? (skid_keep | in_take) : out_valid_q;
+  assign skid_valid_next = out_free ? 1'b0 : (skid_keep | in_take);
+  assign out_load = out_free & (skid_keep | in_take);
 
   // Valid flags and their copies
   always_ff @(posedge clk) begin

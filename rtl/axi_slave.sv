@@ -1,12 +1,12 @@
 // Codec-side AXI4 slave
 //
 // Every codec channel is registered in a skid buffer, whose VALID and READY
-// outputs drop with the asynchronous assertion of the core reset. AW and AR
-// are classified through the range table. Writes are split into bypass
-// bursts, compressed blocks and refused bursts on the W channel, with codec
-// B responses in AW order from the write tracker. Reads go to the NoC side,
-// the header cache or the refusal path, and the codec R channel takes bypass
-// data and output sequencer beats in turn, beat by beat.
+// outputs on the codec port drop with the asynchronous assertion of the core
+// reset. AW and AR are classified through the range table. Writes are split
+// into bypass bursts, compressed blocks and refused bursts on the W channel,
+// with codec B responses in AW order from the write tracker. Reads go to the
+// NoC side, the header cache or the refusal path, and the codec R channel
+// takes bypass data and output sequencer beats in turn, beat by beat.
 module axi_slave #(
   parameter int LANES = 4,
   parameter int TRACKER_ENTRIES = 16 * 2 ** $clog2(LANES)
@@ -164,7 +164,8 @@ module axi_slave #(
   localparam int TAG_WIDTH = $clog2(TRACKER_ENTRIES);
   localparam int ITEM_WIDTH = 73 + TAG_WIDTH;
 
-  // Channel slices
+  // Channel slices. Their inner handshakes keep to the clock at a core reset,
+  // because they reach the NoC side, which takes the reset later.
   logic         aw_valid;
   logic         aw_ready;
   logic [70:0]  aw_request;
@@ -185,69 +186,84 @@ module axi_slave #(
   logic [264:0] r_beat;
 
   axi_skid #(
-    .WIDTH (71)
+    .WIDTH    (71),
+    .GATE_OUT (1'b0)
   ) u_aw_slice (
     .clk       (clk),
     .rst       (rst),
+    .drop      (1'b0),
     .in_valid  (s_axi_awvalid),
     .in_ready  (s_axi_awready),
     .in_data   ({s_axi_awqos, s_axi_awprot, s_axi_awcache, s_axi_awlock, s_axi_awburst, s_axi_awsize, s_axi_awlen, s_axi_awaddr, s_axi_awid}),
     .out_valid (aw_valid),
     .out_ready (aw_ready),
-    .out_data  (aw_request)
+    .out_data  (aw_request),
+    .out_load  ()
   );
 
   axi_skid #(
-    .WIDTH (289)
+    .WIDTH    (289),
+    .GATE_OUT (1'b0)
   ) u_w_slice (
     .clk       (clk),
     .rst       (rst),
+    .drop      (1'b0),
     .in_valid  (s_axi_wvalid),
     .in_ready  (s_axi_wready),
     .in_data   ({s_axi_wdata, s_axi_wstrb, s_axi_wlast}),
     .out_valid (w_valid),
     .out_ready (w_ready),
-    .out_data  ({w_data, w_strb, w_last})
+    .out_data  ({w_data, w_strb, w_last}),
+    .out_load  ()
   );
 
   axi_skid #(
-    .WIDTH (8)
+    .WIDTH   (8),
+    .GATE_IN (1'b0)
   ) u_b_slice (
     .clk       (clk),
     .rst       (rst),
+    .drop      (1'b0),
     .in_valid  (b_valid),
     .in_ready  (b_ready),
     .in_data   ({b_id, b_resp}),
     .out_valid (s_axi_bvalid),
     .out_ready (s_axi_bready),
-    .out_data  ({s_axi_bid, s_axi_bresp})
+    .out_data  ({s_axi_bid, s_axi_bresp}),
+    .out_load  ()
   );
 
   axi_skid #(
-    .WIDTH (71)
+    .WIDTH    (71),
+    .GATE_OUT (1'b0)
   ) u_ar_slice (
     .clk       (clk),
     .rst       (rst),
+    .drop      (1'b0),
     .in_valid  (s_axi_arvalid),
     .in_ready  (s_axi_arready),
     .in_data   ({s_axi_arqos, s_axi_arprot, s_axi_arcache, s_axi_arlock, s_axi_arburst, s_axi_arsize, s_axi_arlen, s_axi_araddr, s_axi_arid}),
     .out_valid (ar_valid),
     .out_ready (ar_ready),
-    .out_data  (ar_request)
+    .out_data  (ar_request),
+    .out_load  ()
   );
 
   axi_skid #(
     .WIDTH   (265),
-    .CONTROL (1)
+    .CONTROL (1),
+    .GATE_IN (1'b0)
   ) u_r_slice (
     .clk       (clk),
     .rst       (rst),
+    .drop      (1'b0),
     .in_valid  (r_valid),
     .in_ready  (r_ready),
     .in_data   (r_beat),
     .out_valid (s_axi_rvalid),
     .out_ready (s_axi_rready),
-    .out_data  ({s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast})
+    .out_data  ({s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast}),
+    .out_load  ()
   );
 
   // Write classification

@@ -1,13 +1,15 @@
 // NoC AW and W arbitration
 //
 // Bypass writes, payload writes and header writes share the NoC AW channel
-// in round robin. Each granted AW leaves a record in the order FIFO, and the
-// W channel serves the records in that order, so NoC write data always
-// follows NoC AW order. A payload AW is granted only when its lane's encoded
-// block is at the lane output and no earlier payload of that lane still has
-// beats to send, so the burst length is known and the data is ready. The
-// order FIFO and its beat counter are on the guard reset, because after a
-// core reset alone they are what finishes the open bursts with zero strobes.
+// in round robin. Each AW leaves a record in the order FIFO as it reaches the
+// AW slice's output register, and the W channel serves the records in that
+// order, so NoC write data always follows NoC AW order and never belongs to
+// an AW that the slice drops. A payload AW is granted only when its lane's
+// encoded block is at the lane output and no earlier payload of that lane
+// still has beats to send, so the burst length is known and the data is
+// ready. The order FIFO and its beat counter are on the guard reset, because
+// after a core reset alone they are what finishes the open bursts with zero
+// strobes.
 module master_write_arbiter #(
   parameter int LANES = 4,
   parameter int TAG_WIDTH = 4
@@ -69,6 +71,7 @@ module master_write_arbiter #(
   output logic                 aw_valid,
   input  logic                 aw_ready,
   output logic [72:0]          aw_request,
+  input  logic                 aw_load,
   output logic                 w_valid,
   input  logic                 w_ready,
   output logic [288:0]         w_beat,
@@ -180,6 +183,8 @@ module master_write_arbiter #(
 
   // Order FIFO: {source, lane, bytes, len, header value, header offset}
   logic                   order_push;
+  logic [ORDER_WIDTH-1:0] order_record;
+  logic [ORDER_WIDTH-1:0] waiting_record_q;
   logic [ORDER_WIDTH-1:0] order_push_data;
   logic [ORDER_WIDTH-1:0] order_head;
   logic                   order_pop;
@@ -203,8 +208,19 @@ module master_write_arbiter #(
     end
   end
 
-  assign order_push = granted;
-  assign order_push_data = {grant[1] ? SOURCE_PAYLOAD : grant[2] ? SOURCE_HEADER : SOURCE_BYPASS, block_lane_index, lane_bytes, order_len, hw_value, hw_addr[4:1]};
+  assign order_record = {grant[1] ? SOURCE_PAYLOAD : grant[2] ? SOURCE_HEADER : SOURCE_BYPASS, block_lane_index, lane_bytes, order_len, hw_value, hw_addr[4:1]};
+
+  // A granted AW that the slice cannot pass straight to its output register
+  // waits in its skid entry, and its record here. Grants stop while it waits,
+  // so one record is enough, and the FIFO had room for it at the grant.
+  always_ff @(posedge clk) begin
+    if (granted && !aw_load) begin
+      waiting_record_q <= order_record;
+    end
+  end
+
+  assign order_push = aw_load;
+  assign order_push_data = granted ? order_record : waiting_record_q;
 
   fifo #(
     .WIDTH (ORDER_WIDTH),

@@ -124,7 +124,6 @@ module pepino_rfc #(
   logic core_rst;
   logic ring_rst;
   logic guard_rst;
-  logic guard_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -140,16 +139,49 @@ module pepino_rfc #(
     .rst_out   (ring_rst)
   );
 
-  // The NoC slices and the port guard are reset only while both resets are
-  // asserted, because the NoC is not reset with the core.
-  assign guard_rst_n = rst_n | ring_rst_n;
+  // NoC-side reset. The NoC is not reset with the core, so the NoC slices,
+  // the W order and the port guard are reset only once both resets, each
+  // synchronized into clk, have been held together for 1,024 cycles, and
+  // they are released with either. A shorter overlap leaves the NoC side
+  // running, so the guard can take the responses that the NoC still owes.
+  // The count has no reset and is cleared whenever the two are not both
+  // asserted.
+  logic       core_rst_synced;
+  logic       ring_rst_synced;
+  logic       both_rst;
+  logic [9:0] both_count_q;
+  logic       noc_rst_q;
 
-  reset_sync u_guard_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (guard_rst_n),
-    .test_mode (test_mode),
-    .rst_out   (guard_rst)
+  sync_bit u_core_reset_noc_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .in  (core_rst),
+    .out (core_rst_synced)
   );
+
+  sync_bit u_ring_reset_noc_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .in  (ring_rst),
+    .out (ring_rst_synced)
+  );
+
+  assign both_rst = core_rst_synced & ring_rst_synced;
+
+  always_ff @(posedge clk) begin
+    if (!both_rst) begin
+      both_count_q <= 10'd0;
+    end else if (both_count_q != 10'd1023) begin
+      both_count_q <= both_count_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    noc_rst_q <= both_rst & both_count_q == 10'd1023;
+  end
+
+  // Test mode takes the raw resets, as the reset synchronizers do
+  assign guard_rst = test_mode ? !rst_n & !ring_rst_n : noc_rst_q;
 
   // Link
   link_pipe u_link_pipe (
@@ -721,6 +753,7 @@ module pepino_rfc #(
     .clk               (clk),
     .rst               (core_rst),
     .guard_rst         (guard_rst),
+    .core_rst_synced   (core_rst_synced),
     .m_axi_awid        (m_axi_awid),
     .m_axi_awaddr      (m_axi_awaddr),
     .m_axi_awlen       (m_axi_awlen),
