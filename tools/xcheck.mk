@@ -39,3 +39,22 @@ define run_table_xcheck
 	grep -h "^PASS\|^FAIL\|^ERROR" $$log | head -20; \
 	[ $$code -eq 0 ] && grep -q '^PASS conflict_table_tb' $$log && ! grep -q '^FAIL\|^ERROR' $$log
 endef
+
+# NoC side unit test in poppy, with the R handshake's skew and the core
+# reset unknown for one edge. The seeds settle the synchronizer's first flop
+# to 0 and to 1.
+NOC_SIDE_DIR := $(BUILD)/unit/noc_side
+NOC_SIDE_RTL := $(addprefix rtl/,fifo.sv axi_skid.sv sync_bit.sv master_w_slice.sv master_write_arbiter.sv \
+	master_read_arbiter.sv master_response_router.sv master_port_guard.sv axi_master.sv)
+NOC_SIDE_SEEDS := 1 2
+
+define run_noc_side
+	mkdir -p $(NOC_SIDE_DIR)
+	status=0; for seed in $(NOC_SIDE_SEEDS); do \
+		log=$(NOC_SIDE_DIR)/four_state_seed$$seed.log; \
+		timeout 300 $(SIM_TOOL) sim --threads 4 --build-threads 4 --timescale 1ps/1ps --top noc_side_tb $(NOC_SIDE_RTL) \
+			tb/unit/noc_side_tb.sv +seed=$$seed > $$log 2>&1; code=$$?; \
+		grep -h "^PASS\|^FAIL\|^ERROR\|settles" $$log | head -20; \
+		if [ $$code -ne 0 ] || ! grep -q '^PASS noc_side_tb' $$log || grep -q '^FAIL\|^ERROR' $$log; then status=1; fi; \
+	done; exit $$status
+endef
