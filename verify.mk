@@ -30,14 +30,16 @@ check-model:
 
 include model/protocol/model.mk
 
-# Unit benches
+# Unit benches, the NoC side's also in four states
 unit:
-	mkdir -p $(BUILD)/unit/lane $(BUILD)/unit/decoder $(BUILD)/unit/hc $(BUILD)/unit/ring $(BUILD)/unit/ctrl
+	mkdir -p $(BUILD)/unit/lane $(BUILD)/unit/decoder $(BUILD)/unit/hc $(BUILD)/unit/ring $(BUILD)/unit/ctrl $(BUILD)/unit/noc
 	$(MAKE) -f tb/unit/Makefile.decoder BUILD=$(BUILD)/unit/decoder THREADS=4
 	$(MAKE) -f tb/unit/Makefile.lane run BUILD=$(abspath $(BUILD))/unit/lane
 	$(MAKE) -f tb/unit/Makefile.hc run
 	$(MAKE) -f tb/unit/Makefile.ring
 	$(MAKE) -f tb/unit/Makefile.ctrl run
+	$(MAKE) -f tb/unit/Makefile.noc run BUILD=$(abspath $(BUILD))/unit/noc
+	$(run_noc_side)
 
 # Sign-off checks of the sources: lock, the design description, the bench,
 # its coverage and its mutants. The lane is tested where it stands, by the
