@@ -200,8 +200,17 @@
     .rready   (m_axi_rready)
   );
 
+  // Both resets held together. The NoC side takes them after 1,024 clk
+  // cycles and the two synchronizer stages.
+  localparam int NOC_RESET_CYCLES = 1024;
+  int both_reset_cycles = 0;
+
+  always @(posedge clk)
+    both_reset_cycles <= !rst_n && !ring_rst_n ? both_reset_cycles + 1 : 0;
+
   // AXI handshake rules on both ports. The codec side may drop VALID in a
-  // core reset; the NoC side only when both resets are asserted.
+  // core reset; the NoC side only once both resets have been held for its
+  // count.
   axi_hold_checker #(.NAME("s_axi_b"), .WIDTH(8)) check_s_b (
     .clk(clk), .enable(rst_n), .valid(s_axi_bvalid), .ready(s_axi_bready),
     .payload({s_axi_bid, s_axi_bresp}));
@@ -209,14 +218,14 @@
     .clk(clk), .enable(rst_n), .valid(s_axi_rvalid), .ready(s_axi_rready),
     .payload({s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast}));
   axi_hold_checker #(.NAME("m_axi_aw"), .WIDTH(72)) check_m_aw (
-    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_awvalid), .ready(m_axi_awready),
+    .clk(clk), .enable(both_reset_cycles < NOC_RESET_CYCLES), .valid(m_axi_awvalid), .ready(m_axi_awready),
     .payload({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache,
               m_axi_awprot, m_axi_awqos}));
   axi_hold_checker #(.NAME("m_axi_w"), .WIDTH(289)) check_m_w (
-    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_wvalid), .ready(m_axi_wready),
+    .clk(clk), .enable(both_reset_cycles < NOC_RESET_CYCLES), .valid(m_axi_wvalid), .ready(m_axi_wready),
     .payload({m_axi_wdata, m_axi_wstrb, m_axi_wlast}));
   axi_hold_checker #(.NAME("m_axi_ar"), .WIDTH(72)) check_m_ar (
-    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_arvalid), .ready(m_axi_arready),
+    .clk(clk), .enable(both_reset_cycles < NOC_RESET_CYCLES), .valid(m_axi_arvalid), .ready(m_axi_arready),
     .payload({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache,
               m_axi_arprot, m_axi_arqos}));
 
@@ -364,7 +373,7 @@
 
   function automatic void check_noc_port_quiet();
     if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid)
-      fail("m_axi VALID high with both resets asserted");
+      fail("m_axi VALID high with the NoC side in reset");
   endfunction
 
   always @(negedge rst_n) begin
@@ -372,12 +381,12 @@
     check_codec_port_quiet("just after rst_n fell");
   end
 
-  // Power-on starts with both resets low, and the first edges let the reset
+  // Power-on starts with rst_n low, and the first edges let the reset
   // synchronizers settle from a random start in gate-level runs
   always @(posedge clk or negedge clk) begin
     if (!rst_n && cycle > 2)
       check_codec_port_quiet("while rst_n is low");
-    if (!rst_n && !ring_rst_n && cycle > 2)
+    if (both_reset_cycles > NOC_RESET_CYCLES + 4)
       check_noc_port_quiet();
   end
 
@@ -2109,16 +2118,14 @@
     if (!(m_axi_arvalid && m_axi_araddr == BYPASS_BASE + 40'h9020))
       fail("queued bypass reads never reached the NoC before the core reset");
 
-    // Assert between edges
+    // Assert between edges. The NoC side takes the reset at the second edge,
+    // and the requests offered from there on are the ones to complete.
     #(period_ns * 0.3 * 1ns);
-    guard_aw_limit = noc.aw_log.size() + (m_axi_awvalid ? 1 : 0);
-    guard_beat_held = m_axi_wvalid;
-    guard_ar_held = m_axi_arvalid;
-    guard_window = 1'b1;
+    rst_n = 1'b0;
+    noc_side_takes_core_reset();
     $display("core reset at cycle %0d: %0d NoC AWs to finish, %0d reads out, AW waiting %0d, W offered %0d",
              cycle, guard_aw_limit - noc_w_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid);
-    rst_n = 1'b0;
-    repeat (6) @(posedge clk);
+    repeat (4) @(posedge clk);
     noc.aw_hold = 1'b0;
     repeat (10) @(posedge clk);
     noc.w_ready_pct = 100;
@@ -2181,10 +2188,11 @@
     both_resets_in_traffic(cases);
   endtask
 
-  // Both resets together in mid-traffic. Every VALID is low from the
-  // assertion on, the NoC is reset with the block, and accesses offered in
-  // the first cycle after the release pass through, since the descriptors
-  // are cleared.
+  // Both resets together in mid-traffic, held until the NoC side takes them.
+  // Every codec VALID is low from the assertion on and every NoC VALID once
+  // the NoC side is reset, the NoC is reset with the block, and accesses
+  // offered in the first cycle after the release pass through, since the
+  // descriptors are cleared.
   task automatic both_resets_in_traffic(int cases[$]);
     codec_write first_write;
     codec_read first_read;
@@ -2218,9 +2226,6 @@
     $display("both resets at cycle %0d: %0d NoC reads out, W offered %0d", cycle, noc.reads.size(), m_axi_wvalid);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(1ps);
-    check_noc_port_quiet();
-    noc.flush = 1'b1;
     repeat (2) @(posedge clk);
     foreach (codec.bypass_aw[i])
       codec.bypass_aw[i].delete();
@@ -2235,6 +2240,7 @@
       if (ring_out_valid)
         fail("ring_out_valid high with both resets asserted");
     end
+    noc_side_reset();
 
     // Release both between ring edges, with a ring frame and codec accesses
     // offered in the first cycle after it
@@ -2280,6 +2286,29 @@
     write_cases(0, 48, list, 1'b1);
     read_blocks(0, 48, 8);
     read_blocks(0, 0, 8);
+  endtask
+
+  // The NoC side takes a core reset at the second clk edge after the
+  // assertion. What it offers from then on is held until accepted, and an
+  // open burst finishes with zero strobes.
+  task automatic noc_side_takes_core_reset();
+    repeat (2) @(posedge clk);
+    #(1ps);
+    guard_aw_limit = noc.aw_log.size() + (m_axi_awvalid ? 1 : 0);
+    guard_beat_held = m_axi_wvalid;
+    guard_ar_held = m_axi_arvalid;
+    guard_window = 1'b1;
+  endtask
+
+  // Both resets held until the NoC side takes them. Until then the guard
+  // takes the responses that the NoC still owes, and from then on the NoC is
+  // reset with the block.
+  task automatic noc_side_reset();
+    while (both_reset_cycles < NOC_RESET_CYCLES + 8)
+      @(posedge clk);
+    #(1ps);
+    check_noc_port_quiet();
+    noc.flush = 1'b1;
   endtask
 
   // Core reset pulse with test_mode as given. Returns the clk edges from the
@@ -2532,16 +2561,14 @@
     if (!(m_axi_arvalid && m_axi_araddr == BYPASS_BASE + 40'h9020))
       fail("queued bypass reads never reached the NoC before the core reset");
 
-    // Assert between edges
+    // Assert between edges. The NoC side takes the reset at the second edge,
+    // and the requests offered from there on are the ones to complete.
     #(period_ns * 0.3 * 1ns);
-    guard_aw_limit = noc.aw_log.size() + (m_axi_awvalid ? 1 : 0);
-    guard_beat_held = m_axi_wvalid;
-    guard_ar_held = m_axi_arvalid;
-    guard_window = 1'b1;
+    rst_n = 1'b0;
+    noc_side_takes_core_reset();
     $display("core reset at cycle %0d: %0d NoC AWs to finish, %0d reads out, AW waiting %0d, W offered %0d;%s",
              cycle, guard_aw_limit - noc_w_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid, lane_work());
-    rst_n = 1'b0;
-    repeat (6) @(posedge clk);
+    repeat (4) @(posedge clk);
     noc.aw_hold = 1'b0;
     noc.w_hold = 1'b0;
     repeat (10) @(posedge clk);
@@ -2615,10 +2642,11 @@
     read_blocks(0, 40, 16);
   endtask
 
-  // Run 12: both resets together with every lane busy. Every VALID is low
-  // from the assertion on, the NoC is reset with the block, and accesses
-  // offered in the first cycle after the release pass through, since the
-  // descriptors are cleared.
+  // Run 12: both resets together with every lane busy, held until the NoC
+  // side takes them. Every codec VALID is low from the assertion on and
+  // every NoC VALID once the NoC side is reset, the NoC is reset with the
+  // block, and accesses offered in the first cycle after the release pass
+  // through, since the descriptors are cleared.
   task automatic both_resets_every_lane_busy();
     int cases[$];
     int list[$];
@@ -2643,9 +2671,6 @@
              lane_work());
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(1ps);
-    check_noc_port_quiet();
-    noc.flush = 1'b1;
     noc.w_hold = 1'b0;
     noc.aw_hold = 1'b0;
     repeat (2) @(posedge clk);
@@ -2662,6 +2687,7 @@
       if (ring_out_valid)
         fail("ring_out_valid high with both resets asserted");
     end
+    noc_side_reset();
 
     // Release both between ring edges, with a ring frame and codec accesses
     // offered in the first cycle after it
