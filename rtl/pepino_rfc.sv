@@ -180,8 +180,10 @@ module pepino_rfc #(
     noc_rst_q <= both_rst & both_count_q == 10'd1023;
   end
 
-  // Test mode takes the raw resets, as the reset synchronizers do
-  assign guard_rst = test_mode ? !rst_n & !ring_rst_n : noc_rst_q;
+  // Test mode adds the raw resets. An OR, not a select, so that synthesis
+  // adds no consensus term through which the raw resets would reach the
+  // NoC side with test mode off.
+  assign guard_rst = noc_rst_q | test_mode & !rst_n & !ring_rst_n;
 
   // Link
   link_pipe u_link_pipe (
