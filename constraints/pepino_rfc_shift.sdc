@@ -50,7 +50,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Test mode selects the raw resets around the synchronizers, so their flops
 # feed nothing in this mode (the core_reset run checks the bypass). Their set
 # pins keep the recovery check but need no removal check.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_core_reset_sync.sync_q*/SETN u_ring_reset_sync.sync_q*/SETN u_guard_reset_sync.sync_q*/SETN}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_core_reset_sync.sync_q*/SETN u_ring_reset_sync.sync_q*/SETN}]
 
 # Clock crossings
 # No chain crosses between the clocks, and the functional crossings go through

@@ -64,28 +64,35 @@ set_input_delay -clock clk -min 0 [get_ports rst_n]
 # rst_n is asserted asynchronously, so its paths into the reset synchronizers
 # are bounded instead of timed against clk.
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n also holds every AXI VALID and READY output low from its assertion,
-# through gates and no register. The far side sees that within one core
-# period after the port budget.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
+# rst_n also holds every codec VALID and READY output low from its
+# assertion, through gates and no register. The far side sees that within one
+# core period after the port budget.
+set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports -filter "direction == output" s_axi_*]
 # The assertion also passes the synchronizer's asynchronous set into the
-# synchronous reset of every core flop, which takes it at a later edge while
-# rst_n stays low. rst_n is held for at least four core periods, so those
-# paths are bounded to four. The lanes' input pins, rst among them, carry
-# setup checks in the lanes' timing model and count among the data pins.
-set_max_delay 2856 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
+# synchronous reset of every flop that the core reset clears, which takes it
+# at a later edge while rst_n stays low. rst_n is held for at least four core
+# periods, so those paths are bounded to four. The lanes' rst pins carry
+# setup checks in the lanes' timing model and take the same bound. The NoC
+# side takes the core reset only through its own synchronizer, whose first
+# flop gets it too.
+set core_reset_registers [get_cells -filter "ref_name =~ *DF*" {
+    u_rfc.u_axi_slave.* u_rfc.u_header_cache.* u_rfc.u_range_table.* u_rfc.u_status_snapshot.*
+    u_rfc.u_axi_master.u_response_router.* u_rfc.u_axi_master.u_write_arbiter.pending_q*
+    u_rfc.u_axi_master.u_write_arbiter.last_source_q* u_rfc.u_axi_master.u_read_arbiter.last_grant_q*
+    u_rfc.u_core_reset_noc_sync.sync_q0*
+}]
+set_max_delay 2856 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_registers
+set_max_delay 2856 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_rfc.gen_lane_block*.u_lane/rst}]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous to ring_clk in the same way. The bound adds 1 ns
 # of wire to the 4 ns ring budget.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
-# Through the guard's synchronizer the ring reset also reaches synchronous
-# resets in the core, like rst_n, so those paths get the same four core
-# periods after the ring budget.
+# Through the ring synchronizer's set the assertion reaches the synchronous
+# resets of the ring node and the first flop of the NoC side's synchronizer
+# of the ring reset. The ring reset is held for four ring_clk cycles, and
+# these paths keep the bound of the ring budget and four core periods.
 set_max_delay 6856 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers -data_pins]
-# The guard's reset also holds the NoC VALID outputs low through gates, so
-# those paths get the same bound.
-set_max_delay 6856 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_outputs]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -48,9 +48,9 @@ proc slice_fence {name pattern edge strip} {
 }
 
 slice_fence codec_slices {^u_axi_slave\.u_(aw|w|b|ar|r)_slice\.} north $north_strip
-# The guard's reset synchronizer joins the NoC slices, since its output gates
-# every NoC VALID and READY on the way to the south pins.
-slice_fence noc_slices {^(u_axi_master\.u_(aw|w|b|ar|r)_slice|u_guard_reset_sync)\.} south $south_strip
+# The NoC side's reset register joins the NoC slices, since it resets them
+# and gates every NoC VALID and READY on the way to the south pins.
+slice_fence noc_slices {^(u_axi_master\.u_(aw|w|b|ar|r)_slice\.|noc_rst_q)} south $south_strip
 
 # Link stage fences
 # Stage 1 stands in a column at the west edge and stage 2 at the east edge,

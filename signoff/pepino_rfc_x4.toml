@@ -72,18 +72,27 @@ reason = "scan_out carries the last flop of the ring_clk chain, and only scan sh
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-to = ["u_rfc.u_core_reset_sync.sync_q0", "u_rfc.u_core_reset_sync.sync_q1", "u_rfc.u_ring_reset_sync.sync_q0", "u_rfc.u_ring_reset_sync.sync_q1", "u_rfc.u_guard_reset_sync.sync_q0", "u_rfc.u_guard_reset_sync.sync_q1"]
+to = ["u_rfc.u_core_reset_sync.sync_q0", "u_rfc.u_core_reset_sync.sync_q1", "u_rfc.u_ring_reset_sync.sync_q0", "u_rfc.u_ring_reset_sync.sync_q1"]
 reason = "each reset is released through its own two-flop synchronizer"
+
+# The NoC side takes both resets through synchronizers in clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n", "u_rfc.u_ring_reset_sync.sync_q1"]
+to = ["u_rfc.u_core_reset_noc_sync.sync_q0", "u_rfc.u_ring_reset_noc_sync.sync_q0"]
+reason = "the core and ring resets reach the NoC side only through its own two-flop synchronizers in clk"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "the core reset is asserted at once through the synchronizer's set, so every register with a synchronous reset samples the assertion within a cycle, and the interface holds the reset for at least four cycles; the release comes from the synchronizer's clocked output"
+to = ["u_rfc.u_axi_slave.*", "u_rfc.u_header_cache.*", "u_rfc.u_range_table.*", "u_rfc.u_status_snapshot.*", "u_rfc.u_axi_master.u_response_router.*", "u_rfc.u_axi_master.u_write_arbiter.pending_q*", "u_rfc.u_axi_master.u_write_arbiter.last_source_q*", "u_rfc.u_axi_master.u_read_arbiter.last_grant_q*", "u_rfc.gen_lane_block*"]
+reason = "these are the registers that the core reset clears: the assertion reaches their synchronous resets at once through the synchronizer's set, so each samples it within a cycle while the interface holds the reset for at least four; the release comes from the synchronizer's clocked output"
 
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
-reason = "ring_rst_n reaches the core only through the guard reset, which is asserted at once through its synchronizer's set when both resets are low, so every NoC-side register with a synchronous reset samples the assertion within a cycle; the release comes from the synchronizer's clocked output"
+to = ["u_rfc.u_ring_node.*"]
+reason = "ring_rst_n reaches the ring node's registers through the ring synchronizer's set, so each samples the assertion within a ring_clk cycle while the interface holds the reset for at least four; the release comes from the synchronizer's clocked output"
 
 # The lanes' chains are joined to the top's scan ports in the layout.
 [[crossing]]

@@ -71,10 +71,9 @@ slice_fence noc_slices {^u_rfc\.u_axi_master\.u_(aw|w|b|ar)_slice\.} south
 # it stood some 220 um from the north lanes' pins. It stands instead in a
 # band across the spine at the middle between the lower and the upper lanes'
 # dec_data pins, clear of the header rows, and the port side takes the
-# longer wire within its 380 ps budget. The guard's reset synchronizer joins
-# it, since its output gates dec_data_valid as well as every NoC VALID and
-# READY.
-lassign [registers {^u_rfc\.(u_axi_master\.u_r_slice|u_guard_reset_sync)\.}] r_insts r_area
+# longer wire within its 380 ps budget. The NoC side's reset register joins
+# it, since it resets the slice and gates every NoC VALID and READY.
+lassign [registers {^u_rfc\.(u_axi_master\.u_r_slice\.|noc_rst_q)}] r_insts r_area
 set pin_rows {}
 foreach lane [lane_blocks] {
     set low ""
