@@ -122,16 +122,16 @@ Paths                                      Bound  Reason
 =========================================  =====  ===================================
 from ``rst_n``                             500    asynchronous assertion, into the
                                                   reset synchronizers
-``rst_n`` to every output                  714    VALID and READY fall through gates
-``rst_n`` to every register                2,856  reset held for four core periods
+``rst_n`` to the ``s_axi`` outputs         714    VALID and READY fall through gates
+``rst_n`` to the core reset's registers    2,856  reset held for four core periods
 from ``ring_rst_n``                        5,000  ring budget and 1 ns of wire
-``ring_rst_n`` to registers and outputs    6,856  ring budget and four core periods
+``ring_rst_n`` to registers                6,856  ring budget and four core periods
 from ``scan_in``, to ``scan_out``          4,000  timed at 100 MHz in shift mode
 between ``clk`` and ``ring_clk``           714    crossings through synchronizers
 =========================================  =====  ===================================
 
 The top must therefore hold each reset asserted for at least four cycles of
-its clock, and both together for four ``clk`` cycles at power-up.
+its clock, and both together for at least 1,030 ``clk`` cycles at power-up.
 
 Pins
 ====
@@ -429,9 +429,10 @@ Resets
 
 Both clocks must run while a reset is asserted, since the registers take the
 reset at their clock edges. At power-up the top asserts ``rst_n`` and
-``ring_rst_n`` together, holds both low for at least four ``clk`` cycles,
+``ring_rst_n`` together, holds both low for at least 1,030 ``clk`` cycles,
 and holds ``ring_rst_n`` low for at least four ``ring_clk`` cycles (40 ns).
-The NoC side of the block is reset only while both are low. The two may then
+The NoC side of the block is reset only once both have been low together
+for 1,024 ``clk`` cycles. The two may then
 be released in either order, because every descriptor comes out of the ring
 reset disabled, and all codec traffic passes through until firmware enables
 one.

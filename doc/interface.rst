@@ -240,10 +240,13 @@ Core reset (``rst_n`` alone): from its assertion every ``s_axi`` VALID and
 READY output is low. READY rises once the release has passed the two-flop
 synchronizer, so a transfer offered in the first cycle after the release
 waits on READY for two cycles and then completes. The configuration is kept, and the
-header cache is cleared. On the NoC side, a VALID that was high stays high
-with its payload until it is accepted, an open write burst is completed
+header cache is cleared. The NoC side takes the core reset at the second
+``clk`` edge after ``rst_n`` falls. A NoC VALID that is high in the cycle
+that begins at that edge stays high with its payload until it is accepted,
+and a request queued behind it is dropped. An open write burst is completed
 with its remaining beats at WSTRB 0, and the B and R responses still due are
-taken and dropped. No new NoC request leaves until then. The codec engines
+taken and dropped. No new NoC request leaves until every request has been
+answered and none waits on the port. The codec engines
 are reset with the core, so no codec transfer spans a core reset. A block
 whose compressed write the reset cuts is undefined until it is written
 again.
@@ -257,11 +260,17 @@ later is served, and one taken at the first edge is dropped. Traffic already in
 the core completes, and later accesses pass through, so firmware must stop
 the codec engines first.
 
-Both resets: everything is reset, the NoC side included, and every VALID
-output is low.
+Both resets: the core and the ring node are reset as by each reset alone.
+The NoC side is reset only once both resets have been held together for
+1,024 ``clk`` cycles, and every NoC VALID output is low from then on. It is
+released with the first of the two releases. A shorter overlap acts on the
+NoC side as a core reset alone, so the responses still due are taken and no
+NoC VALID falls before its READY.
 
-At power-up both resets must be asserted together for at least four
-``clk`` cycles, because the NoC side is reset only when both are. Each reset
+At power-up both resets must be asserted together for at least 1,030
+``clk`` cycles with ``clk`` running, because the NoC side is reset only
+after both have been held for 1,024 cycles behind two synchronizer stages.
+Each reset
 must be held asserted for at least four cycles of its clock
 (``clk`` for ``rst_n``, ``ring_clk`` for ``ring_rst_n``), because the
 constraints give the reset's paths into the core flops four core periods.

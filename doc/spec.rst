@@ -717,8 +717,9 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own
-domain. In test mode the synchronizer is bypassed so that the reset is
-controllable.
+domain. The NoC side takes the core reset only through a further two-flop
+synchronizer in ``clk``. In test mode the synchronizers are bypassed so that
+the resets are controllable.
 
 =====================  ====================================================
 Event                  Effect
@@ -726,24 +727,34 @@ Event                  Effect
 core reset alone       Every ``s_axi`` VALID and READY output is low from
                        the assertion on. The pipelines, the lanes, the
                        trackers and the header cache are cleared. The
-                       configuration is kept. The NoC port guard finishes
-                       any open W burst with WSTRB at zero, holds each NoC
-                       VALID that was asserted until it is accepted, and
-                       absorbs late B and R responses. The core issues no
-                       new NoC request until the guard is idle.
+                       configuration is kept. From the second ``clk`` edge
+                       after the assertion, the NoC port guard holds each
+                       NoC VALID that is asserted until it is accepted and
+                       drops the requests queued behind them. It finishes
+                       any open W burst with WSTRB at zero and absorbs late
+                       B and R responses. The core issues no new NoC
+                       request until the guard is idle.
 ring reset alone       Every descriptor is disabled. Traffic in the core
                        completes, and later accesses pass through.
-both                   Everything, the guard included, is reset.
+both                   Everything is reset. The NoC side and the guard are
+                       reset only after 1,024 ``clk`` cycles with both held.
 =====================  ====================================================
 
-No control output is unknown after a reset: every VALID and READY, both
-LAST outputs and ``ring_out_valid`` come from flops with a reset, and a LAST
-flop loads 0 with an empty beat. Data outputs may be unknown while their
-VALID is low.
+No control output is unknown after a reset of its side: the codec port's
+and ``ring_out_valid`` from the first edge of their clock after the
+assertion, and the NoC port's once the NoC side has been reset. Every VALID
+and READY, both LAST outputs and ``ring_out_valid`` come from flops with a
+reset, and a LAST flop loads 0 with an empty beat. Data outputs may be
+unknown while their VALID is low.
 
-The NoC channel slices and the guard are reset only when both resets are
-asserted, because the NoC is not reset with the core and AXI does not allow
-a VALID to fall before its READY.
+The NoC channel slices, the W order FIFO and the guard are reset only once
+both resets, each synchronized into ``clk``, have been held together for
+1,024 ``clk`` cycles. The NoC is not reset with the core, AXI does not allow
+a VALID to fall before its READY, and the responses that the NoC still owes
+must be taken. The count is a register with no reset that is cleared
+whenever the two resets are not both asserted, so a four-state simulation
+must begin with ``rst_n`` asserted alone for at least three ``ring_clk``
+cycles. In test mode the raw AND of the two resets resets the NoC side.
 
 Clocking
 ========
@@ -1843,11 +1854,12 @@ the core, and a ring reset leaves them alone.
 
 Above one lane the lanes' ``dec_data_valid`` is gated by the port guard's
 absorbing register alone, and not by its ``absorbing`` term, which also
-holds the core reset. In the first cycle of a core reset a beat on
+holds the synchronized core reset. In the cycles before the guard's
+register is set a beat on
 ``m_axi_r`` can then reach a lane that is being cleared with the rest of
 the core, and ``m_axi_rready`` still takes it as before. The header cache's
 payload count and the other receivers keep the full term. This keeps the
-core reset synchronizer's output off the paths into every lane's decoder,
+NoC side's core reset synchronizer off the paths into every lane's decoder,
 which missed by up to 19.9 ps in the top's sign-off run TS3. Release 1.0
 keeps the full term, and ``make equivalence-release`` proves its routed
 netlist equal to the changed RTL at ``LANES`` = 1.
