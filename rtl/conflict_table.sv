@@ -203,10 +203,11 @@ module conflict_table #(
 
     assign write_room = write_count_q != COUNT_WIDTH'(WRITE_ENTRIES);
 
-    // The reads' share. While a write waits with room under its cap, a read
-    // takes no entry beyond the ENTRIES - WRITE_ENTRIES that the cap leaves
-    // the reads, so that reads queueing for their lanes cannot hold the
-    // writes below their cap. With no write waiting the reads may take more.
+    // The reads' share. A read takes no entry beyond the ENTRIES -
+    // WRITE_ENTRIES that the cap leaves the reads, even with no write
+    // waiting, because a write block reaches the insert port only once its W
+    // beats are in, and reads that took more in between kept the writes
+    // below their cap. At the cap the reads cannot pass their share anyway.
     localparam int READ_SHARE = ENTRIES - WRITE_ENTRIES;
     localparam int READ_COUNT_WIDTH = $clog2(ENTRIES + 1);
 
@@ -228,7 +229,7 @@ module conflict_table #(
       end
     end
 
-    assign read_room = !(wr_valid & write_room & read_count_q >= READ_COUNT_WIDTH'(READ_SHARE));
+    assign read_room = read_count_q < READ_COUNT_WIDTH'(READ_SHARE);
 
     always_ff @(posedge clk) begin
       if (!rst && (rd_take || read_retires != '0)) begin

@@ -95,9 +95,6 @@ var
   phase: Phase;
   rewritten: boolean;
 
-  -- ghost: the reads' entries allowed while the current write waits
-  wait_limit: 0..2;
-
 -- read 0 is of P, read 1 of S
 function ReadBlock(r: 0..1): Block;
 begin
@@ -271,7 +268,6 @@ begin
   rewritten := false;
   counted_q := false;
   filling_q := false;
-  undefine wait_limit;
 end;
 
 -- One rule firing is one clock cycle. The write action presents a block at
@@ -300,7 +296,6 @@ ruleset write_action: WriteAction; read_action: ReadAction; noc_action: NocActio
   var old_ahead_valid: boolean;
   var old_ahead_fill: FillIndex;
   var old_phase: Phase;
-  var was_waiting: boolean;
   var was_counted: boolean;
   var was_filling: boolean;
   var b: Block;
@@ -332,7 +327,6 @@ ruleset write_action: WriteAction; read_action: ReadAction; noc_action: NocActio
     old_phase := phase;
     old_ahead_valid := ahead_valid;
     if ahead_valid then old_ahead_fill := ahead_fill; else undefine old_ahead_fill; endif;
-    was_waiting := WriteWaits();
     was_counted := HeaderCounted();
     was_filling := GroupFilling();
     free_fills := 0;
@@ -585,13 +579,13 @@ ruleset write_action: WriteAction; read_action: ReadAction; noc_action: NocActio
 
     -- Read enters the table and reads tag and data. It waits while a write
     -- of its block stands at the insert port, never takes the last free
-    -- entry, and keeps to its share while a write waits with room.
+    -- entry, and never takes an entry beyond its share.
     if read_action >= 1 then
       r := read_action - 1;
       b := ReadBlock(r);
       if old_rs[r] = R_IDLE & old_phase = P_ON & !InTable(old_ws[b]) & !ReadInTable(b)
          & (!TABLE_SAME_CYCLE | write_entered != b + 1 & old_ws[b] != W_INSERT)
-         & old_used < ENTRIES - 1 & (!READS_KEEP_SHARE | !was_waiting | old_read_count < SHARE) then
+         & old_used < ENTRIES - 1 & (!READS_KEEP_SHARE | old_read_count < SHARE) then
         rs[r] := R_LOOKUP;
         ls[r] := L_0;
         read_entered := true;
@@ -626,12 +620,6 @@ ruleset write_action: WriteAction; read_action: ReadAction; noc_action: NocActio
 
     ahead_valid := new_ahead_valid;
     if new_ahead_valid then ahead_fill := new_ahead_fill; else undefine ahead_fill; endif;
-
-    if !WriteWaits() then
-      undefine wait_limit;
-    elsif !was_waiting then
-      wait_limit := ReadsInTable() > SHARE ? ReadsInTable() : SHARE;
-    endif;
   end;
 end;
 
@@ -671,14 +659,12 @@ invariant "cap: the write count holds the writes in the table, at most the cap"
 invariant "entries: the read count holds the reads in the table, and the table never overflows"
   read_count = ReadsInTable() & WritesInTable() + ReadsInTable() <= ENTRIES;
 
-invariant "share: while a write waits with room under its cap, the reads take no entry beyond their share"
-  WriteWaits() -> ReadsInTable() <= wait_limit;
+invariant "share: the reads never hold more entries than their share"
+  ReadsInTable() <= SHARE;
 
-invariant "progress: a write below its cap meets a full table only if the reads were above their share when it began to wait"
+invariant "progress: a write below its cap never meets a full table"
   forall b: Block do
-    ws[b] = W_INSERT & write_count < WRITE_CAP & !ReadInTable(b)
-    & WritesInTable() + ReadsInTable() = ENTRIES
-    -> wait_limit > SHARE
+    ws[b] = W_INSERT & write_count < WRITE_CAP -> WritesInTable() + ReadsInTable() < ENTRIES
   endforall;
 
 invariant "coherence: a cached line equals memory once no header write to its set is in flight"

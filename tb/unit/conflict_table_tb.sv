@@ -1,4 +1,4 @@
-// Conflict table unit test: inserts into entries whose tag compare is stale
+// Conflict table unit test: inserts into entries whose tag compare is stale, and the reads' share
 `timescale 1ps/1ps
 
 module conflict_table_tb;
@@ -55,6 +55,54 @@ module conflict_table_tb;
     .check_valid        (1'b0),
     .check_group        (16'd0),
     .check_blocked      (check_blocked)
+  );
+
+  // A table whose writes are capped, so that the reads keep a share
+  localparam int CAPPED_WRITES = 16;
+  localparam int SHARE = ENTRIES - CAPPED_WRITES;
+
+  logic         capped_wr_valid = 1'b0;
+  logic         capped_wr_ready;
+  logic [15:0]  capped_wr_tag = '0;
+  logic [5:0]   capped_wr_entry;
+  logic         capped_rd_valid = 1'b0;
+  logic         capped_rd_ready;
+  logic [15:0]  capped_rd_tag = '0;
+  logic [5:0]   capped_rd_entry;
+  logic [3:0]   capped_retire_valid = '0;
+  logic [23:0]  capped_retire_entry = '0;
+  logic [39:1]  capped_lookup_header_addr;
+  logic [10:5]  capped_error_sets;
+  logic         capped_check_blocked;
+
+  conflict_table #(
+    .ENTRIES       (ENTRIES),
+    .WRITE_ENTRIES (CAPPED_WRITES)
+  ) capped (
+    .clk                (clk),
+    .rst                (rst),
+    .wr_valid           (capped_wr_valid),
+    .wr_ready           (capped_wr_ready),
+    .wr_block_tag       (capped_wr_tag),
+    .wr_header_addr     (39'd0),
+    .wr_entry           (capped_wr_entry),
+    .rd_valid           (capped_rd_valid),
+    .rd_ready           (capped_rd_ready),
+    .rd_space           (1'b1),
+    .rd_block_tag       (capped_rd_tag),
+    .rd_entry           (capped_rd_entry),
+    .retire_valid       (capped_retire_valid),
+    .retire_entry       (capped_retire_entry),
+    .retire_write       (4'b0011),
+    .count_valid        (1'b0),
+    .count_entry        (6'd0),
+    .lookup_entry       (6'd0),
+    .lookup_header_addr (capped_lookup_header_addr),
+    .error_entry        (6'd0),
+    .error_sets         (capped_error_sets),
+    .check_valid        (1'b0),
+    .check_group        (16'd0),
+    .check_blocked      (capped_check_blocked)
   );
 
   int failures = 0;
@@ -162,6 +210,73 @@ module conflict_table_tb;
     cycle();
   endtask
 
+  // Present a read or a write to the capped table for up to eight cycles,
+  // and give the entry it took, or -1
+  task automatic capped_insert(bit write, logic [15:0] tag, output int entry);
+    entry = -1;
+    if (write) begin
+      capped_wr_valid = 1'b1;
+      capped_wr_tag = tag;
+    end else begin
+      capped_rd_valid = 1'b1;
+      capped_rd_tag = tag;
+    end
+    for (int wait_cycles = 0; wait_cycles < 8 && entry < 0; wait_cycles++) begin
+      cycle();
+      if ((write ? capped_wr_ready : capped_rd_ready) === 1'b1)
+        entry = write ? int'(capped_wr_entry) : int'(capped_rd_entry);
+    end
+    if (entry >= 0)
+      cycle();
+    capped_wr_valid = 1'b0;
+    capped_rd_valid = 1'b0;
+    cycle();
+  endtask
+
+  task automatic capped_retire(bit write, int entry);
+    capped_retire_valid = write ? 4'b0001 : 4'b0100;
+    capped_retire_entry = '0;
+    capped_retire_entry[(write ? 0 : 12) +: 6] = 6'(entry);
+    cycle();
+    capped_retire_valid = '0;
+  endtask
+
+  // Reads fill their share with no write in sight, and the next read waits
+  // until one of them retires. A write still enters at once.
+  task automatic reads_keep_share();
+    int entries[$];
+    int entry;
+
+    for (int i = 0; i < SHARE; i++) begin
+      capped_insert(1'b0, 16'(16'h0100 + i), entry);
+      if (entry < 0)
+        fail($sformatf("read %0d of the share not entered", i));
+      else
+        entries.push_back(entry);
+    end
+    capped_insert(1'b0, 16'h0180, entry);
+    if (entry >= 0) begin
+      fail($sformatf("read took entry %0d beyond the reads' share of %0d with no write waiting", entry, SHARE));
+      entries.push_back(entry);
+    end
+    capped_insert(1'b1, 16'h0200, entry);
+    if (entry < 0)
+      fail("write not entered beside the reads' share");
+    else
+      capped_retire(1'b1, entry);
+    capped_retire(1'b0, entries.pop_front());
+    if (entries.size() < SHARE) begin
+      capped_insert(1'b0, 16'h0180, entry);
+      if (entry < 0)
+        fail("read not entered after a read of the share retired");
+      else
+        entries.push_back(entry);
+    end
+    while (entries.size() > 0)
+      capped_retire(1'b0, entries.pop_front());
+    cycle();
+  endtask
+
   initial begin
     repeat (4) cycle();
     rst = 1'b0;
@@ -175,6 +290,8 @@ module conflict_table_tb;
 
     same_block(1'b0, 16'h0004);
     same_block(1'b1, 16'h0005);
+
+    reads_keep_share();
 
     if (failures == 0)
       $display("PASS conflict_table_tb");
