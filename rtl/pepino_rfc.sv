@@ -624,10 +624,13 @@ module pepino_rfc #(
   );
 
   // Lanes. Only one of the two loops runs, so that the flat lanes keep
-  // their released names.
+  // their released names. Above one lane the flat lanes hold decoder writes
+  // as the hardened block does, since the sequencer reads the lanes' staging
+  // in turn.
   for (genvar i = 0; i < (HARDENED_LANES ? 0 : LANES); i++) begin : gen_lane
     lane #(
-      .PAYLOAD_BEATS (PAYLOAD_BEATS)
+      .PAYLOAD_BEATS (PAYLOAD_BEATS),
+      .HOLD_WRITES   (LANES > 1 ? 2 : 0)
     ) u_lane (
       .clk              (clk),
       .rst              (core_rst),
