@@ -21,7 +21,7 @@ include tools/equivalence.mk
 include tools/scan_shift.mk
 include tools/xcheck.mk
 
-.PHONY: check-model model unit unit-table bench early equivalence scan-shift xcheck xcheck-table signoff ci
+.PHONY: check-model model unit unit-table bench flat-lanes early equivalence scan-shift xcheck xcheck-table signoff ci
 
 # Reference model and its vectors
 check-model:
@@ -50,6 +50,11 @@ endif
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
+
+# The top-level bench's workload at LANES = 4 with flat lanes. The sign-off
+# bench takes the design as it stands, at one lane, so this build runs apart.
+flat-lanes:
+	$(MAKE) -f tb/unit/Makefile.flat run BUILD=$(abspath $(BUILD))/unit/flat
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/place.odb
@@ -105,6 +110,7 @@ ci: check-library check-model library
 
 ci-benches:
 	$(MAKE) DESIGN=pepino_rfc bench
+	$(MAKE) flat-lanes
 	$(MAKE) DESIGN=pepino_rfc_x4 bench
 	$(MAKE) DESIGN=pepino_lane bench
 

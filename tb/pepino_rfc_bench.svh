@@ -1247,6 +1247,172 @@
       return;
     end
     stream(budget, 4, read_blocks, "");
+    if (lanes > 1)
+      rates_at_each_depth();
+  endtask
+
+  // Above one lane, the rates of writes beside reads of another buffer at
+  // 256 bits with 8-bit and with 10-bit samples, unless +rate_budget,
+  // +rate_depth or +rate_blocks (1 or 4) picks other cases
+  task automatic rates_at_each_depth();
+    int budget;
+    int depth;
+    int blocks;
+    int depths[$];
+
+    if (!$value$plusargs("rate_budget=%d", budget))
+      budget = 256;
+    if (!$value$plusargs("rate_blocks=%d", blocks))
+      blocks = 4;
+    if ($value$plusargs("rate_depth=%d", depth))
+      depths = '{depth};
+    else
+      depths = '{8, 10};
+    if (budget != 256 && budget != 320 && budget != 384 || blocks != 1 && blocks != 4
+        || depths[0] != 8 && depths[0] != 10) begin
+      fail($sformatf("+rate_budget=%0d, +rate_depth=%0d or +rate_blocks=%0d out of range", budget, depths[0],
+                     blocks));
+      return;
+    end
+    foreach (depths[i])
+      rates(1 + 2 * i, budget, depths[i] == 10, blocks);
+  endtask
+
+  // Compressed writes into buffer n on IDs 0 to 15 and reads on IDs 0 to 7
+  // of buffer n + 1, whose blocks are in memory before the traffic starts,
+  // in bursts of one size, at most four of each direction waiting. The read
+  // buffer starts 4 MB into its place, so that its blocks and the written
+  // ones differ in address bits 22:7 and never wait on each other in the
+  // conflict table. A lane below the target in either direction fails the
+  // run even where CHECK_TARGETS is off, because no sign-off goal reads
+  // these figures.
+  task automatic rates(int n, int budget, bit depth10, int blocks);
+    localparam int WARM_UP = 1500;
+    localparam int WINDOW = 4000;
+    localparam bit [39:0] READ_OFFSET = 40'h40_0000;
+    bit [2:0] config_code;
+    string prefix;
+    int cases[$];
+    int list[$];
+    int read_buffer_blocks;
+    int index;
+    bit [39:0] addr;
+    bit [39:0] read_base;
+    codec_write writes[$];
+    codec_read reads[$];
+    bit stop;
+    longint lane_w_start[4];
+    longint lane_r_start[4];
+    longint lane_w_end[4];
+    longint lane_r_end[4];
+    real encode_rate;
+    real decode_rate;
+    real lane_encode_rate;
+    real lane_decode_rate;
+    real block_encode_rate;
+    real block_decode_rate;
+
+    config_code = {depth10, budget == 256 ? 2'd0 : budget == 320 ? 2'd1 : 2'd2};
+    prefix = $sformatf("rate_%0d_bits_%0d_bit_", budget, depth10 ? 10 : 8);
+    if (blocks == 1)
+      prefix = {prefix, "single_block_"};
+    $display("%0d-block writes beside reads of another buffer at %0d bits with %0d-bit samples", blocks, budget,
+             depth10 ? 10 : 8);
+    read_base = buffer_base(n + 1) + READ_OFFSET;
+    program_descriptor(n, buffer_base(n), buffer_base(n) + BUFFER_SIZE, header_base(n), config_code);
+    program_descriptor(n + 1, read_base, read_base + BUFFER_SIZE, header_base(n + 1), config_code);
+    wait_configured();
+    cases_of(config_code, cases);
+
+    // The read buffer as its writes left it, with room to read at full rate
+    // to the end of the window
+    read_buffer_blocks = 4 * (lanes * (WARM_UP + WINDOW) / 64 + 16);
+    for (int k = 0; k < read_buffer_blocks; k++) begin
+      index = cases[k % cases.size()];
+      addr = block_address(n + 1, k);
+      noc.poke_half(header_address(n + 1, addr), block_header[index]);
+      noc.poke_line(addr, block_payload[index][255:0]);
+      noc.poke_line(addr + 32, 256'(block_payload[index][383:256]));
+      expect_block[addr] = block_decoded[index];
+    end
+
+    stop = 1'b0;
+    fork
+      begin
+        for (int k = 0; !stop; k++) begin
+          list.delete();
+          for (int j = 0; j < blocks; j++)
+            list.push_back(cases[(blocks * k + j) % cases.size()]);
+          while (codec.aw_queue.size() > 3 && !stop)
+            @(posedge clk);
+          if (!stop) begin
+            writes.push_back(compressed_write(6'(k % 16), block_address(n, blocks * k), list,
+                                              $sformatf("rate burst %0d", k)));
+            codec.send_write(writes[$]);
+          end
+        end
+      end
+
+      begin
+        for (int k = 0; !stop; k++) begin
+          while (codec.ar_queue.size() > 3 && !stop)
+            @(posedge clk);
+          if (!stop && blocks * (k + 1) > read_buffer_blocks) begin
+            fail("the read buffer ran out before the end of the window");
+            break;
+          end
+          if (!stop) begin
+            reads.push_back(compressed_read(6'(k % 8), block_address(n + 1, blocks * k), blocks,
+                                            $sformatf("rate burst %0d", k)));
+            codec.send_read(reads[$]);
+          end
+        end
+      end
+
+      begin
+        repeat (WARM_UP) @(posedge clk);
+        lane_w_start = lane_encoded;
+        lane_r_start = lane_decoded_beats;
+        repeat (WINDOW) @(posedge clk);
+        lane_w_end = lane_encoded;
+        lane_r_end = lane_decoded_beats;
+        stop = 1'b1;
+      end
+    join
+
+    foreach (writes[i])
+      wait_write(writes[i]);
+    foreach (reads[i])
+      wait_read(reads[i]);
+    note_progress();
+
+    block_encode_rate = 0.0;
+    block_decode_rate = 0.0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      encode_rate = 64.0 * real'(lane_w_end[lane] - lane_w_start[lane]) / WINDOW;
+      decode_rate = 16.0 * real'(lane_r_end[lane] - lane_r_start[lane]) / WINDOW;
+      $display("lane %0d: %0.3f and %0.3f samples a cycle", lane, encode_rate, decode_rate);
+      if (lane == 0 || encode_rate < lane_encode_rate)
+        lane_encode_rate = encode_rate;
+      if (lane == 0 || decode_rate < lane_decode_rate)
+        lane_decode_rate = decode_rate;
+      block_encode_rate += encode_rate;
+      block_decode_rate += decode_rate;
+    end
+    $display("FIGURE %sencode_samples_per_lane_cycle %0.3f", prefix, lane_encode_rate);
+    $display("FIGURE %sdecode_samples_per_lane_cycle %0.3f", prefix, lane_decode_rate);
+    $display("FIGURE %sencode_samples_per_cycle %0.3f", prefix, block_encode_rate);
+    $display("FIGURE %sdecode_samples_per_cycle %0.3f", prefix, block_decode_rate);
+    if (noc.read_latency <= 43 && noc.write_latency <= 43
+        && (lane_encode_rate < MIN_SAMPLES_PER_CYCLE || lane_decode_rate < MIN_SAMPLES_PER_CYCLE))
+      fail($sformatf("%0d-block bursts at %0d bits with %0d-bit samples: encoded %0.3f and decoded %0.3f samples a lane cycle, want at least %0.1f each",
+                     blocks, budget, depth10 ? 10 : 8, lane_encode_rate, lane_decode_rate,
+                     MIN_SAMPLES_PER_CYCLE));
+
+    for (int k = 0; k < 8; k++)
+      expect_written(block_address(n, k), '{cases[k % cases.size()]});
+    for (int k = 0; k < 8; k++)
+      check_block_memory(n, block_address(n, k), cases[k % cases.size()], 1'b0);
   endtask
 
   // Writes stream into buffer 0 in bursts of write_blocks, and reads of
