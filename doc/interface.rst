@@ -423,9 +423,12 @@ fills on ``m_axi_r``                         and fill beat is taken when it
 Writes at their share of the conflict        A compressed block waits for a
 table                                        write entry with its data in
                                              ``s_axi_w``. Reads keep the
-                                             other 16 entries, less one,
-                                             and take more only while no
-                                             write waits for an entry.
+                                             other 16 entries and never
+                                             take more. While the writes
+                                             hold all 48, the reads can
+                                             use 15 of them, since a read
+                                             never takes the last free
+                                             entry.
 ===========================================  ===============================
 
 A core reset alone clears all four lanes with the rest of the core, and the

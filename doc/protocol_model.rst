@@ -120,7 +120,7 @@ Four-lane changes
 
 The four-lane top fetches header groups ahead of their reads, sends a
 header write to the NoC when its read-modify-write starts, and keeps the
-reads to their share of the conflict table while a write waits (the
+reads to their share of the conflict table (the
 specification, *Changes that meet both goals*). Both models follow it, with
 ``LANES`` = 4 at the top of each file.
 
@@ -146,10 +146,10 @@ table has three entries, the cap binds at two writes and the reads' share
 at one entry. The enable and its walk, taken as one cycle, stand between
 the writes and the reads.
 
-The reads' share sets the writes' rate but not their progress: the
-invariant that a write below its cap finds the table full only behind
-reads that were there before it waited also holds with the share rule
-off, because a read never takes the last free entry. A fill would stay safe
+The model checks that the reads never hold more than their share and that
+a write below its cap never finds the table full. With
+``READS_KEEP_SHARE`` false, two reads fill a table with no write in it and
+the share invariant fails after two cycles. A fill would stay safe
 if it counted a header write only once the line is written, but with no
 cycle to spare, since a fill issued one cycle sooner installs the old
 header, so the RTL counts it from the start of the read-modify-write. The

@@ -1344,8 +1344,9 @@ reads three, which a hit holds for 52 cycles, so the block would decode
 3 x 64 / 52 = 3.7 samples a cycle in all. The writes are therefore capped.
 At three and four lanes they hold at most 48 of the 64 entries
 (``WRITE_ENTRIES`` of ``conflict_table``; 46 up to the throughput changes
-below), and the reads keep 16, of which they can use 15, since a read never
-takes the last free entry. At one and
+below), and the reads keep 16 and never take more, of which they can use 15
+while the writes hold all 48, since a read never takes the last free entry.
+At one and
 two lanes the cap equals the table, which then has 24 entries a lane, and
 the generate branch builds no counter.
 
@@ -1538,8 +1539,9 @@ Changes that meet both goals
 Four changes together bring both directions to the goal in the bench. They
 are in the RTL from commit 727f5dc, and each is switched off at one lane.
 
-- The lane holds up to two decoder writes (``HOLD_WRITES`` of ``lane``,
-  which ``pepino_lane`` sets to 2). A staging read wins the port, and a
+- The lane holds up to two decoder writes (``HOLD_WRITES`` of ``lane``, 2
+  in ``pepino_lane`` and in the flat lanes of ``pepino_rfc`` above one
+  lane). A staging read wins the port, and a
   decoder write that meets it waits in a hold register and goes into the
   macro in the next cycle without a read. One hold place gave only 3.744
   decode at a cap of 48.
@@ -1553,7 +1555,7 @@ are in the RTL from commit 727f5dc, and each is switched off at one lane.
 - The header write goes to the NoC when its read-modify-write starts, and
   the writes' cap is 48 of the 64 entries.
 - Where the cap binds, a read takes no entry beyond the 16 that the cap
-  leaves the reads while a write waits with room under its cap.
+  leaves the reads, whether or not a write waits.
 
 =================  ==============  ==============  ==============  ==============
 Run                Encode, a lane  Decode, a lane  Encode, block   Decode, block

@@ -154,7 +154,7 @@ The first full pass (runs L4, T10, LS3 and TS3) asked for two RTL changes,
 and both are made: the four throughput changes (two hold registers for
 decoder writes in the lane, header groups fetched ahead of their reads, the
 header write sent when its read-modify-write starts, and a write cap of 48
-with the reads kept to their share while a write waits), and the lanes'
+with the reads kept to their share of 16), and the lanes'
 `dec_data_valid` gated by the port guard's absorbing register alone, which
 took the core reset synchronizer off the top's worst paths. Each is off at
 one lane, and `make equivalence-release` proves release 1.0's routed
