@@ -104,6 +104,7 @@ module noc_memory
   int b_gap = 0;
   bit aw_hold;
   bit w_hold;
+  bit ar_hold;
   int error_count;
 
   // Contents, one 32-byte line per entry, zero where never written
@@ -431,7 +432,7 @@ module noc_memory
 
     awready <= !aw_hold && chance(aw_ready_pct);
     wready <= !w_hold && aw_open.size() > 0 && chance(w_ready_pct);
-    arready <= reads.size() < max_reads && chance(ar_ready_pct);
+    arready <= !ar_hold && reads.size() < max_reads && chance(ar_ready_pct);
 
     if (flush) begin
       aw_open.delete();

@@ -27,6 +27,14 @@
   longint cycle = 0;
   longint ring_cycle = 0;
 
+  // The NoC side is reset only once both resets have been held together for
+  // NOC_RESET_CYCLES. Its VALIDs may be low only after that and a short
+  // synchronizer delay.
+  localparam int NOC_RESET_CYCLES = 1024;
+  localparam int NOC_RESET_DONE = NOC_RESET_CYCLES + 8;
+  longint both_low_cycles = 0;
+  bit noc_side_live = 1'b0;
+
   // Codec port
   logic [5:0]   s_axi_awid;
   logic [39:0]  s_axi_awaddr;
@@ -201,7 +209,7 @@
   );
 
   // AXI handshake rules on both ports. The codec side may drop VALID in a
-  // core reset; the NoC side only when both resets are asserted.
+  // core reset; the NoC side only once it is reset with both resets.
   axi_hold_checker #(.NAME("s_axi_b"), .WIDTH(8)) check_s_b (
     .clk(clk), .enable(rst_n), .valid(s_axi_bvalid), .ready(s_axi_bready),
     .payload({s_axi_bid, s_axi_bresp}));
@@ -209,14 +217,14 @@
     .clk(clk), .enable(rst_n), .valid(s_axi_rvalid), .ready(s_axi_rready),
     .payload({s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast}));
   axi_hold_checker #(.NAME("m_axi_aw"), .WIDTH(72)) check_m_aw (
-    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_awvalid), .ready(m_axi_awready),
+    .clk(clk), .enable(noc_side_live), .valid(m_axi_awvalid), .ready(m_axi_awready),
     .payload({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache,
               m_axi_awprot, m_axi_awqos}));
   axi_hold_checker #(.NAME("m_axi_w"), .WIDTH(289)) check_m_w (
-    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_wvalid), .ready(m_axi_wready),
+    .clk(clk), .enable(noc_side_live), .valid(m_axi_wvalid), .ready(m_axi_wready),
     .payload({m_axi_wdata, m_axi_wstrb, m_axi_wlast}));
   axi_hold_checker #(.NAME("m_axi_ar"), .WIDTH(72)) check_m_ar (
-    .clk(clk), .enable(rst_n || ring_rst_n), .valid(m_axi_arvalid), .ready(m_axi_arready),
+    .clk(clk), .enable(noc_side_live), .valid(m_axi_arvalid), .ready(m_axi_arready),
     .payload({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache,
               m_axi_arprot, m_axi_arqos}));
 
@@ -364,7 +372,7 @@
 
   function automatic void check_noc_port_quiet();
     if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid)
-      fail("m_axi VALID high with both resets asserted");
+      fail($sformatf("m_axi VALID high with both resets held for %0d cycles", both_low_cycles));
   endfunction
 
   always @(negedge rst_n) begin
@@ -377,9 +385,12 @@
   always @(posedge clk or negedge clk) begin
     if (!rst_n && cycle > 2)
       check_codec_port_quiet("while rst_n is low");
-    if (!rst_n && !ring_rst_n && cycle > 2)
+    if (both_low_cycles >= NOC_RESET_DONE)
       check_noc_port_quiet();
   end
+
+  always @(posedge clk)
+    both_low_cycles <= !rst_n && !ring_rst_n ? both_low_cycles + 1 : 0;
 
   // NoC-side rules: IDs, attributes and bypass pass-through
 
@@ -403,11 +414,6 @@
   longint codec_r_cycles [$];
   longint payload_writes;
   longint fill_beats;
-  int guard_aw_limit = -1;
-  bit guard_beat_held;
-  bit guard_window;
-  bit guard_ar_held;
-  int noc_w_bursts;
 
   function automatic void check_compressed_attributes(string channel, bit [7:0] id, bit [2:0] size,
                                                       bit [1:0] burst, bit lock, bit [3:0] cache, bit [2:0] prot,
@@ -520,14 +526,6 @@
       endcase
     end
 
-    // While the core is held in reset, only an AR already offered at the
-    // assertion may be accepted
-    if (guard_window && m_axi_arvalid && m_axi_arready) begin
-      if (guard_ar_held)
-        guard_ar_held = 1'b0;
-      else
-        fail($sformatf("NoC AR id %h addr %h issued while the core was in reset", m_axi_arid, m_axi_araddr));
-    end
 
     if (m_axi_bvalid && m_axi_bready && m_axi_bid[7:6] == 2'b11)
       header_write_group.delete(m_axi_bid);
@@ -538,20 +536,149 @@
       fill_beats++;
     if (s_axi_rvalid && s_axi_rready)
       codec_r_cycles.push_back(cycle);
+  end
 
-    // After a core reset alone, bursts that were open finish with WSTRB 0,
-    // apart from a beat that was already offered at the assertion
-    if (m_axi_wvalid && m_axi_wready) begin
-      if (noc_w_bursts < guard_aw_limit) begin
-        if (guard_beat_held)
-          guard_beat_held = 1'b0;
-        else if (m_axi_wstrb != '0)
-          fail($sformatf("W beat of burst %0d open at the core reset has WSTRB %h", noc_w_bursts, m_axi_wstrb));
-      end
-      if (m_axi_wlast)
-        noc_w_bursts++;
+  // NoC port through a core reset. The NoC side takes the reset in the
+  // cycle that begins at the second clk edge after rst_n falls. The AW, AR
+  // and W beat offered in that cycle complete, every later W beat carries
+  // WSTRB 0, and no other AW or AR leaves until every B and R due has been
+  // taken and every open burst finished. The monitor counts these from the
+  // port's own handshakes, and the NoC side's reset with both resets clears
+  // them.
+  bit port_checks_on;
+  int port_writes;
+  int port_reads;
+  int port_bursts;
+  bit [7:0] port_burst_ids[$];
+  int reset_edges = -1;
+  bit port_draining;
+  bit held_aw;
+  bit held_ar;
+  bit held_w;
+  int core_resets_taken;
+
+  // A header beat offered in the take cycle with a payload AW behind it,
+  // and the beats seen after such a header beat
+  bit header_beat_held;
+  bit header_beat_done;
+  int header_cases;
+
+  function automatic bit port_idle();
+    return port_writes == 0 && port_reads == 0 && port_bursts == 0 && !held_aw && !held_ar && !held_w;
+  endfunction
+
+  always @(negedge rst_n) begin
+    if (port_checks_on) begin
+      reset_edges = 0;
+      port_draining = 1'b1;
     end
   end
+
+  always @(posedge clk) begin
+    bit take;
+
+    noc_side_live <= port_checks_on && both_low_cycles + 1 < NOC_RESET_CYCLES;
+    take = 1'b0;
+    if (reset_edges >= 0 && !rst_n) begin
+      reset_edges++;
+      if (reset_edges == 3) begin
+        take = 1'b1;
+        reset_edges = -1;
+        core_resets_taken++;
+      end
+    end
+
+    // Requests and beats of the take cycle complete at this edge or later
+    if (take) begin
+      held_aw = m_axi_awvalid && !m_axi_awready;
+      held_ar = m_axi_arvalid && !m_axi_arready;
+      held_w = m_axi_wvalid && !m_axi_wready;
+      if (m_axi_wvalid && m_axi_wlast && port_burst_ids.size() > 0 && port_burst_ids[0][7:6] == 2'b11
+          && m_axi_awvalid && m_axi_awid[7:6] == 2'b10) begin
+        header_beat_held = 1'b1;
+        header_beat_done = 1'b0;
+      end
+    end else if (port_draining && reset_edges < 0) begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (held_aw)
+          held_aw = 1'b0;
+        else
+          fail($sformatf("NoC AW id %h addr %h len %0d left after the core reset while the port still drains (%0d writes, %0d reads, %0d bursts open)",
+                         m_axi_awid, m_axi_awaddr, m_axi_awlen, port_writes, port_reads, port_bursts));
+      end
+      if (m_axi_arvalid && m_axi_arready) begin
+        if (held_ar)
+          held_ar = 1'b0;
+        else
+          fail($sformatf("NoC AR id %h addr %h len %0d left after the core reset while the port still drains (%0d writes, %0d reads, %0d bursts open)",
+                         m_axi_arid, m_axi_araddr, m_axi_arlen, port_writes, port_reads, port_bursts));
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (held_w) begin
+          held_w = 1'b0;
+        end else begin
+          if (m_axi_wstrb != '0)
+            fail($sformatf("NoC W beat after the core reset's take cycle has WSTRB %h (burst id %h)", m_axi_wstrb,
+                           port_burst_ids.size() > 0 ? port_burst_ids[0] : 8'hxx));
+          if (header_beat_done) begin
+            header_cases++;
+            header_beat_done = 1'b0;
+          end
+        end
+      end
+    end
+    if (header_beat_held && m_axi_wvalid && m_axi_wready && m_axi_wlast) begin
+      header_beat_held = 1'b0;
+      header_beat_done = 1'b1;
+    end
+
+    // Own counts of what the port owes
+    if (m_axi_awvalid && m_axi_awready) begin
+      port_writes++;
+      port_bursts++;
+      port_burst_ids.push_back(m_axi_awid);
+    end
+    if (m_axi_wvalid && m_axi_wready && m_axi_wlast) begin
+      port_bursts--;
+      if (port_burst_ids.size() > 0)
+        void'(port_burst_ids.pop_front());
+    end
+    if (m_axi_bvalid && m_axi_bready)
+      port_writes--;
+    if (m_axi_arvalid && m_axi_arready)
+      port_reads++;
+    if (m_axi_rvalid && m_axi_rready && m_axi_rlast)
+      port_reads--;
+    if (port_checks_on && (port_writes < 0 || port_reads < 0))
+      fail($sformatf("NoC response with nothing outstanding: %0d writes, %0d reads", port_writes, port_reads));
+
+    if (port_draining && reset_edges < 0 && port_idle())
+      port_draining = 1'b0;
+
+    // The NoC side is reset with both resets held long enough
+    if (!port_checks_on || both_low_cycles + 1 >= NOC_RESET_CYCLES) begin
+      port_writes = 0;
+      port_reads = 0;
+      port_bursts = 0;
+      port_burst_ids.delete();
+      held_aw = 1'b0;
+      held_ar = 1'b0;
+      held_w = 1'b0;
+      header_beat_held = 1'b0;
+      header_beat_done = 1'b0;
+      port_draining = 1'b0;
+      reset_edges = -1;
+    end
+  end
+
+  // Wait until the port has drained after a core reset
+  task automatic wait_port_drained(int limit, string when);
+    for (int i = 0; i < limit && port_draining; i++)
+      @(posedge clk);
+    if (port_draining)
+      fail($sformatf("NoC port not drained %s: %0d writes, %0d reads, %0d bursts open, held AW %0d AR %0d W %0d",
+                     when, port_writes, port_reads, port_bursts, held_aw, held_ar, held_w));
+  endtask
 
 
   // Lane turns
@@ -696,7 +823,7 @@
     take_accepted();
 
     // Payload writes in block order, past blocks whose strobes were not all set
-    if (m_axi_awvalid && m_axi_awready && m_axi_awid[7:6] == 2'b10 && rst_n && !guard_window) begin
+    if (m_axi_awvalid && m_axi_awready && m_axi_awid[7:6] == 2'b10 && rst_n && !port_draining) begin
       while (lane_writes.size() > 0 && lane_writes[0].dropped)
         void'(lane_writes.pop_front());
       if (lane_writes.size() == 0) begin
@@ -711,7 +838,7 @@
     end
 
     // Payload reads on the lane of their block's turn
-    if (m_axi_arvalid && m_axi_arready && m_axi_arid[7:6] == 2'b10 && rst_n && !guard_window) begin
+    if (m_axi_arvalid && m_axi_arready && m_axi_arid[7:6] == 2'b10 && rst_n && !port_draining) begin
       lane = int'(m_axi_arid[1:0]);
       found = -1;
       if (lane < lanes)
@@ -1228,6 +1355,7 @@
     ring_rst_n = 1'b1;
     repeat (10) @(posedge clk);
     repeat (2) @(posedge ring_clk);
+    port_checks_on = 1'b1;
   endtask
 
   // Run 1: sustained workload
@@ -2103,12 +2231,8 @@
 
     // Assert between edges
     #(period_ns * 0.3 * 1ns);
-    guard_aw_limit = noc.aw_log.size() + (m_axi_awvalid ? 1 : 0);
-    guard_beat_held = m_axi_wvalid;
-    guard_ar_held = m_axi_arvalid;
-    guard_window = 1'b1;
-    $display("core reset at cycle %0d: %0d NoC AWs to finish, %0d reads out, AW waiting %0d, W offered %0d",
-             cycle, guard_aw_limit - noc_w_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid);
+    $display("core reset at cycle %0d: %0d NoC bursts open, %0d reads out, AW waiting %0d, W offered %0d",
+             cycle, port_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid);
     rst_n = 1'b0;
     repeat (6) @(posedge clk);
     noc.aw_hold = 1'b0;
@@ -2119,7 +2243,6 @@
     first_write = bypass_write(6'd7, BYPASS_BASE + 40'h2000, 2, "first cycle after the core reset");
     first_read = compressed_read(6'd8, block_address(0, 1), 1, "first cycle after the core reset");
     #(period_ns * 0.6 * 1ns);
-    guard_window = 1'b0;
     rst_n = 1'b1;
     codec.send_write(first_write);
     codec.send_read(first_read);
@@ -2135,8 +2258,7 @@
     end
     if (!noc.idle())
       fail("NoC responses due at the core reset were not all taken");
-    if (noc_w_bursts < guard_aw_limit)
-      fail("write bursts open at the core reset were not finished");
+    wait_port_drained(1, "after the responses due at the core reset");
 
     // Bypass requests dropped inside the core by the reset never reach the NoC
     repeat (2) @(posedge clk);
@@ -2157,7 +2279,6 @@
     write_cases(0, 16, list, 1'b1);
     read_blocks(0, 16, 8);
     read_blocks(0, 0, 8);
-    guard_aw_limit = -1;
 
     // Test mode takes rst_n around the synchronizer, so the codec READYs
     // rise two edges sooner after the release
@@ -2170,13 +2291,15 @@
                      release_edges, raw_edges));
     read_blocks(0, 16, 8);
 
+    core_resets_in_traffic(0, 6, cases);
+    header_beat_at_core_reset(0, 3, cases);
     both_resets_in_traffic(cases);
   endtask
 
-  // Both resets together in mid-traffic. Every VALID is low from the
-  // assertion on, the NoC is reset with the block, and accesses offered in
-  // the first cycle after the release pass through, since the descriptors
-  // are cleared.
+  // Both resets together in mid-traffic, held until the NoC side is reset.
+  // Its VALIDs are low from then on, the NoC is reset with the block, and
+  // accesses offered in the first cycle after the release pass through,
+  // since the descriptors are cleared.
   task automatic both_resets_in_traffic(int cases[$]);
     codec_write first_write;
     codec_read first_read;
@@ -2210,9 +2333,7 @@
     $display("both resets at cycle %0d: %0d NoC reads out, W offered %0d", cycle, noc.reads.size(), m_axi_wvalid);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(1ps);
-    check_noc_port_quiet();
-    noc.flush = 1'b1;
+    wait_noc_side_reset();
     repeat (2) @(posedge clk);
     foreach (codec.bypass_aw[i])
       codec.bypass_aw[i].delete();
@@ -2272,6 +2393,17 @@
     write_cases(0, 48, list, 1'b1);
     read_blocks(0, 48, 8);
     read_blocks(0, 0, 8);
+  endtask
+
+  // With both resets asserted the NoC side drains as after a core reset
+  // until both have been held long enough to reset it. The NoC is then
+  // reset with it, and the responses it still owes are dropped.
+  task automatic wait_noc_side_reset();
+    while (both_low_cycles < NOC_RESET_DONE)
+      @(posedge clk);
+    #(1ps);
+    check_noc_port_quiet();
+    noc.flush = 1'b1;
   endtask
 
   // Core reset pulse with test_mode as given. Returns the clk edges from the
@@ -2342,6 +2474,243 @@
     foreach (desc_enabled[i])
       desc_enabled[i] = 1'b0;
     wait_enables(16'h0000);
+  endtask
+
+  // Core resets at random points of compressed writes and reads of buffer
+  // n, with the NoC's AWREADY and WREADY high 30 to 80% of cycles and its
+  // write latency 3 to 22 cycles. Two draws in three hold AWREADY or
+  // ARREADY low for a few cycles up to the take, so that a request waits at
+  // the port with another queued behind it, and the first READY after the
+  // take comes no sooner than the edge after it. Fresh blocks are written
+  // and read back after each release.
+  task automatic core_resets_in_traffic(int n, int draws, int cases[$]);
+    int list[$];
+    int first;
+    int low_cycles;
+    string point;
+
+    for (int draw = 0; draw < draws; draw++) begin
+      first = 512 + 64 * draw;
+      noc.aw_ready_pct = $urandom_range(30, 80);
+      noc.w_ready_pct = $urandom_range(30, 80);
+      noc.write_latency = $urandom_range(3, 22);
+      noc.read_latency = $urandom_range(3, 40);
+      for (int k = 0; k < 3; k++) begin
+        list.delete();
+        for (int j = 0; j < 4; j++)
+          list.push_back(cases[$urandom_range(cases.size() - 1)]);
+        codec.send_write(compressed_write(6'(k), block_address(n, first + 4 * k), list, "in flight at a core reset"));
+        codec.send_read(compressed_read(6'(4 + k), block_address(n, 4 * (k % 2)), 4, "in flight at a core reset"));
+      end
+
+      case (draw % 3)
+        0: begin
+          point = "random";
+          repeat ($urandom_range(5, 150)) @(posedge clk);
+        end
+        1: begin
+          point = "AW held";
+          for (int i = 0; i < 400 && !m_axi_awvalid; i++)
+            @(posedge clk);
+          noc.aw_hold = 1'b1;
+          repeat ($urandom_range(3, 8)) @(posedge clk);
+        end
+        default: begin
+          point = "AR held";
+          for (int i = 0; i < 400 && !m_axi_arvalid; i++)
+            @(posedge clk);
+          noc.ar_hold = 1'b1;
+          repeat ($urandom_range(3, 8)) @(posedge clk);
+        end
+      endcase
+
+      // Assert between edges, hold the READYs through the second edge
+      #(period_ns * 0.3 * 1ns);
+      $display("core reset %0d (%s) at cycle %0d: AW waiting %0d, AR waiting %0d, W offered %0d, %0d writes and %0d reads out",
+               draw, point, cycle, m_axi_awvalid, m_axi_arvalid, m_axi_wvalid, port_writes, port_reads);
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #(period_ns * 0.3 * 1ns);
+      noc.aw_hold = 1'b0;
+      noc.ar_hold = 1'b0;
+      low_cycles = $urandom_range(2, 20);
+      repeat (low_cycles) @(posedge clk);
+      #(period_ns * 0.3 * 1ns);
+      rst_n = 1'b1;
+
+      // Drained, then fresh blocks written and read back with the same NoC
+      wait_port_drained(3000, $sformatf("after core reset %0d", draw));
+      list.delete();
+      for (int j = 0; j < 4; j++)
+        list.push_back(cases[$urandom_range(cases.size() - 1)]);
+      write_cases(n, first + 32, list, 1'b1);
+      read_blocks(n, first + 32, 4);
+      read_blocks(n, 0, 4);
+    end
+    noc.restore_latency();
+    set_random_handshakes(100);
+  endtask
+
+  // A header write's beat waits at the NoC W port in the take cycle, with a
+  // payload AW behind it on AW, and the beat after the header beat must
+  // carry WSTRB 0. Single-block writes to blocks 16k + 4 put their headers
+  // at bytes 8 and 9 of the header line, so the beat carries WSTRB
+  // 0x00000300. Each draw waits for that pair at the port in a cycle with
+  // both READYs low, and holds them low until the take.
+  task automatic header_beat_at_core_reset(int n, int draws, int cases[$]);
+    bit found;
+    int first;
+    int list[$];
+
+    for (int draw = 0; draw < draws; draw++) begin
+      first = 1024 + 256 * draw;
+      noc.aw_ready_pct = 50;
+      noc.w_ready_pct = 30;
+      noc.write_latency = $urandom_range(3, 22);
+      for (int k = 0; k < 8; k++)
+        codec.send_write(compressed_write(6'(k), block_address(n, first + 16 * k + 4),
+                                          '{cases[$urandom_range(cases.size() - 1)]}, "header at a core reset"));
+      found = 1'b0;
+      for (int i = 0; i < 2000 && !found; i++) begin
+        @(posedge clk);
+        #(1ps);
+        found = m_axi_wvalid && m_axi_wlast && m_axi_wstrb == 32'h300 && m_axi_awvalid && m_axi_awid[7:6] == 2'b10
+                && !m_axi_wready && !m_axi_awready;
+      end
+      if (found) begin
+        noc.aw_hold = 1'b1;
+        noc.w_hold = 1'b1;
+      end
+      #(period_ns * 0.3 * 1ns);
+      $display("core reset at a header beat, draw %0d at cycle %0d: found %0d, payload AW id %h len %0d", draw, cycle,
+               found, m_axi_awid, m_axi_awlen);
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #(period_ns * 0.3 * 1ns);
+      noc.aw_hold = 1'b0;
+      noc.w_hold = 1'b0;
+      repeat (6) @(posedge clk);
+      #(period_ns * 0.3 * 1ns);
+      rst_n = 1'b1;
+
+      wait_port_drained(3000, $sformatf("after the core reset at a header beat, draw %0d", draw));
+      list.delete();
+      for (int j = 0; j < 4; j++)
+        list.push_back(cases[$urandom_range(cases.size() - 1)]);
+      write_cases(n, first + 128, list, 1'b1);
+      read_blocks(n, first + 128, 4);
+    end
+    noc.restore_latency();
+    set_random_handshakes(100);
+    if (header_cases == 0)
+      fail("no core reset was taken with a header beat on NoC W and a payload AW behind it");
+    $display("%0d core resets taken with a header beat on NoC W and a payload AW behind it", header_cases);
+  endtask
+
+  // The core reset and the ring reset overlap, one asserted six cycles
+  // after the other and released eight cycles before it, with compressed
+  // writes and reads of four blocks, a bypass write and a bypass read out
+  // at a NoC of 150 cycles latency. Both are held together for far fewer
+  // than 1,024 cycles, so the NoC side drains as after a core reset alone:
+  // the responses due are taken and no VALID falls. The ring reset clears
+  // the descriptors, and every kind of access works after the releases.
+  task automatic overlapping_resets(int n, bit [2:0] config_code, bit ring_first);
+    int cases[$];
+    int list[$];
+    codec_write write;
+    codec_read read;
+    bit [15:0] value;
+    int limit;
+    string order;
+
+    order = ring_first ? "ring reset first" : "core reset first";
+    setup_buffer(n, config_code);
+    wait_configured();
+    cases_of(config_code, cases);
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(j + 60) % cases.size()]);
+    write_cases(n, 96, list, 1'b1);
+
+    noc.set_latency(150);
+    list.delete();
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(j + 64) % cases.size()]);
+    codec.send_write(compressed_write(6'd1, block_address(n, 100), list, order));
+    codec.send_read(compressed_read(6'd2, block_address(n, 96), 4, order));
+    codec.send_write(bypass_write(6'd3, BYPASS_BASE + 40'h4000, 4, order));
+    codec.send_read(bypass_read(6'd4, BYPASS_BASE + 40'h5000, 4, order));
+    repeat (60) @(posedge clk);
+
+    #(period_ns * 0.3 * 1ns);
+    $display("overlapping resets, %s, at cycle %0d: %0d writes and %0d reads out at the NoC", order, cycle,
+             port_writes, port_reads);
+    if (ring_first)
+      ring_rst_n = 1'b0;
+    else
+      rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    if (ring_first)
+      rst_n = 1'b0;
+    else
+      ring_rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    if (ring_first)
+      rst_n = 1'b1;
+    else
+      ring_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    if (ring_first)
+      ring_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+
+    // Every response due taken, nothing lost inside the core reaches the NoC
+    wait_port_drained(1000, $sformatf("after the overlapping resets, %s", order));
+    limit = 0;
+    while (!noc.idle() && limit < 1000) begin
+      @(posedge clk);
+      limit++;
+    end
+    if (!noc.idle())
+      fail($sformatf("NoC responses due at the overlapping resets, %s, were not all taken", order));
+    noc.restore_latency();
+    repeat (2) @(posedge clk);
+    codec.bypass_aw[3].delete();
+    codec.bypass_ar[4].delete();
+
+    // Registers cleared and served
+    foreach (desc_enabled[i])
+      desc_enabled[i] = 1'b0;
+    ring_read(10'(16 * n), value);
+    if (value != 0)
+      fail($sformatf("descriptor %0d control reads %h after the overlapping resets, %s", n, value, order));
+    ring_write(10'(16 * n + 7), 16'h3C5A);
+    ring_check_writes();
+    ring_read(10'(16 * n + 7), value);
+    if (value != 16'h3C5A)
+      fail($sformatf("register %0d reads %h after the overlapping resets, %s, want 3c5a", 16 * n + 7, value, order));
+
+    // Bypass and compressed accesses
+    write = bypass_write(6'd5, BYPASS_BASE + 40'h6000, 4, $sformatf("after the overlapping resets, %s", order));
+    codec.send_write(write);
+    wait_write(write);
+    check_bypass_memory(write);
+    read = bypass_read(6'd6, BYPASS_BASE + 40'h6000, 4, $sformatf("after the overlapping resets, %s", order));
+    codec.send_read(read);
+    wait_read(read);
+    setup_buffer(n, config_code);
+    wait_configured();
+    list.delete();
+    for (int j = 0; j < 4; j++)
+      list.push_back(cases[(j + 68) % cases.size()]);
+    write_cases(n, 104, list, 1'b1);
+    read_blocks(n, 104, 4);
+    read_blocks(n, 96, 4);
+    wait_all();
   endtask
 
   // Run 7: ring reset alone in mid-traffic
@@ -2446,6 +2815,8 @@
     setup_buffer(0, 3'b110);
     wait_configured();
     read_blocks(0, 0, 12);
+    overlapping_resets(0, 3'b110, 1'b0);
+    overlapping_resets(0, 3'b110, 1'b1);
     ring_reset_in_test_mode();
   endtask
 
@@ -2526,12 +2897,8 @@
 
     // Assert between edges
     #(period_ns * 0.3 * 1ns);
-    guard_aw_limit = noc.aw_log.size() + (m_axi_awvalid ? 1 : 0);
-    guard_beat_held = m_axi_wvalid;
-    guard_ar_held = m_axi_arvalid;
-    guard_window = 1'b1;
-    $display("core reset at cycle %0d: %0d NoC AWs to finish, %0d reads out, AW waiting %0d, W offered %0d;%s",
-             cycle, guard_aw_limit - noc_w_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid, lane_work());
+    $display("core reset at cycle %0d: %0d NoC bursts open, %0d reads out, AW waiting %0d, W offered %0d;%s",
+             cycle, port_bursts, noc.reads.size(), m_axi_awvalid, m_axi_wvalid, lane_work());
     rst_n = 1'b0;
     repeat (6) @(posedge clk);
     noc.aw_hold = 1'b0;
@@ -2549,7 +2916,6 @@
     first_read = compressed_read(6'd8, block_address(0, 4), 4, "first cycle after the core reset");
     next_write = bypass_write(6'd9, BYPASS_BASE + 40'h2000, 2, "behind the first accesses after the core reset");
     #(period_ns * 0.6 * 1ns);
-    guard_window = 1'b0;
     rst_n = 1'b1;
     codec.send_write(first_write);
     codec.send_read(first_read);
@@ -2570,8 +2936,7 @@
     end
     if (!noc.idle())
       fail("NoC responses due at the core reset were not all taken");
-    if (noc_w_bursts < guard_aw_limit)
-      fail("write bursts open at the core reset were not finished");
+    wait_port_drained(1, "after the responses due at the core reset");
     noc.restore_latency();
 
     // Bypass requests dropped inside the core by the reset never reach the NoC
@@ -2593,7 +2958,6 @@
     write_cases(0, 40, list, 1'b1);
     read_blocks(0, 40, 16);
     read_blocks(0, 0, 16);
-    guard_aw_limit = -1;
 
     // Test mode takes rst_n around the synchronizer, so the codec READYs
     // rise two edges sooner after the release
@@ -2605,12 +2969,13 @@
       fail($sformatf("codec READYs rose %0d edges after a core reset release, %0d in test mode; want 2 and 0",
                      release_edges, raw_edges));
     read_blocks(0, 40, 16);
+    core_resets_in_traffic(0, 6, cases);
   endtask
 
-  // Run 12: both resets together with every lane busy. Every VALID is low
-  // from the assertion on, the NoC is reset with the block, and accesses
-  // offered in the first cycle after the release pass through, since the
-  // descriptors are cleared.
+  // Run 12: both resets together with every lane busy, held until the NoC
+  // side is reset. Its VALIDs are low from then on, the NoC is reset with
+  // the block, and accesses offered in the first cycle after the release
+  // pass through, since the descriptors are cleared.
   task automatic both_resets_every_lane_busy();
     int cases[$];
     int list[$];
@@ -2635,11 +3000,9 @@
              lane_work());
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(1ps);
-    check_noc_port_quiet();
-    noc.flush = 1'b1;
     noc.w_hold = 1'b0;
     noc.aw_hold = 1'b0;
+    wait_noc_side_reset();
     repeat (2) @(posedge clk);
     foreach (codec.bypass_aw[i])
       codec.bypass_aw[i].delete();
@@ -2870,6 +3233,8 @@
     setup_buffer(0, 3'b110);
     wait_configured();
     read_blocks(0, 0, 24);
+    overlapping_resets(0, 3'b110, 1'b0);
+    overlapping_resets(0, 3'b110, 1'b1);
     ring_reset_in_test_mode();
   endtask
 
