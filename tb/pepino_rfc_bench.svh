@@ -2487,10 +2487,10 @@
   // Core resets at random points of compressed writes and reads of buffer
   // n, with the NoC's AWREADY and WREADY high 30 to 80% of cycles and its
   // write latency 3 to 22 cycles. Two draws in three hold AWREADY or
-  // ARREADY low for a few cycles up to the take, so that a request waits at
-  // the port with another queued behind it, and the first READY after the
-  // take comes no sooner than the edge after it. Fresh blocks are written
-  // and read back after each release.
+  // ARREADY low from the start of their traffic until the take, so that a
+  // request waits at the port with another queued behind it, and the first
+  // READY after the take comes no sooner than the edge after it. Fresh
+  // blocks are written and read back after each release.
   task automatic core_resets_in_traffic(int n, int draws, int cases[$]);
     int list[$];
     int first;
@@ -2503,6 +2503,8 @@
       noc.w_ready_pct = $urandom_range(30, 80);
       noc.write_latency = $urandom_range(3, 22);
       noc.read_latency = $urandom_range(3, 40);
+      noc.aw_hold = draw % 3 == 1;
+      noc.ar_hold = draw % 3 == 2;
       for (int k = 0; k < 3; k++) begin
         list.delete();
         for (int j = 0; j < 4; j++)
@@ -2520,15 +2522,13 @@
           point = "AW held";
           for (int i = 0; i < 400 && !m_axi_awvalid; i++)
             @(posedge clk);
-          noc.aw_hold = 1'b1;
-          repeat ($urandom_range(3, 8)) @(posedge clk);
+          repeat ($urandom_range(4, 40)) @(posedge clk);
         end
         default: begin
           point = "AR held";
           for (int i = 0; i < 400 && !m_axi_arvalid; i++)
             @(posedge clk);
-          noc.ar_hold = 1'b1;
-          repeat ($urandom_range(3, 8)) @(posedge clk);
+          repeat ($urandom_range(4, 40)) @(posedge clk);
         end
       endcase
 
@@ -2563,8 +2563,8 @@
   // payload AW behind it on AW, and the beat after the header beat must
   // carry WSTRB 0. Single-block writes to blocks 16k + 4 put their headers
   // at bytes 8 and 9 of the header line, so the beat carries WSTRB
-  // 0x00000300. Each draw waits for that pair at the port in a cycle with
-  // both READYs low, and holds them low until the take.
+  // 0x00000300. Each draw sends such writes until that pair is at the port
+  // in a cycle with both READYs low, and holds them low until the take.
   task automatic header_beat_at_core_reset(int n, int draws, int cases[$]);
     bit found;
     int first;
@@ -2572,18 +2572,20 @@
 
     for (int draw = 0; draw < draws; draw++) begin
       first = 1024 + 256 * draw;
-      noc.aw_ready_pct = 50;
+      noc.aw_ready_pct = 30;
       noc.w_ready_pct = 30;
       noc.write_latency = $urandom_range(3, 22);
-      for (int k = 0; k < 8; k++)
-        codec.send_write(compressed_write(6'(k), block_address(n, first + 16 * k + 4),
-                                          '{cases[$urandom_range(cases.size() - 1)]}, "header at a core reset"));
       found = 1'b0;
-      for (int i = 0; i < 2000 && !found; i++) begin
-        @(posedge clk);
-        #(1ps);
-        found = m_axi_wvalid && m_axi_wlast && m_axi_wstrb == 32'h300 && m_axi_awvalid && m_axi_awid[7:6] == 2'b10
-                && !m_axi_wready && !m_axi_awready;
+      for (int batch = 0; batch < 4 && !found; batch++) begin
+        for (int k = 0; k < 4; k++)
+          codec.send_write(compressed_write(6'(k), block_address(n, first + 64 * batch + 16 * k + 4),
+                                            '{cases[$urandom_range(cases.size() - 1)]}, "header at a core reset"));
+        for (int i = 0; i < 600 && !found; i++) begin
+          @(posedge clk);
+          #(1ps);
+          found = m_axi_wvalid && m_axi_wlast && m_axi_wstrb == 32'h300 && m_axi_awvalid
+                  && m_axi_awid[7:6] == 2'b10 && !m_axi_wready && !m_axi_awready;
+        end
       end
       if (found) begin
         noc.aw_hold = 1'b1;
@@ -2605,8 +2607,8 @@
       list.delete();
       for (int j = 0; j < 4; j++)
         list.push_back(cases[$urandom_range(cases.size() - 1)]);
-      write_cases(n, first + 128, list, 1'b1);
-      read_blocks(n, first + 128, 4);
+      write_cases(n, 2048 + 16 * draw, list, 1'b1);
+      read_blocks(n, 2048 + 16 * draw, 4);
     end
     noc.restore_latency();
     set_random_handshakes(100);
