@@ -101,6 +101,12 @@ module lane_encoder (
   logic [1:0] meta_write;
   logic [1:0] meta_read;
   logic       select_done;
+  logic [1:0] entry_budget;
+
+  // Code 3 is taken as 384 bits here, so that passes 2 and 3 never see it.
+  // The decoder reads it as 384 too, and a larger MSB section would be
+  // refused there as malformed.
+  assign entry_budget = block_budget == 2'd3 ? 2'd2 : block_budget;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,7 +124,7 @@ module lane_encoder (
 
   always_ff @(posedge clk) begin
     if (enter) begin
-      meta[meta_write] <= {block_depth10, block_budget};
+      meta[meta_write] <= {block_depth10, entry_budget};
     end
   end
 
