@@ -1555,6 +1555,7 @@
     for (int pass = 0; pass < lanes; pass++)
       vectors_pass(pass);
     $display("%0d block cases and %0d decode cases run through each of %0d lanes", block_cases, decode_cases, lanes);
+    budget_code_3();
   endtask
 
   task automatic vectors_pass(int pass);
@@ -1649,6 +1650,98 @@
     if (lanes > 1)
       align_turns(pass);
     test_long_prefixes(first_block);
+  endtask
+
+  // A noisy 8-bit block whose split 2 needs 53 MSB bytes and split 3 needs
+  // 45, with its payload and decoded samples from the block model at 384
+  // bits. Sample i is in byte i.
+  localparam bit [511:0] NOISY_SAMPLES =
+    512'h82951c988d94299248a9871bb02272379561af8b2c8a1983251b7655a25c9a3d_5157a8293a6e1d50b42d9e85b54e448e9ea81e3419b580456067a9a346683b5f;
+  localparam bit [383:0] NOISY_PAYLOAD =
+    384'hffb54901f79506a4527aa535660aaf830943e4aac12c2465_f0a5417c53b4d13edb2aba2124ced44d5804b8090a271d0b;
+  localparam bit [511:0] NOISY_DECODED =
+    512'h84941c9c8c942c944cac841cb42474349464ac8c2c8c1c84241c7454a45c9c3c_5454ac2c3c6c1c54b62e9e86b64e468e9eaa1e361ab682466266aaa2466a3a5e;
+  localparam bit [15:0] NOISY_HEADER = 16'h6D43;
+  localparam int NOISY_BYTES = 48;
+
+  function automatic block_t byte_samples(bit [511:0] samples);
+    block_t block = '0;
+    for (int i = 0; i < 64; i++)
+      block[16*i +: 8] = samples[8*i +: 8];
+    return block;
+  endfunction
+
+  // Budget code 3 must encode as 384 bits. At 448 bits the encoder would
+  // keep split 2, whose 53 MSB bytes the decoder refuses with SLVERR.
+  task automatic budget_code_3();
+    bit [39:0] addr;
+    bit [15:0] header;
+    bit [15:0] value;
+    bit [7:0] want;
+    codec_write write;
+    codec_read read;
+    int aw_mark;
+    int payload_writes = 0;
+    int payload_beats = 0;
+
+    // Descriptor 0 again, 8 bits at code 3, over a fresh buffer and header table
+    wait_all();
+    set_enable(0, 1'b0);
+    wait_enables(enabled_mask());
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_read(10'd256, value);
+      if (!value[0])
+        break;
+    end
+    if (value[0])
+      fail("descriptor 0 still busy after the vectors");
+    program_descriptor(0, buffer_base(8), buffer_base(8) + BUFFER_SIZE, header_base(8), 3'b011);
+    ring_read(10'd0, value);
+    if (value != 16'h000D)
+      fail($sformatf("descriptor 0 control reads %h, want 000d", value));
+    wait_configured();
+
+    // One block written
+    addr = block_address(0, 0);
+    prefill(addr, 128);
+    aw_mark = noc.aw_log.size();
+    write = new();
+    write.id = 6'd5;
+    write.addr = addr;
+    write.len = 8'd3;
+    write.note = "noisy block at budget code 3";
+    for (int b = 0; b < 4; b++)
+      write.data.push_back(block_beat(byte_samples(NOISY_SAMPLES), b));
+    write.exp_resp = OKAY;
+    codec.send_write(write);
+    wait_write(write);
+
+    // Header, payload and the untouched tail
+    header = noc.peek_half(header_address(0, addr));
+    if (header != NOISY_HEADER)
+      fail($sformatf("noisy block at budget code 3 stored with header %h, want %h", header, NOISY_HEADER));
+    for (int i = aw_mark; i < noc.aw_log.size(); i++)
+      if (noc.aw_log[i].addr == addr) begin
+        payload_writes++;
+        payload_beats = int'(noc.aw_log[i].len) + 1;
+      end
+    if (payload_writes != 1 || payload_beats != 2)
+      fail($sformatf("noisy block at budget code 3: %0d payload writes of %0d beats, want one of 2", payload_writes,
+                     payload_beats));
+    for (int j = 0; j < 128; j++) begin
+      want = j < NOISY_BYTES ? NOISY_PAYLOAD[8*j +: 8] : fill_byte(addr + 40'(j));
+      if (noc.peek_byte(addr + 40'(j)) != want) begin
+        fail($sformatf("noisy block at budget code 3: byte %0d is %h, want %h", j, noc.peek_byte(addr + 40'(j)), want));
+        break;
+      end
+    end
+
+    // Read back lossy, OKAY on every beat
+    expect_block[addr] = byte_samples(NOISY_DECODED);
+    read = compressed_read(6'd5, addr, 1, write.note);
+    codec.send_read(read);
+    wait_read(read);
+    note_progress();
   endtask
 
   // Single-block fillers at block 8000 of buffer 0 until the next compressed
