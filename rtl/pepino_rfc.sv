@@ -123,20 +123,24 @@ module pepino_rfc #(
   // Resets
   logic core_rst;
   logic ring_rst;
+  logic core_rst_flop;
+  logic ring_rst_flop;
   logic guard_rst;
 
   reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_out   (core_rst)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out    (core_rst),
+    .rst_synced (core_rst_flop)
   );
 
   reset_sync u_ring_reset_sync (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out   (ring_rst)
+    .clk        (ring_clk),
+    .rst_n_in   (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_out    (ring_rst),
+    .rst_synced (ring_rst_flop)
   );
 
   // NoC-side reset. The NoC is not reset with the core, so the NoC slices,
@@ -155,14 +159,14 @@ module pepino_rfc #(
   sync_bit u_core_reset_noc_sync (
     .clk (clk),
     .rst (1'b0),
-    .in  (core_rst),
+    .in  (core_rst_flop),
     .out (core_rst_synced)
   );
 
   sync_bit u_ring_reset_noc_sync (
     .clk (clk),
     .rst (1'b0),
-    .in  (ring_rst),
+    .in  (ring_rst_flop),
     .out (ring_rst_synced)
   );
 
@@ -180,10 +184,9 @@ module pepino_rfc #(
     noc_rst_q <= both_rst & both_count_q == 10'd1023;
   end
 
-  // Test mode adds the raw resets. An OR, not a select, so that synthesis
-  // adds no consensus term through which the raw resets would reach the
-  // NoC side with test mode off.
-  assign guard_rst = noc_rst_q | test_mode & !rst_n & !ring_rst_n;
+  // The reset register is a scan flop, so test mode controls the NoC side's
+  // reset through it and no raw reset reaches the NoC side
+  assign guard_rst = noc_rst_q;
 
   // Link
   link_pipe u_link_pipe (

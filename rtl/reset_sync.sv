@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_out
+  output logic rst_out,
+  output logic rst_synced
 );
 
   logic sync_q0;
@@ -22,5 +23,9 @@ module reset_sync (
   end
 
   assign rst_out = test_mode ? !rst_n_in : sync_q1;
+
+  // The flop alone, for a synchronizer in another domain, so that the raw
+  // reset of the test-mode select never reaches that synchronizer
+  assign rst_synced = sync_q1;
 
 endmodule
