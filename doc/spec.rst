@@ -718,8 +718,9 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own
 domain. The NoC side takes the core reset only through a further two-flop
-synchronizer in ``clk``. In test mode the synchronizers are bypassed so that
-the resets are controllable.
+synchronizer in ``clk``, which takes the core reset synchronizer's second
+flop. In test mode the core and ring synchronizers are bypassed so that the
+resets are controllable.
 
 =====================  ====================================================
 Event                  Effect
@@ -754,7 +755,9 @@ a VALID to fall before its READY, and the responses that the NoC still owes
 must be taken. The count is a register with no reset that is cleared
 whenever the two resets are not both asserted, so a four-state simulation
 must begin with ``rst_n`` asserted alone for at least three ``ring_clk``
-cycles. In test mode the raw AND of the two resets resets the NoC side.
+cycles. The NoC side's reset register is a scan flop, so test mode controls
+the NoC side's reset through the scan chain, and no raw reset reaches the
+NoC side in any mode.
 
 Clocking
 ========
