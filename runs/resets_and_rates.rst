@@ -1,0 +1,155 @@
+========================================================
+Budget code 3, four-lane rates and the NoC side's resets
+========================================================
+
+Six faults were found on commit 6c22a7c: the encoder took budget code 3 as
+448 bits, the four-lane top encoded below 3.8 samples a lane cycle at 256
+bits, ``pepino_rfc`` with four flat lanes decoded 3.35, a request queued in
+a NoC slice (and a queued W beat's strobes) left after a core reset, the
+core reset's asynchronous assertion reached running NoC-side flops through
+gates, and an overlap of the two resets reset the NoC side while the NoC
+still owed responses. This record gives the mends, the tests that show
+them, and the layouts built on the mended RTL. All runs were made on this
+machine at the thread counts that the Makefile pins.
+
+Mends
+=====
+
+The encoder's entry now maps budget code 3 to 2 (``lane_encoder``), where
+the budget enters the lane's encoder, so passes 2 and 3 and the packer see
+384 bits as the decoder does. The conflict table applies the reads' share
+in every cycle, not only in a cycle in which a write waits at its insert
+port, and the flat lanes above one lane get ``HOLD_WRITES`` of 2 as
+``pepino_lane`` has it.
+
+The NoC side now takes the core reset only through a two-flop synchronizer
+in ``clk``, so it acts at the second edge after ``rst_n`` falls. Once it
+absorbs, the AW and AR slices drop the request waiting in their second
+entry, the W order is pushed only as an AW enters the slice's output
+register, the guard counts requests at their port handshake, and the W
+slice loads a waiting beat with zero strobes at the edge where the strobe
+clear starts. The NoC side is reset only after both resets, each
+synchronized into ``clk``, have been held together for 1,024 cycles, by a
+register that a counter without a reset sets. The functional constraints
+bound ``rst_n`` by four core periods only to the registers that the core
+reset clears, and the crossing entries of scheme ``other`` from ``rst_n``
+name the same registers.
+
+The first release layout on the mended RTL (run 37 below) missed setup by
+61.6 ps at SS. A repeat of the flow on 6c22a7c (run 36) met by 18.3 ps, so
+the RTL was the cause. Synthesis does not take the case analysis of
+``test_mode``, and it timed ``ring_rst_n`` from its 4 ns input budget
+through the test-mode terms into the NoC slices and into the ring reset's
+new synchronizer as paths of one ``clk`` cycle. They were 185 to 365 ps out
+of its reach, and it relaxed the whole clock around them. The NoC side's
+synchronizers now take the reset synchronizers' second flops, and the NoC
+side's reset is its register alone, a scan flop. In functional mode
+nothing changed, and run 38 met.
+
+=======================================  =========  =========  =========
+Synthesis of release 1.0                 6c22a7c    run 37     run 38
+=======================================  =========  =========  =========
+Clock missed by, estimate (ps)           150        702        248
+Latest path                              AR slice   read       lane
+                                         to range   split's    encoder
+                                         table      header
+                                                    address
+Cells                                    105,235    105,964    105,734
+=======================================  =========  =========  =========
+
+Tests
+=====
+
+Each test below was run on the RTL of 6c22a7c and on the mended RTL, with
+the same bench.
+
+==========================  =====================================  ==============================  ==========
+Test                        On 6c22a7c                             Mended                          Where
+==========================  =====================================  ==============================  ==========
+Budget code 3 block         header 7552 for 6d43, read SLVERR      header 6d43, 48 bytes, OKAY     ``vectors``
+                            zeros (both benches)                   (both benches)                  run
+Four-lane rates at 256      encode 3.744 (10-bit, second case of   4.000 and 4.000                 ``workload``
+bits                        the run)                                                               run, x4
+Reads' share                read took entry 15 beyond a share of   passes                          table unit
+                            8 with no write waiting                                                bench
+Four flat lanes, 320 bits   decode 3.264 and 3.328                 3.904 encode, 4.000 decode      ``make
+                                                                                                   flat-lanes``
+Queued AW or AR at a core   AW 0x81 and AR 0x80 left after the     passes                          ``core_reset``
+reset (port monitor)        take while the port drained                                            runs
+W beat after a cleared      waiting beat left with WSTRB ffffffff  passes                          W slice
+header beat                                                                                        unit bench
+Core reset with skewed      guard holds one read with none due,    passes (seeds 1 and 2)          NoC side
+arrival (four states)       no request leaves again                                                unit bench
+Overlap of the two resets   stale codec R and a read-split         passes, both orders             ``ring_reset``
+                            completion error                                                       runs
+Both resets in traffic      m_axi_w and m_axi_aw VALID fell        passes                          ``core_reset``,
+                            before READY                                                           ``both_reset``
+==========================  =====================================  ==============================  ==========
+
+The four-lane rates with the mended conflict table, from the ``workload``
+run's rate options (``+rate_budget``, ``+rate_depth``, ``+rate_blocks``) at
+a NoC latency of 40 cycles, slowest lane and whole block, encode / decode:
+
+====  =====  ======  ===============  ================
+Bits  Depth  Bursts  Lane             Block
+====  =====  ======  ===============  ================
+256   8      four    4.000 / 4.000    16.000 / 16.000
+256   8      single  4.000 / 4.000    16.000 / 16.000
+256   10     four    4.000 / 4.000    16.000 / 16.000
+256   10     single  4.000 / 4.000    16.000 / 16.000
+320   8      four    3.920 / 4.000    15.696 / 16.000
+320   8      single  3.920 / 4.000    15.712 / 16.000
+320   10     four    3.904 / 4.000    15.648 / 16.000
+320   10     single  3.920 / 4.000    15.696 / 16.000
+384   8      four    3.920 / 3.984    15.680 / 15.964
+384   8      single  3.936 / 4.000    15.744 / 16.000
+384   10     four    3.920 / 4.000    15.712 / 16.000
+384   10     single  3.920 / 4.000    15.728 / 16.000
+====  =====  ======  ===============  ================
+
+These were made on commit f67d651 (the conflict table's mend and its
+bench), before the reset mends were merged. On commit 1ac78da sign-off's
+bench check of release 1.0 passed its twelve runs, coverage and mutants
+(survivor 93 in control), with 4.000 encode, 3.992 decode and 18 cycles.
+
+Layouts
+=======
+
+=====  ============  ========  =========  =====  =====  =======  ===========
+Run    Commit        WNS (ps)  Hold (ps)  Ovfl   SLVT   Cells    Route gates
+=====  ============  ========  =========  =====  =====  =======  ===========
+36     6c22a7c       +18.3     +9.6       2      10.0%  120,336  pass
+37     a17fbfd       -61.6     +10.2      3      7.1%   121,848  setup fails
+38     1ac78da       +23.7     +8.1       3      10.2%  121,180  pass
+L6     a17fbfd       +12.1     +7.4       29     17.3%  49,429   pass
+T13    1ac78da       +9.6      +8.9       248    18.4%  151,676  pass
+=====  ============  ========  =========  =====  =====  =======  ===========
+
+WNS and hold are the flows' own figures after extraction, at SS and FF.
+The route gates (``make check-route``) read +23.8 ps and +7.5 ps on run
+38, +12.0 and +6.5 ps on L6, and +9.8 and +8.5 ps on T13, with no router
+violation, and the routed netlists of L6 and T13 were proved equal to the
+RTL. The lane's design files did not change between a17fbfd and 1ac78da,
+so T13 read L6's views. Every overflowed gcell edge still had free tracks.
+
+Not run or open
+===============
+
+- Sign-off's whole runs on these layouts are recorded in the README as
+  they were made; those not made are open there.
+- The test of the W beat after the header beat fails on 6c22a7c only in
+  the W slice's unit bench. At the top the leaked beat goes out at or
+  before the take cycle, where the mended rule allows it, so the top-level
+  runs fail on 6c22a7c through the queued-request and both-reset checks.
+- The four-lane rate check fails on 6c22a7c only as the second case of the
+  ``workload`` run (3.744). Run alone, every case reaches 3.856 or more on
+  6c22a7c. The share check of the table's unit bench does not depend on
+  what ran before.
+- The skewed-arrival test runs only in the four-state simulator, since in
+  Verilator a forced port keeps its first value.
+- The mended NoC side adds a path from ``m_axi_awready`` to the W order's
+  write enable. It met timing in runs 38 and T13.
+- The conflict table's unit bench still exits non-zero on its older
+  reused-entry check, on 6c22a7c and on the mended RTL alike.
+- The four-lane bench's runs took 33 to 37 s together under load, near
+  the 40 s that sign-off allows.
