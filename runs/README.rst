@@ -55,11 +55,15 @@ L4e  4      placement    -149.1    -166,296    \-         \-    \-   7.8%   269,
 33   1      final        +14.7     0.0         +9.9       1     0    9.7%   121,717  36,317      layout.rst
 34   1      final        +15.8     0.0         +8.0       1     0    9.4%   121,041  36,464      layout.rst
 35   1      final        +22.7     0.0         +8.2       2     0    8.4%   120,213  36,464      layout.rst
+36   1      final        +18.3     0.0         +9.6       2     0    10.0%  120,336  36,464      resets_and_rates.rst
+37   1      final        -61.6     -17,665     +10.2      3     0    7.1%   121,848  36,464      resets_and_rates.rst
+38   1      final        +23.7     0.0         +8.1       3     0    10.2%  121,180  36,464      resets_and_rates.rst
 L1   \-     placement    -54.7     -25,675     \-         \-    \-   12.2%  47,535   13,940      pepino_lane_layout.rst
 L2   \-     placement    +11.4     0.0         \-         \-    \-   14.0%  46,290   13,934      pepino_lane_layout.rst
 L3   \-     final        +15.0     0.0         +0.4       10    0    14.7%  47,312   13,934      pepino_lane_layout.rst
 L4   \-     final        +18.2     0.0         +9.9       11    0    16.0%  47,032   13,934      pepino_lane_layout.rst
 L5   \-     final        +3.9      0.0         +4.7       30    0    14.9%  48,808   14,393      pepino_lane_layout.rst
+L6   \-     final        +12.1     0.0         +7.4       29    0    17.3%  49,429   14,411      resets_and_rates.rst
 T1   4      placement    -38.1     -256.6      \-         \-    \-   10.4%  116,193  104,825     pepino_rfc_x4_layout.rst
 T2   4      glob. route  -88.8     -35,460     +4.6       210   \-   \-     \-       104,383     pepino_rfc_x4_layout.rst
 T3   4      glob. route  -86.7     -9,319      +6.4       222   \-   \-     \-       104,383     pepino_rfc_x4_layout.rst
@@ -67,6 +71,7 @@ T4   4      final        -30.0     -215.4      +3.9       219   0    18.0%  135,
 T5   4      final        -27.9     -705.9      +5.8       172   0    18.2%  151,012  108,843     pepino_rfc_x4_layout.rst
 T11  4      final        +4.8      0.0         +10.3      92    0    18.1%  150,962  112,479     pepino_rfc_x4_layout.rst
 T12  4      final        +4.8      0.0         +10.3      92    0    18.1%  150,966  112,479     pepino_rfc_x4_layout.rst
+T13  4      final        +9.6      0.0         +8.9       248   0    18.4%  151,676  112,479     resets_and_rates.rst
 ===  =====  ===========  ========  ==========  =========  ====  ===  =====  =======  ==========  =============
 
 Run 9 is the CI flow on a clean clone of d6217bc, whose RTL and flow equal
@@ -84,7 +89,12 @@ which ``make signoff`` built byte for byte from a clean checkout in
 sign-off run S5. Two pictures of run 35 are kept here. ``pepino_rfc_layout.png``
 shows the memories, the AXI strips, the link band and the ring node of the
 final layout, and ``pepino_rfc_placed.png`` is the placement-density map of
-its placed stage. ``make picture`` draws both. Cells are placed
+its placed stage. ``make picture`` draws both. Run 36 repeats the flow on
+6c22a7c, run 37 is the first on the mended RTL of the faults in
+``resets_and_rates.rst`` (commit a17fbfd), and run 38 is the flow on
+commit 1ac78da, whose pictures are ``pepino_rfc_run38_layout.png`` and
+``pepino_rfc_run38_placed.png``. Lane run L6 (a17fbfd, whose lane files
+1ac78da keeps) and top run T13 (1ac78da) are in the same record. Cells are placed
 instances without taps, fillers and macros, after placement up to run 24
 and at the end of the flow from run 25 on. Core is the core
 area of the run's floorplan, where it was recorded (n/r where it was not). The synthesis counts
