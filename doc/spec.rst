@@ -1610,7 +1610,7 @@ Release 1.0
 
 Release 1.0 is unchanged by the top changes. Its bench passes its twelve
 runs at 4.000 encode and 3.992 decode with a latency of 18 cycles, and
-``make equivalence-release`` proves its routed netlist (layout run 35)
+``make equivalence-release`` proved its routed netlist (layout run 35)
 equal to the changed RTL at ``LANES`` = 1 in 41 s. The target was seen to
 fail. On a copy of the RTL whose cap binds at one lane the equivalence
 check came back undecided after 22 minutes, and the target failed.
@@ -1866,8 +1866,9 @@ the core, and ``m_axi_rready`` still takes it as before. The header cache's
 payload count and the other receivers keep the full term. This keeps the
 NoC side's core reset synchronizer off the paths into every lane's decoder,
 which missed by up to 19.9 ps in the top's sign-off run TS3. Release 1.0
-keeps the full term, and ``make equivalence-release`` proves its routed
-netlist equal to the changed RTL at ``LANES`` = 1.
+keeps the full term, and ``make equivalence-release`` proved its routed
+netlist of layout run 35 equal to this RTL at ``LANES`` = 1, before the
+reset mends changed release 1.0's NoC side.
 
 Test
 ----

@@ -35,6 +35,41 @@ write side, commit 4731ef8) and the slot-response index that the closing
 run S4 found past its end (commit f0af2b4). The outline stays that of the
 freeze: die 245.484 x 155.520 um (38,178 um2), core 241.164 x 151.200 um.
 
+## State of main
+
+Main holds six RTL mends made after release 1.0 and after the
+derivative's freeze, each with a test that fails on 6c22a7c and passes
+after it (`runs/resets_and_rates.rst`): budget code 3 encoded as 384 bits,
+the conflict table's read share held in every cycle, decoder-write holds
+in the flat lanes above one, and, on the NoC side, a core reset taken
+through a synchronizer, requests queued in the slices dropped, and a NoC
+reset only after both resets are held together for 1,024 `clk` cycles.
+The functional constraints and the crossing entries from `rst_n` are
+narrowed to the registers that the core reset clears. Power-up now needs
+both resets together for at least 1,030 `clk` cycles
+(*Pepino-RFC interface*, *Resets*).
+
+Release 1.0 as released stays commit c8c0daa with layout run 35. On main's
+RTL (commit 1ac78da; later commits change documents and records) the
+layouts are release run 38 (setup +23.7 ps at SS, hold +8.1 ps at FF), lane
+run L6 (+12.1 ps, +7.4 ps) and top run T13 (+9.6 ps, +8.9 ps), each
+passing its route gates, and L6 and T13 proved equal to the RTL. Sign-off's
+bench checks (bench, coverage, mutants) pass for both designs on 1ac78da.
+Sign-off of these layouts:
+
+| Run | Layout | Result |
+|---|---|---|
+| S6, `make signoff` (whole run of release 1.0) | 38 | started on 1ac78da's layout; no verdict recorded yet |
+| Release run of release 1.0 | 38 | not made |
+| Lane and top whole runs with the checks across both levels | L6, T13 | not made |
+
+Open on main:
+
+- The whole sign-off runs in the table above that are not made.
+- Mutant 7 of the four-lane top (`id_q[e] == bypass_id` stuck at 0 in the
+  write tracker) survives the bench check on 1ac78da; no test for it has
+  been added yet.
+
 ## Release 1.0 targets
 
 Every figure names its run. S5 is the closing sign-off run (commit
@@ -126,8 +161,10 @@ Notes and weaknesses:
 its own as `pepino_lane` (the released `lane` with four scan chains of its
 own) and placed four times, two either side of a spine that holds the
 released top logic at `LANES` = 4. Release 1.0 builds from the same sources
-with `DESIGN=pepino_rfc`, and `make equivalence-release` proves its routed
-netlist (layout run 35) equal to the changed RTL at one lane. Each level is
+with `DESIGN=pepino_rfc`. `make equivalence-release` proved its routed
+netlist (layout run 35) equal to the derivative's RTL at one lane up to
+6c22a7c; the mends of *State of main* change release 1.0's function, so
+layout run 38 is the one-lane layout of main's RTL. Each level is
 built with `make DESIGN=pepino_lane` or `make DESIGN=pepino_rfc_x4`; the top
 reads the lane's views from `build/pepino_lane/views/`. The plan and the
 sizes are in the specification's part *Four-lane derivative*, the review
@@ -136,8 +173,9 @@ rows in *Pepino-RFC design review* (X1 to X10), and the runs in
 
 ![Placement of top layout run T11: the four lanes, the spine with the eight header memories, the link channel and the AXI strips](runs/pepino_rfc_x4_placed.png)
 
-**Status: the RTL is frozen at 727f5dc. The lane block is signed off;
-the top is not signed off.** Both levels are built to GDS by `make` from a clean
+**Status: the RTL was frozen at 727f5dc and has since taken the mends of
+*State of main* below. The lane block was signed off at 727f5dc; neither
+level is signed off on the mended RTL.** Both levels are built to GDS by `make` from a clean
 checkout and have been through whole sign-off runs on the frozen RTL. The
 lane's run LS4 (a clean clone of 727f5dc) gave `SIGNOFF PASS pepino_lane:
 27 passed`. The top's run TS4 (the same clone, with LS4's report for its
@@ -162,9 +200,8 @@ netlist equal to the RTL. The second full pass (L5, T11, LS4, TS4) asks for
 no further RTL change: the top's and the flat timing meet with a few
 picoseconds, the bench meets its goals, and what stays open is layout
 closure and the header cache's hardening, neither of which changes the RTL
-of the lane or of the top's logic. **The derivative's RTL is frozen at
-727f5dc**, and later RTL changes need a reason from a report, a review or a
-failing test. At the frozen RTL, 62% utilization at 1.6:1 gives a core of
+of the lane or of the top's logic. The derivative's RTL was frozen at 727f5dc, and the only RTL changes since
+are the mends of failing tests in *State of main*. At the frozen RTL, 62% utilization at 1.6:1 gives a core of
 388.9 x 243.1 um (die 393.3 x 247.4 um with the 2.16 um margin), which is
 lower than the 250.8 um that two lanes, the link channel and the strips
 stack to; the layouts use the core that the spine and the strips' power
@@ -206,8 +243,8 @@ T10, LS3, TS3 on 111016e) are in the same records.
 | Off-list cells, SLVT on clocks, SLVT share | 0, 0, at most 32% | 0, 0, 16.32% of 346,194 instances | `make audit-levels`, L5 and T11 |
 | Utilization | 62% | spine 59.7% at synthesis; the whole core about 52% (see open items) | T11 |
 | Outline | near 1.6:1, long side east-west | die 428.544 x 269.460 um, core 424.224 x 265.140 um (1.6:1) | T11 |
-| Encode throughput | 3.8 a lane, 15.2 for the block, for four-block and single-block bursts at every sample depth and budget | 3.904 a lane, 15.62 for the block (single-block writes 3.904, 15.71) | LS4 bench |
-| Decode throughput | 3.8 a lane, 15.2 for the block, for four-block and single-block bursts at every sample depth and budget | 4.000 a lane, 16.00 for the block (single-block reads 4.000, 16.00) | LS4 bench |
+| Encode throughput | 3.8 a lane, 15.2 for the block, for four-block and single-block bursts at every sample depth and budget | 3.904 a lane, 15.65 for the block (single-block writes 3.904, 15.65); at 256 bits 4.000 with 8-bit and 3.936 with 10-bit samples beside reads of another buffer; every depth and budget 3.904 or more (`runs/resets_and_rates.rst`) | bench check on 1ac78da |
+| Decode throughput | 3.8 a lane, 15.2 for the block, for four-block and single-block bursts at every sample depth and budget | 4.000 a lane, 16.00 for the block (single-block reads 4.000, 16.00); every depth and budget 3.984 or more | bench check on 1ac78da |
 | Decode latency | at most 18 cycles, every lane | 18 cycles | LS4 bench |
 | Top size | 105,000 cells, above which the header cache is hardened | 113,186 synthesized, 150,962 cells placed and routed | synthesis; T11 |
 | Scan | lane chains and top chains | 16 lane chains of 2,371 flops, wired in the RTL, and 16 top chains of 1,471 to 1,750 flops; shift through all 32 passes | `make DESIGN=pepino_rfc_x4 scan-shift`, L5 and T11 |
