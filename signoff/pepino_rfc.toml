@@ -68,12 +68,12 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_core_reset_sync.sync_q0", "u_core_reset_sync.sync_q1", "u_ring_reset_sync.sync_q0", "u_ring_reset_sync.sync_q1"]
 reason = "each reset is released through its own two-flop synchronizer"
 
-# The NoC side takes both resets through synchronizers in clk
+# The NoC side takes the ring reset through a synchronizer in clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "ring_rst_n", "u_ring_reset_sync.sync_q1"]
-to = ["u_core_reset_noc_sync.sync_q0", "u_ring_reset_noc_sync.sync_q0"]
-reason = "the core and ring resets reach the NoC side only through its own two-flop synchronizers in clk"
+from = ["u_ring_reset_sync.sync_q1"]
+to = ["u_ring_reset_noc_sync.sync_q0"]
+reason = "the ring reset synchronizer's second flop reaches the NoC side only through the NoC side's own two-flop synchronizer in clk"
 
 [[crossing]]
 scheme = "other"
