@@ -82,6 +82,12 @@ to = ["u_axi_slave.*", "u_header_cache.*", "u_range_table.*", "u_status_snapshot
 reason = "these are the registers that the core reset clears: the assertion reaches their synchronous resets at once through the synchronizer's set, so each samples it within a cycle while the interface holds the reset for at least four; the release comes from the synchronizer's clocked output"
 
 [[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring_node.*"]
+reason = "ring_rst_n reaches the ring node's registers through the ring synchronizer's set, so each samples the assertion within a ring_clk cycle while the interface holds the reset for at least four; the release comes from the synchronizer's clocked output"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.enable_q", "u_ring_node.request_q", "u_status_snapshot.acknowledge_q"]
 reason = "each descriptor enable and both halves of the snapshot handshake pass a two-flop synchronizer"
