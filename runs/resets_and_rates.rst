@@ -132,6 +132,22 @@ violation, and the routed netlists of L6 and T13 were proved equal to the
 RTL. The lane's design files did not change between a17fbfd and 1ac78da,
 so T13 read L6's views. Every overflowed gcell edge still had free tracks.
 
+Sign-off
+========
+
+The whole run S6 (``make signoff``, commit 1ac78da's layout, run 38) was
+started with the crossing entries of 761683f. Its crossing check failed two
+items: the new synchroniser entry named ``rst_n`` and ``ring_rst_n``, which
+match no crossing, and by naming ``ring_rst_n`` it made the check take that
+input as asynchronous, so 1,718 crossings from it into the ring node were
+unlisted. The entry from ``rst_n`` of scheme ``other`` matched 896
+crossings, all into the registers that the core reset clears, and none on
+the NoC side. With the entries of 2c7497d, partial runs of the crossing
+check alone passed 10 of 10 items on run 38 and 11 of 11 on T13::
+
+    PASS  crossings    10 of 10 items passed, 218 s
+    PASS  crossings    11 of 11 items passed, 243 s
+
 Not run or open
 ===============
 
