@@ -59,13 +59,20 @@ Sign-off of these layouts:
 
 | Run | Layout | Result |
 |---|---|---|
-| S6, `make signoff` (whole run of release 1.0) | 38 | started on 1ac78da's layout; no verdict recorded yet |
+| S6, `make signoff` (whole run of release 1.0) | 38 | fails crossings (the first entries of 761683f; the crossing check alone passes 10 of 10 items with those of 2c7497d) and shift-mode hold at SS, TT and FF (`scan_in[15]` to the ring node's first scan flop, -11.5 to -20.4 ps); lock, size, design, structure, placement, grid, LVS, equivalence, parasitics, electrical and corners pass; the remaining checks had not finished when this was written |
 | Release run of release 1.0 | 38 | not made |
 | Lane and top whole runs with the checks across both levels | L6, T13 | not made |
 
 Open on main:
 
 - The whole sign-off runs in the table above that are not made.
+- Shift-mode hold from `scan_in[15]` to `u_ring_node.in_data_q[0]`'s scan
+  input misses by 11.5 to 20.4 ps at every corner in S6 (run 38). The ring
+  node's input register now heads chain 15 with no hold buffer before it;
+  an ECO on the routed database or a hold margin in the flow is the mend,
+  and neither has been made.
+- The crossing check of S6 failed on its first entries; the corrected
+  entries (2c7497d) pass in a partial run, but not yet in a whole run.
 - Mutant 7 of the four-lane top (`id_q[e] == bypass_id` stuck at 0 in the
   write tracker) survives the bench check on 1ac78da; no test for it has
   been added yet.
