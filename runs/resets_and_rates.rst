@@ -148,6 +148,11 @@ check alone passed 10 of 10 items on run 38 and 11 of 11 on T13::
     PASS  crossings    10 of 10 items passed, 218 s
     PASS  crossings    11 of 11 items passed, 243 s
 
+S6's slack check failed three items, shift-mode hold at SS, TT and FF on
+one endpoint (``scan_in[15]`` to ``u_ring_node.in_data_q[0]``'s scan
+input, -11.5, -16.5 and -20.4 ps), where the ring node's input register
+heads chain 15 with no hold buffer before it. That is not mended.
+
 Not run or open
 ===============
 
