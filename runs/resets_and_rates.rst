@@ -153,6 +153,14 @@ one endpoint (``scan_in[15]`` to ``u_ring_node.in_data_q[0]``'s scan
 input, -11.5, -16.5 and -20.4 ps), where the ring node's input register
 heads chain 15 with no hold buffer before it. That is not mended.
 
+S6's gate-level simulation failed all 24 items from its random starts,
+each with ``noc payload AR id 93: burst 1 lock 1 cache 1 prot 7 qos c``
+at cycle 1: the NoC side keeps its random power-up state until both resets
+have been held for 1,024 cycles, and the bench's NoC model takes requests
+from the first cycle. The bench's NoC model is to be held in reset until
+the NoC side has been reset. S6's DRC, mutants and remaining checks had not
+ended when this was written, and the run has no verdict line.
+
 Not run or open
 ===============
 

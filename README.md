@@ -59,7 +59,7 @@ Sign-off of these layouts:
 
 | Run | Layout | Result |
 |---|---|---|
-| S6, `make signoff` (whole run of release 1.0) | 38 | fails crossings (the first entries of 761683f; the crossing check alone passes 10 of 10 items with those of 2c7497d) and shift-mode hold at SS, TT and FF (`scan_in[15]` to the ring node's first scan flop, -11.5 to -20.4 ps); lock, size, design, structure, placement, grid, LVS, equivalence, parasitics, electrical and corners pass; the remaining checks had not finished when this was written |
+| S6, `make signoff` (whole run of release 1.0) | 38 | fails crossings (the first entries of 761683f; the crossing check alone passes 10 of 10 items with those of 2c7497d) and shift-mode hold at SS, TT and FF (`scan_in[15]` to the ring node's first scan flop, -11.5 to -20.4 ps); lock, size, design, structure, placement, grid, LVS, equivalence, parasitics, electrical and corners pass; size, coverage, routing, bench, macros, power, IR and rtl pass too; gate-level simulation fails all 24 items (below); DRC, mutants and the other checks had not ended when the session's time ran out, so S6 has no verdict line |
 | Release run of release 1.0 | 38 | not made |
 | Lane and top whole runs with the checks across both levels | L6, T13 | not made |
 
@@ -73,6 +73,14 @@ Open on main:
   and neither has been made.
 - The crossing check of S6 failed on its first entries; the corrected
   entries (2c7497d) pass in a partial run, but not yet in a whole run.
+- Gate-level simulation fails every run of S6 from its random starts: at
+  cycle 1 the NoC model sees a payload AR with random fields. The NoC side
+  now keeps its power-up state until both resets have been held for 1,024
+  cycles, and the bench's NoC model takes and checks requests from the
+  first cycle. The bench has to hold the NoC model in reset, READY low and
+  requests ignored, until the NoC side has been reset, as a NoC at
+  power-up is; that change has not been made. The RTL simulations start
+  from zeros and do not show it.
 - Mutant 7 of the four-lane top (`id_q[e] == bypass_id` stuck at 0 in the
   write tracker) survives the bench check on 1ac78da; no test for it has
   been added yet.
