@@ -270,6 +270,8 @@ NoC VALID falls before its READY.
 At power-up both resets must be asserted together for at least 1,030
 ``clk`` cycles with ``clk`` running, because the NoC side is reset only
 after both have been held for 1,024 cycles behind two synchronizer stages.
+Until then the NoC VALID outputs are unknown, so the NoC must be held in
+reset for that time.
 Each reset
 must be held asserted for at least four cycles of its clock
 (``clk`` for ``rst_n``, ``ring_clk`` for ``ring_rst_n``), because the
