@@ -56,6 +56,7 @@ include tools/tools.mk
 export RESULTS_DIR := $(abspath $(RESULTS))
 export LIBRARY_DIR := $(abspath $(LIBRARY))
 export FUNC_SDC := $(abspath $(FUNC_SDC))
+export SHIFT_SDC := $(abspath $(SHIFT_SDC))
 export MACRO_LEF
 export BLOCK_LEF := $(abspath $(BLOCK_LEF))
 export BLOCK_LIBERTY := $(abspath $(BLOCK_LIBERTY))
@@ -101,9 +102,14 @@ synth: $(RESULTS)/1_synth.v
 # Floorplan and placement, one script and one checkpoint a stage
 FLOW_INPUTS := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) tools/tools.mk $(BLOCK_LEF) $(BLOCK_LIBERTY)
 
+# Release 1.0's hold stage repairs scan shift as a second mode
+ifeq ($(DESIGN),pepino_rfc)
+STAGE_INPUTS_hold := $(SHIFT_SDC)
+endif
+
 define flow_stage
 $(STAMPS)/$(1).key: $(STAMPS)/$(2).key FORCE
-	@$(STAMP) $$@ $(FLOW_DIR)/$(1).tcl $(FLOW_INPUTS) $(STAMPS)/$(2).key
+	@$(STAMP) $$@ $(FLOW_DIR)/$(1).tcl $(FLOW_INPUTS) $(STAGE_INPUTS_$(1)) $(STAMPS)/$(2).key
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).key | $(3)
 	$$(call run_stage,$(1))

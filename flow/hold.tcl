@@ -1,6 +1,7 @@
 # Hold repair at the fast corner, with the slow one kept for setup
 
 set corners {slow fast}
+set shift_sdc $::env(SHIFT_SDC)
 source [file join [file dirname [info script]] load.tcl]
 load_checkpoint cts
 
@@ -19,7 +20,21 @@ odb::dbGroup_destroy $group
 odb::dbRegion_destroy [$block findRegion link_stage1]
 
 estimate_parasitics -placement
+
+# Scan shift is a second mode beside the functional one, at both corners.
+# The functional constraints hold scan_en at 0, which leaves the scan inputs'
+# paths to the chains' first flops untimed there, while sign-off times them
+# in shift mode. The first mode named takes over the corners' scenes.
+set_mode func
 read_sdc_after_tree
+read_sdc -mode shift $shift_sdc
+set_mode shift
+foreach corner $corners {
+    define_scene shift_$corner -mode shift \
+        -liberty [concat [set ${corner}_liberty] [lmap cell $macro_cells { string cat $platform_dir/lib/NLDM/$cell.lib }]]
+}
+set_propagated_clock [all_clocks]
+set_mode func
 
 set before {}
 foreach inst [$block getInsts] {
@@ -33,6 +48,11 @@ set hold_before [worst_slack -min]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+set shift_hold {}
+foreach corner $corners {
+    lappend shift_hold [worst_slack -min -corner shift_$corner]
+}
+set shift_hold [tcl::mathfunc::min {*}$shift_hold]
 
 set hold_buffers 0
 foreach inst [$block getInsts] {
@@ -100,6 +120,7 @@ foreach corner $corners {
     puts $report [format "memory_clock_%s_ps %.1f to %.1f from the registers' mean of %.1f" $corner $earliest $latest $mean]
 }
 puts $report [format "worst_hold_slack_before_ps %.1f" $hold_before]
+puts $report [format "worst_shift_hold_slack_ps %.1f" $shift_hold]
 foreach corner $corners {
     puts $report [format "worst_hold_slack_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
 }
