@@ -137,6 +137,11 @@ module noc_memory
   // flight are dropped at the next edge, and memory keeps its contents
   bit flush;
 
+  // Set by the bench once the block's NoC side has first been reset. Until
+  // then the NoC takes no request, since from a random start the block's
+  // NoC VALIDs mean nothing, and so owes no response.
+  bit live;
+
   function automatic beat_t peek_line(bit [39:0] addr);
     if (mem.exists(addr[39:5]))
       return mem[addr[39:5]];
@@ -430,9 +435,9 @@ module noc_memory
       end
     end
 
-    awready <= !aw_hold && chance(aw_ready_pct);
-    wready <= !w_hold && aw_open.size() > 0 && chance(w_ready_pct);
-    arready <= !ar_hold && reads.size() < max_reads && chance(ar_ready_pct);
+    awready <= !aw_hold && chance(aw_ready_pct) && live;
+    wready <= !w_hold && aw_open.size() > 0 && chance(w_ready_pct) && live;
+    arready <= !ar_hold && reads.size() < max_reads && chance(ar_ready_pct) && live;
 
     if (flush) begin
       aw_open.delete();

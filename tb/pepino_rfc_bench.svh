@@ -389,8 +389,11 @@
       check_noc_port_quiet();
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     both_low_cycles <= !rst_n && !ring_rst_n ? both_low_cycles + 1 : 0;
+    if (both_low_cycles >= NOC_RESET_DONE)
+      noc.live <= 1'b1;
+  end
 
   // NoC-side rules: IDs, attributes and bypass pass-through
 
@@ -888,13 +891,18 @@
   bit ring_out_second;
   frame_t ring_out_frame;
 
+  // The ring port is judged once the ring reset has acted: from a random
+  // start the node's outputs mean nothing before it
+  bit ring_live;
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_in_valid <= 1'b0;
       ring_second = 1'b0;
       ring_in_flight.delete();
       ring_out_second = 1'b0;
-    end else begin
+      ring_live = 1'b1;
+    end else if (ring_live) begin
 
       // Frames leaving the node
       if (ring_out_valid) begin
