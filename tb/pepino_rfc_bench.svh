@@ -2279,6 +2279,22 @@
     read = compressed_read(6'd6, block_address(0, 100), 4, "read after the slow NoC");
     codec.send_read(read);
     wait_all();
+
+    // Bypass writes through every entry of the codec write tracker. Entries
+    // are taken in AW order, 16 a lane rounded up to a power of two, so one
+    // more write than there are entries passes each of them, and a NoC B
+    // carries only the codec ID, by which each entry must be matched. Four
+    // IDs, so that several entries of one ID wait at once.
+    set_random_handshakes(75);
+    slow_writes.delete();
+    for (int k = 0; k <= 16 << $clog2(lanes); k++) begin
+      slow_writes.push_back(bypass_write(6'(k % 4), BYPASS_BASE + 40'h30_0000 + 40'(4096 * k), 1 + k % 3,
+                                         $sformatf("tracker entry pass %0d", k)));
+      codec.send_write(slow_writes[$]);
+    end
+    wait_all();
+    foreach (slow_writes[i])
+      check_bypass_memory(slow_writes[i]);
   endtask
 
   // Run 5: NoC errors
