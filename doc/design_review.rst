@@ -419,7 +419,7 @@ is in the README or in ``runs/``.
    * - Q13
      - run ``workload`` built with ``--assert``
      - the header cache's ``payload FIFO overflow`` assertion
-     - passes with ``--assert`` (built once for this table); ``tb/run.sh`` builds without it, so its runs do not check RTL assertions
+     - passes; the simulator compiles the RTL's immediate assertions without ``--assert``, so ``tb/run.sh`` and sign-off's bench builds check it
    * - Q14
      - runs ``workload`` and ``hazards``
      - frame reads at full rate; six groups missing at once, each fetched once

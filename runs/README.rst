@@ -58,6 +58,7 @@ L4e  4      placement    -149.1    -166,296    \-         \-    \-   7.8%   269,
 36   1      final        +18.3     0.0         +9.6       2     0    10.0%  120,336  36,464      resets_and_rates.rst
 37   1      final        -61.6     -17,665     +10.2      3     0    7.1%   121,848  36,464      resets_and_rates.rst
 38   1      final        +23.7     0.0         +8.1       3     0    10.2%  121,180  36,464      resets_and_rates.rst
+39   1      final        +23.3     0.0         +8.6       2     0    9.8%   121,355  36,464      resets_and_rates.rst
 L1   \-     placement    -54.7     -25,675     \-         \-    \-   12.2%  47,535   13,940      pepino_lane_layout.rst
 L2   \-     placement    +11.4     0.0         \-         \-    \-   14.0%  46,290   13,934      pepino_lane_layout.rst
 L3   \-     final        +15.0     0.0         +0.4       10    0    14.7%  47,312   13,934      pepino_lane_layout.rst
@@ -92,8 +93,10 @@ final layout, and ``pepino_rfc_placed.png`` is the placement-density map of
 its placed stage. ``make picture`` draws both. Run 36 repeats the flow on
 6c22a7c, run 37 is the first on the mended RTL of the faults in
 ``resets_and_rates.rst`` (commit a17fbfd), and run 38 is the flow on
-commit 1ac78da, whose pictures are ``pepino_rfc_run38_layout.png`` and
-``pepino_rfc_run38_placed.png``. Lane run L6 (a17fbfd, whose lane files
+commit 1ac78da. Run 39 is run 38 with scan shift repaired for hold as a
+second mode (commit ef25474); its stages up to the clock tree are run
+38's, so ``pepino_rfc_run38_placed.png`` is the placement of both, and
+``pepino_rfc_run39_layout.png`` is run 39's final layout. Lane run L6 (a17fbfd, whose lane files
 1ac78da keeps) and top run T13 (1ac78da) are in the same record. Cells are placed
 instances without taps, fillers and macros, after placement up to run 24
 and at the end of the flow from run 25 on. Core is the core
@@ -140,6 +143,8 @@ S4    34          638cf6b  whole, ``make signoff``, ``--record``   signoff_4.rst
 S5    35          f0af2b4  whole, ``make signoff``, ``--record``   signoff_4.rst
 R1    35          c8c0daa  whole, ``make signoff``, ``--release``  signoff_4.rst
 R2    35          226956b  whole, ``make signoff``, ``--release``  release_run.rst
+S6    38          \-       whole, ``make signoff``, stopped        resets_and_rates.rst
+S7    39          c8a59b3  whole, ``make signoff``, ``--record``   resets_and_rates.rst
 LS1   L4          ba4f654  whole lane, ``-j 4``                    pepino_lane_signoff.rst
 TS1   T4          ecbfc1d  whole top, ``-j 4``                     pepino_rfc_x4_signoff.rst
 LS2   L4          b2002e8  whole lane, ``-j 6 --record``           pepino_lane_signoff.rst

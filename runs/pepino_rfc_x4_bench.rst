@@ -515,9 +515,10 @@ and the like), as it did before.
 Not checked
 ===========
 
-The sign-off build of the bench does not compile the RTL's assertions. A
-build with them, by the simulator with Verilator's semantics, passed every
-run. The netlists were not simulated (sign-off's gatesim check). Coverage
+A build of the bench with ``--assert``, by the simulator with Verilator's
+semantics, passed every run. (The simulator compiles the RTL's immediate
+assertions, which are all its assertions, without ``--assert`` too, so
+the sign-off build checks them as well.) The netlists were not simulated (sign-off's gatesim check). Coverage
 at the top, as the same CI run's bench check measured it, stays at 100% of
 2,270 lines and 1,003 of 1,004 branches, and at the lane at 100% of 857
 lines and 322 branches.

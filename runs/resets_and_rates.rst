@@ -112,6 +112,19 @@ bench), before the reset mends were merged. On commit 1ac78da sign-off's
 bench check of release 1.0 passed its twelve runs, coverage and mutants
 (survivor 93 in control), with 4.000 encode, 3.992 decode and 18 cycles.
 
+Mutant 7 of the four-lane top (the write tracker's ``id_q[e] ==
+bypass_id`` stuck at 0 for entry 25, so that entry never matches a bypass
+B) survived the bench on 1ac78da, since no run put a bypass write into
+that entry. The ``bypass`` run now ends with one bypass write more than the
+tracker has entries (commit c8a59b3). Hand-made copies of the tracker,
+built without assertions so that only the bench could catch them, each
+failed the ``bypass`` run on its watchdog: at four lanes the copy of
+mutant 7 stopped at the new writes ("codec waits for B of write 142
+(tracker entry pass 28)"), and at one lane a copy whose entry 9 never
+matches stopped at an earlier write. With assertions, the one-lane copy
+stopped on the tracker's own assertion of a bypass B with no outstanding
+write. The unchanged tracker passes the run at one and four lanes.
+
 Layouts
 =======
 
@@ -121,6 +134,7 @@ Run    Commit        WNS (ps)  Hold (ps)  Ovfl   SLVT   Cells    Route gates
 36     6c22a7c       +18.3     +9.6       2      10.0%  120,336  pass
 37     a17fbfd       -61.6     +10.2      3      7.1%   121,848  setup fails
 38     1ac78da       +23.7     +8.1       3      10.2%  121,180  pass
+39     ef25474       +23.3     +8.6       2      9.8%   121,355  pass
 L6     a17fbfd       +12.1     +7.4       29     17.3%  49,429   pass
 T13    1ac78da       +9.6      +8.9       248    18.4%  151,676  pass
 =====  ============  ========  =========  =====  =====  =======  ===========
@@ -131,6 +145,14 @@ The route gates (``make check-route``) read +23.8 ps and +7.5 ps on run
 violation, and the routed netlists of L6 and T13 were proved equal to the
 RTL. The lane's design files did not change between a17fbfd and 1ac78da,
 so T13 read L6's views. Every overflowed gcell edge still had free tracks.
+
+Run 39 is run 38's flow from the hold stage on, with scan shift as a
+second mode of the hold repair (commit ef25474, RTL of 1ac78da): the
+functional constraints hold ``scan_en`` at 0, so the flow never repaired
+hold from the scan inputs to the chains' first flops, which sign-off
+times in shift mode. The stage added 3,070 hold buffers against run 38's
+2,540 and read a worst shift-mode hold of +10.0 ps after its repair. The
+route gates read +23.7 ps and +7.6 ps.
 
 Sign-off
 ========
@@ -151,15 +173,64 @@ check alone passed 10 of 10 items on run 38 and 11 of 11 on T13::
 S6's slack check failed three items, shift-mode hold at SS, TT and FF on
 one endpoint (``scan_in[15]`` to ``u_ring_node.in_data_q[0]``'s scan
 input, -11.5, -16.5 and -20.4 ps), where the ring node's input register
-heads chain 15 with no hold buffer before it. That is not mended.
+heads chain 15 with no hold buffer before it. Run 39 mends it in the flow.
 
 S6's gate-level simulation failed all 24 items from its random starts,
 each with ``noc payload AR id 93: burst 1 lock 1 cache 1 prot 7 qos c``
-at cycle 1: the NoC side keeps its random power-up state until both resets
-have been held for 1,024 cycles, and the bench's NoC model takes requests
-from the first cycle. The bench's NoC model is to be held in reset until
-the NoC side has been reset. S6's DRC, mutants and remaining checks had not
-ended when this was written, and the run has no verdict line.
+at cycle 1, and with ring frames judged before the first ring reset: the
+NoC side keeps its random power-up state until both resets have been held
+for 1,024 cycles, and the bench's NoC model took requests from the first
+cycle. The bench now holds the NoC model's READY outputs low until the
+NoC side has been reset, and judges the ring port only after the ring
+reset (commit a455128). All 48 gate-level runs (12 runs, from all ones
+and three random starts) then passed on run 38's routed netlist, in
+sign-off's own gate-level build with the new bench. S6's DRC, mutants and
+remaining checks had not ended when the session's time ran out, and S6
+has no verdict line.
+
+Sign-off's slack check alone passed on run 39 (42 of 42 items: setup
++30.7 ps at SS, shift-mode hold +2.6 ps at FF on the same endpoint), on
+lane run L6 (36 of 36) and on top run T13 (42 of 42, setup +12.8 ps, hold
++8.7 ps), so the lane and the top need no change for shift mode.
+
+Run S7
+------
+
+S7 was the whole run ``make signoff`` (``-j 4``, ``--record``) in a
+checkout of commit c8a59b3, on layout run 39 in its build folder, with
+sign-off's output folder empty at the start. Sign-off took 133 minutes,
+most of them in the exception audit at SS, and ended::
+
+    PASS  crossings    10 of 10 items passed, 292 s
+    PASS  slack        42 of 42 items passed, 2781 s
+    PASS  bench        16 of 16 items passed, 2867 s
+    PASS  coverage     5 of 5 items passed, 3150 s
+    PASS  gatesim      24 of 24 items passed, 4739 s
+    PASS  drc          3 of 3 items passed, 5368 s
+    PASS  mutants      2 of 2 items passed, 5855 s
+    PASS  exceptions   3 of 3 items passed, 7987 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pepino_rfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +30.7 ps at SS (a lane decoder path), hold +7.5 ps at
+FF in ``func`` and +2.6 ps at FF in ``shift`` (``scan_in[15]`` to the ring
+node's first scan flop, +15.1 ps at TT), static drop 1.64% on VDD and
+1.46% on VSS, 130.4 mW at TT, 105,724 synthesized cells, 22 exceptions on
+9,075 endpoints (23 on 31,918 in S5, before the ``rst_n`` bound was narrowed to the registers that the core reset clears), coverage
+99.41% of lines and 99.59% of branches, mutants 30 of 30 and 19 of 20 in
+control (survivor 93, as before), encode 4.000 and decode 3.992 samples a
+lane cycle, latency 18 cycles. The crossing check counted 896 crossings
+from ``rst_n``, all into the registers that the core reset clears, and
+1,718 from ``ring_rst_n`` into the ring node. The figures are in
+``runs/signoff.csv``.
+
+The project's own checks then ran in the same ``make signoff`` and all
+passed: the route gates (setup +23.7 ps at SS, hold +7.6 ps at FF), the
+cell audit (no instance off the list, SLVT 9.80% of 121,355 instances),
+utilization 61.92%, the clock check (``clk`` skew 20.1 ps at SS and 16.5
+ps at FF), the outline, scan shift through all 16 chains, the four-state
+reset check with inputs at zero and at X, and the equivalence check, which
+proved the routed netlist equal to the RTL in functional mode.
 
 Not run or open
 ===============

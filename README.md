@@ -50,40 +50,27 @@ both resets together for at least 1,030 `clk` cycles
 (*Pepino-RFC interface*, *Resets*).
 
 Release 1.0 as released stays commit c8c0daa with layout run 35. On main's
-RTL (commit 1ac78da; later commits change documents and records) the
-layouts are release run 38 (setup +23.7 ps at SS, hold +8.1 ps at FF), lane
-run L6 (+12.1 ps, +7.4 ps) and top run T13 (+9.6 ps, +8.9 ps), each
-passing its route gates, and L6 and T13 proved equal to the RTL. Sign-off's
-bench checks (bench, coverage, mutants) pass for both designs on 1ac78da.
-Sign-off of these layouts:
+RTL (commit 1ac78da; later commits change the bench, the release flow's
+hold stage, documents and records) the layouts are release run 39 (setup
++23.3 ps at SS, hold +8.6 ps at FF after extraction; run 38 with scan
+shift repaired for hold as a second mode, commit ef25474), lane run L6
+(+12.1 ps, +7.4 ps) and top run T13 (+9.6 ps, +8.9 ps), each passing its
+route gates, and L6 and T13 proved equal to the RTL. Sign-off of these
+layouts:
 
 | Run | Layout | Result |
 |---|---|---|
-| S6, `make signoff` (whole run of release 1.0) | 38 | fails crossings (the first entries of 761683f; the crossing check alone passes 10 of 10 items with those of 2c7497d) and shift-mode hold at SS, TT and FF (`scan_in[15]` to the ring node's first scan flop, -11.5 to -20.4 ps); lock, size, design, structure, placement, grid, LVS, equivalence, parasitics, electrical and corners pass; size, coverage, routing, bench, macros, power, IR and rtl pass too; gate-level simulation fails all 24 items (below); DRC, mutants and the other checks had not ended when the session's time ran out, so S6 has no verdict line |
-| Release run of release 1.0 | 38 | not made |
-| Lane and top whole runs with the checks across both levels | L6, T13 | not made |
+| S6, `make signoff` (whole run of release 1.0, with the crossing entries of 761683f) | 38 | no verdict line: stopped when the session's time ran out; failed crossings (those entries), shift-mode hold (`scan_in[15]`, -11.5 to -20.4 ps) and gate-level simulation (24 of 24 items, the bench's NoC model at power-up), all three mended since |
+| S7, `make signoff` (whole run of release 1.0, commit c8a59b3) | 39 | `SIGNOFF PASS pepino_rfc: 28 passed` (record written, 17 figures); setup +30.7 ps at SS, hold +7.5 ps (`func`) and +2.6 ps (`shift`) at FF, gate-level simulation 24 of 24, crossings 10 of 10, mutants 30 of 30 and 19 of 20 in control; the own checks of the same `make signoff` (route gates, cells, utilization, clocks, outline, scan shift, four-state reset, equivalence) all pass (`runs/resets_and_rates.rst`) |
+| Release run of release 1.0 | 39 | not made |
+| Lane and top whole runs with the checks across both levels | L6, T13 | not made; sign-off's slack check alone passes on both, shift mode included (lane 36 of 36 items, setup +10.1 ps, hold +7.4 ps; top 42 of 42, +12.8 ps, +8.7 ps) |
 
 Open on main:
 
 - The whole sign-off runs in the table above that are not made.
-- Shift-mode hold from `scan_in[15]` to `u_ring_node.in_data_q[0]`'s scan
-  input misses by 11.5 to 20.4 ps at every corner in S6 (run 38). The ring
-  node's input register now heads chain 15 with no hold buffer before it;
-  an ECO on the routed database or a hold margin in the flow is the mend,
-  and neither has been made.
-- The crossing check of S6 failed on its first entries; the corrected
-  entries (2c7497d) pass in a partial run, but not yet in a whole run.
-- Gate-level simulation fails every run of S6 from its random starts: at
-  cycle 1 the NoC model sees a payload AR with random fields. The NoC side
-  now keeps its power-up state until both resets have been held for 1,024
-  cycles, and the bench's NoC model takes and checks requests from the
-  first cycle. The bench has to hold the NoC model in reset, READY low and
-  requests ignored, until the NoC side has been reset, as a NoC at
-  power-up is; that change has not been made. The RTL simulations start
-  from zeros and do not show it.
-- Mutant 7 of the four-lane top (`id_q[e] == bypass_id` stuck at 0 in the
-  write tracker) survives the bench check on 1ac78da; no test for it has
-  been added yet.
+- S7's shift-mode hold passes by 2.6 ps at FF on `scan_in[15]` to the
+  ring node's first scan flop, where the flow read 10 ps; that is the
+  thinnest hold of the run.
 
 ## Release 1.0 targets
 
@@ -166,9 +153,11 @@ Notes and weaknesses:
 - The new bench checks for mutants 2, 19, 101 and 102 were first seen to
   catch a hand-made copy of each, and sign-off's mutants check in S5 then
   caught all four.
-- Neither `tb/run.sh` nor sign-off's bench build compiles the RTL's
-  assertions (no `--assert`), so the bench runs do not check them. They
-  held in one build with assertions, of the workload run.
+- The simulator compiles the RTL's immediate assertions (every assertion
+  of the RTL is one) without `--assert`, so `tb/run.sh` and sign-off's
+  bench and gate-level builds run them; a copy of the write tracker with one
+  entry that never matches a bypass B stopped on the tracker's own assertion
+  in a `tb/run.sh` build. The bench holds them off until its power-on reset.
 
 ## Four-lane derivative
 
