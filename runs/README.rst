@@ -156,6 +156,7 @@ TS4   T11         727f5dc  whole top, ``make``, ``--record``       pepino_rfc_x4
 TS4b  T12         e2e072c  electrical, slack                       pepino_rfc_x4_signoff.rst
 TS4c  T12         40d4751  lvs, routing, equiv, gatesim, macros,   pepino_rfc_x4_signoff.rst
                            grid
+LS5   L6          857268b  whole lane, ``make``, ``--record``      pepino_lane_signoff.rst
 ====  ==========  =======  ======================================  =============
 
 Besides these, ``noc_latency.rst`` records the bench's NoC latency sweep

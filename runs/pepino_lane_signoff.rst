@@ -176,3 +176,35 @@ route gates (setup +4.0 ps at SS, hold +5.5 ps at FF) and the equivalence
 check, which the same target runs after sign-off, passed too. The record
 that the run wrote is the committed one.
 
+
+Run LS5
+=======
+
+Sign-off run LS5 is the lane's fifth whole run, ``make DESIGN=pepino_lane
+signoff`` (``-j 4``, ``--record``, 60 minutes for the checks beside other
+runs), in a checkout of commit 857268b, on lane run L6 in its build folder
+(``resets_and_rates.rst``), with sign-off's output folder empty at the
+start. The lane's design files are those of 1ac78da; the bench is that of
+c8a59b3 (the NoC model and ring monitor held until the resets act, and the
+bypass run's writes through every tracker entry). The verdict::
+
+    SIGNOFF PASS pepino_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ================================  ================================
+Figure                     LS4                               LS5
+=========================  ================================  ================================
+Setup, func, SS            +4.7 ps                           +10.1 ps
+Hold, func, FF             +5.3 ps                           +7.4 ps (shift mode the same)
+Static drop                0.63% (4.4 mV)                    0.71% on VSS (5.0 mV)
+Power at TT                42.5 mW (tile buffers estimated)  43.1 mW (tile buffers estimated)
+Mutants                    28 of 30, 19 of 20 in control     28 of 30, 19 of 20 in control
+Lines and branches         100% and 100%                     100% and 100%
+Synthesized cells          44,500                            44,658
+Bench, a lane              3.904 encode, 4.000 decode        3.904 encode, 4.000 decode
+=========================  ================================  ================================
+
+The survivors are those of LS4 (mutants 0 and 26, and 100 in control).
+Gate-level simulation passed 24 of 24 items from its random starts. The
+route gates (setup +12.0 ps at SS, hold +6.5 ps at FF) and the
+equivalence check, which the same target runs after sign-off, passed too.
+The record that the run wrote is the committed one.

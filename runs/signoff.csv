@@ -3,25 +3,33 @@ pepino_lane,bench_decode_latency_cycles,18
 pepino_lane,bench_decode_latency_long_burst_cycles,17
 pepino_lane,bench_decode_samples_per_cycle,16
 pepino_lane,bench_decode_samples_per_lane_cycle,4
-pepino_lane,bench_encode_samples_per_cycle,15.616
+pepino_lane,bench_encode_samples_per_cycle,15.648
 pepino_lane,bench_encode_samples_per_lane_cycle,3.904
+pepino_lane,bench_rate_256_bits_10_bit_decode_samples_per_cycle,16
+pepino_lane,bench_rate_256_bits_10_bit_decode_samples_per_lane_cycle,4
+pepino_lane,bench_rate_256_bits_10_bit_encode_samples_per_cycle,15.76
+pepino_lane,bench_rate_256_bits_10_bit_encode_samples_per_lane_cycle,3.936
+pepino_lane,bench_rate_256_bits_8_bit_decode_samples_per_cycle,16
+pepino_lane,bench_rate_256_bits_8_bit_decode_samples_per_lane_cycle,4
+pepino_lane,bench_rate_256_bits_8_bit_encode_samples_per_cycle,16
+pepino_lane,bench_rate_256_bits_8_bit_encode_samples_per_lane_cycle,4
 pepino_lane,bench_single_block_decode_samples_per_cycle,16
 pepino_lane,bench_single_block_decode_samples_per_lane_cycle,4
-pepino_lane,bench_single_block_encode_samples_per_cycle,15.712
+pepino_lane,bench_single_block_encode_samples_per_cycle,15.648
 pepino_lane,bench_single_block_encode_samples_per_lane_cycle,3.904
-pepino_lane,cell_area_um2,7375.15
-pepino_lane,core_area_um2,14393.4
-pepino_lane,die_area_um2,15454.3
+pepino_lane,cell_area_um2,7436.98
+pepino_lane,core_area_um2,14410.9
+pepino_lane,die_area_um2,15472.5
 pepino_lane,excepted_endpoints,8
 pepino_lane,exceptions,4
-pepino_lane,hold_slack_ns,0.00528
+pepino_lane,hold_slack_ns,0.007447
 pepino_lane,max_delays_ns,4
 pepino_lane,period_ns,0.714
-pepino_lane,power_mw,42.4585
-pepino_lane,setup_slack_ns,0.00469
-pepino_lane,synth_cells,44500
+pepino_lane,power_mw,43.1389
+pepino_lane,setup_slack_ns,0.010065
+pepino_lane,synth_cells,44658
 pepino_lane,timed_endpoints,40106
-pepino_lane,wire_length_um,291930
+pepino_lane,wire_length_um,295219
 pepino_rfc,bench_decode_latency_cycles,18
 pepino_rfc,bench_decode_latency_long_burst_cycles,17
 pepino_rfc,bench_decode_samples_per_lane_cycle,3.992
