@@ -179,8 +179,8 @@ rows in *Pepino-RFC design review* (X1 to X10), and the runs in
 ![Placement of top layout run T11: the four lanes, the spine with the eight header memories, the link channel and the AXI strips](runs/pepino_rfc_x4_placed.png)
 
 **Status: the RTL was frozen at 727f5dc and has since taken the mends of
-*State of main* below. The lane block was signed off at 727f5dc; neither
-level is signed off on the mended RTL.** Both levels are built to GDS by `make` from a clean
+*State of main* above. The lane block is signed off on main's RTL (LS5,
+`SIGNOFF PASS pepino_lane: 27 passed`); the top is not signed off on it.** Both levels are built to GDS by `make` from a clean
 checkout and have been through whole sign-off runs on the frozen RTL. The
 lane's run LS4 (a clean clone of 727f5dc) gave `SIGNOFF PASS pepino_lane:
 27 passed`. The top's run TS4 (the same clone, with LS4's report for its
@@ -224,20 +224,20 @@ T10, LS3, TS3 on 111016e) are in the same records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup, `func`, SS | slack >= 0 | +4.7 ps (the flow's route gate +4.0 ps) | LS4 |
-| Lane hold, both modes | slack >= 0 | `func` FF +5.3 ps, `shift` FF +5.3 ps | LS4 |
-| Lane static drop | 1.0% (its share) | 0.63% (4.4 mV), tile buffers at 2.5 mW each (estimate) | LS4 |
-| Lane DRC, LVS, electrical, grid, equivalence, register pairing, gate-level simulation | clean | pass (DRC on 36 sampled windows of 168) | LS4 |
-| Lane mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | LS4 |
-| Lane coverage | lines and branches | 100% and 100% | LS4 |
-| Lane size | 80,000 cells (ceiling) | 44,500 synthesized, 48,808 placed instances, core 133.272 x 108.000 um | LS4 |
+| Lane setup, `func`, SS | slack >= 0 | +10.1 ps (the flow's route gate +12.0 ps) | LS5 (L6) |
+| Lane hold, both modes | slack >= 0 | `func` FF +7.4 ps, `shift` FF +7.4 ps | LS5 (L6) |
+| Lane static drop | 1.0% (its share) | VDD 0.55% (3.9 mV), VSS 0.71% (5.0 mV), tile buffers at 2.5 mW each (estimate) | LS5 (L6) |
+| Lane DRC, LVS, electrical, grid, equivalence, register pairing, gate-level simulation | clean | pass (gate-level simulation 24 of 24 from random starts) | LS5 (L6) |
+| Lane mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 0 and 26, and 100 in control) | LS5 |
+| Lane coverage | lines and branches | 100% of 858 lines and of 324 branches | LS5 |
+| Lane size | 80,000 cells (ceiling) | 44,658 synthesized, 49,429 placed instances, core 14,411 um2 | LS5 (L6) |
 | Top setup, `func`, SS | slack >= 0 | +4.4 ps over 104,022 endpoints | TS4 (T11); TS4b (T12) |
 | Top hold | slack >= 0 | FF +9.9 ps | TS4 (T11); TS4b (T12) |
 | Top static drop | 2.0% (its share) | VDD 1.62% (11.3 mV), VSS 1.87% (13.1 mV, at lane 3) | TS4 |
 | Top electrical | clean | T11 fails one item: `m_axi_awready` meets an OR gate with no buffer between; T12 passes 13 of 13 | TS4; TS4b |
 | Top DRC, LVS, grid, crossings, equivalence, register pairing, gate-level simulation, constraints, levels | clean | pass (DRC on 233 sampled windows of 1,161; levels on LS4's report) | TS4 |
-| Top mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control in TS4 (survivors 6 and 24, and 91, 99 and 104 in control); 30 of 30 and 17 of 20 on the bench with the new checks | TS4; CI run on e0b41df |
-| Top coverage | lines and branches | 100% of 2,270 lines, 1,003 of 1,004 branches (one branch of the write tracker not reached) | TS4 |
+| Top mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 in control (survivors 91, 99 and 104 in control; mutant 7 is caught by the bypass run's writes through every tracker entry) | bench check of the CI run on a clean clone of 857268b |
+| Top coverage | lines and branches | 100% of 2,285 lines, 1,016 of 1,017 branches (one branch of the write tracker not reached) | bench check of the CI run on a clean clone of 857268b |
 | Top throughput and latency goals | 3.8 a lane, 15.2 for the block, 18 cycles | pass (3.904, 4.000, 15.616, 16.0, 18) | TS4 |
 | Power at TT | \- | 297.1 mW, each lane at 42.46 mW and the memories estimated | TS4 |
 | Top setup, `func`, SS, in the flow | slack >= 0 | +4.8 ps (TNS 0) after the ECO stage, -3.9 ps before it; route gate +4.9 ps; hold at FF +10.3 ps | T11 |
@@ -256,7 +256,7 @@ T10, LS3, TS3 on 111016e) are in the same records.
 | Reset check of the top's RTL | no unknown control output | passes with inputs at 0 and at X | `make DESIGN=pepino_rfc_x4 xcheck`, 727f5dc |
 | Equivalence, top | routed netlist equal to the RTL | proved with the lanes compared at all their pins, scan pins included, on T11 | `make DESIGN=pepino_rfc_x4 equivalence` (TS4's target) |
 | Equivalence, release 1.0 | routed netlist of layout run 35 equal to the RTL at one lane | proved | `make equivalence-release`, 727f5dc |
-| CI | both levels on a clean clone with an empty HOME, under 60 minutes | passed in 37 minutes on e0b41df, with the ECO stage's port buffers and the bench's new checks; later commits change only records and documents (47 minutes on 8a562de, beside TS4) | `.ci/run` |
+| CI | both levels on a clean clone with an empty HOME, under 60 minutes | passed in 70 minutes on 857268b beside two sign-off runs, over the 60-minute aim (67 minutes on 1eac546); it rebuilt lane run L6 and top run T13 byte for byte | `.ci/run` |
 
 Closed:
 
