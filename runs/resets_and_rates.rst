@@ -232,6 +232,20 @@ ps at FF), the outline, scan shift through all 16 chains, the four-state
 reset check with inputs at zero and at X, and the equivalence check, which
 proved the routed netlist equal to the RTL in functional mode.
 
+Lane and top
+------------
+
+The lane's whole run LS5 on L6 gave ``SIGNOFF PASS pepino_lane: 27
+passed`` (``pepino_lane_signoff.rst``). The top's whole run on T13 has not
+been made. Partial runs of sign-off on T13 (``--only``, beside LS5 and a
+CI run) passed slack, gate-level simulation (24 of 24 items from random
+starts), rtl, electrical, crossings, size, structure, placement,
+equivalence, grid, LVS, parasitics, corners, power, IR and macros; DRC,
+routing, clocks, levels, sdc, constrained and exceptions had not ended
+when they were stopped. A CI run on a clean clone of 857268b rebuilt L6
+and T13 byte for byte, and its bench checks passed for both levels, with
+mutant 7 of the top caught.
+
 Not run or open
 ===============
 

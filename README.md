@@ -64,7 +64,7 @@ layouts:
 | S7, `make signoff` (whole run of release 1.0, commit c8a59b3) | 39 | `SIGNOFF PASS pepino_rfc: 28 passed` (record written, 17 figures); setup +30.7 ps at SS, hold +7.5 ps (`func`) and +2.6 ps (`shift`) at FF, gate-level simulation 24 of 24, crossings 10 of 10, mutants 30 of 30 and 19 of 20 in control; the own checks of the same `make signoff` (route gates, cells, utilization, clocks, outline, scan shift, four-state reset, equivalence) all pass (`runs/resets_and_rates.rst`) |
 | Release run of release 1.0 | 39 | not made |
 | LS5, `make DESIGN=pepino_lane signoff` (whole lane run, commit 857268b) | L6 | `SIGNOFF PASS pepino_lane: 27 passed` (record written); setup +10.1 ps at SS, hold +7.4 ps at FF, gate-level simulation 24 of 24, mutants 28 of 30 and 19 of 20 in control; route gates and equivalence pass (`runs/pepino_lane_signoff.rst`) |
-| Top whole run with the checks across both levels | T13 | not made; partial runs of sign-off on T13 pass slack (42 of 42, setup +12.8 ps, hold +8.7 ps, shift mode included), gate-level simulation (24 of 24), rtl, electrical and crossings (11 of 11) |
+| Top whole run with the checks across both levels | T13 | not made; partial runs of sign-off on T13 (`--only`) passed slack (42 of 42, setup +12.8 ps, hold +8.7 ps, shift mode included), gate-level simulation (24 of 24), rtl, electrical, crossings (11 of 11), size, structure, placement, equivalence, grid, LVS, parasitics, corners, power, IR and macros; their DRC, routing, clocks, levels, sdc, constrained and exceptions checks had not ended when the session's time for runs ran out, and the bench checks passed in the CI run of 857268b |
 
 Open on main:
 
